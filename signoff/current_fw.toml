@@ -2,10 +2,14 @@ include = "signoff/current_fw.limits.toml"
 design = "design.json"
 patience = 4
 
+# The flow folder is build/flow unless a run names another (-D flow=build/NAME).
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/final.odb"
+gds = "$flow/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
