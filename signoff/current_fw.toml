@@ -25,3 +25,40 @@ sdc = ["constraints/current_fw_mbist.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/current_fw_shift.sdc"]
+
+# scan lockups
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "Lockup latches where a scan chain passes from one clock tree to another; they are transparent while the clock is low and hold the shifted bit across the skew between the trees."
+
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_mbist.acknowledge", "u_mbist.busy", "u_mbist.done", "u_tap.bist_request"]
+reason = "Handshake between the TAP (tck) and the memory BIST controller (clk_fw), each level through a two-stage fw_sync."
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist.fail"]
+to = ["u_tap.dr"]
+gated_by = ["u_tap.u_done_sync.q"]
+reason = "The failure flags are held from done until the next request, and the TAP captures them only while its synchronized copy of done is high."
+
+[[crossing]]
+scheme = "reset"
+modes = ["func", "mbist"]
+from = ["rst_fw_n", "rst_bus_n"]
+reason = "Each reset is asserted asynchronously and released through the two-stage fw_rst_sync of its own clock."
+
+[[crossing]]
+scheme = "other"
+modes = ["func", "mbist"]
+from = ["trst_n"]
+reason = "trst_n resets the TAP and its status synchronizers directly, as IEEE 1149.1 asks. It is released while tms is held high, so the controller stays in Test-Logic-Reset on the first tck edges, and the synchronizers then hold status bits that are sampled again on the next capture."
+
+[[crossing]]
+scheme = "other"
+modes = ["shift"]
+from = ["rst_fw_n", "rst_bus_n", "trst_n"]
+reason = "In scan test the reset synchronizers are bypassed and every register is reset straight from its port. The tester changes a reset only while tck is stopped, so no register sees the release near its clock edge."
