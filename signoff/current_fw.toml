@@ -62,3 +62,10 @@ scheme = "other"
 modes = ["shift"]
 from = ["rst_fw_n", "rst_bus_n", "trst_n"]
 reason = "In scan test the reset synchronizers are bypassed and every register is reset straight from its port. The tester changes a reset only while tck is stopped, so no register sees the release near its clock edge."
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "Scan flip-flops and chains are inserted after the floorplan. The RTL declares the scan ports and ties scan_out low, and the layout drives it from the chains."
