@@ -1,0 +1,78 @@
+# A flow folder given on the command line is signed off as it is. Without one, the sign-off
+# builds its own.
+signoff_flow := $(if $(filter file,$(origin FLOW_DIR)),build/signoff_flow,$(FLOW_DIR))
+signoff_out := build/signoff/$(notdir $(signoff_flow))
+msgrate_out := $(signoff_out)-msgrate
+checks_out := $(signoff_out)-checks
+
+# layout stages, in order (an ECO stage goes after gds)
+signoff_stages := gds
+
+# checks, each run to the end whatever the others gave
+signoff_checks := signoff-run signoff-msgrate current-density utilization power-modes signoff-scan-flush
+
+.PHONY: signoff signoff-build signoff-record $(signoff_checks) \
+	current-density-fails utilization-fails power-modes-fails signoff-scan-flush-fails
+
+signoff: signoff-build
+	@failed=; \
+	for check in $(signoff_checks); do \
+		$(MAKE) --no-print-directory $$check FLOW_DIR=$(signoff_flow) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
+	echo "signoff: PASS $(signoff_flow)"
+
+signoff-build:
+	$(MAKE) --no-print-directory $(signoff_stages) FLOW_DIR=$(signoff_flow)
+
+signoff-run:
+	signoff run signoff/current_fw.toml -D flow=$(signoff_flow) --out $(signoff_out) -j $(THREADS)
+
+signoff-record:
+	signoff run signoff/current_fw.toml -D flow=$(signoff_flow) --out $(signoff_out) -j $(THREADS) --record
+
+# power and drop on the msgrate run
+# The locked limits fix the workload at the peak run and its window. This run reads a copy of them
+# with the msgrate run instead, over the whole run, and is no sign-off.
+signoff-msgrate:
+	mkdir -p $(dir $(msgrate_out))
+	sed -e 's/^workload = "test=peak"$$/workload = "test=msgrate"/' -e '/^from_ns = /d' -e '/^to_ns = /d' \
+		signoff/current_fw.limits.toml > $(msgrate_out).limits.toml
+	sed -e 's|^include = .*|include = "$(msgrate_out).limits.toml"\nname = "current_fw-msgrate"|' \
+		signoff/current_fw.toml > $(msgrate_out).toml
+	grep -q '^workload = "test=msgrate"$$' $(msgrate_out).limits.toml
+	! grep -q '^[a-z_]* = ".*peak' $(msgrate_out).limits.toml
+	grep -q '^include = "$(msgrate_out).limits.toml"$$' $(msgrate_out).toml
+	signoff run $(msgrate_out).toml --only power,ir -D flow=$(signoff_flow) --out $(msgrate_out) -j $(THREADS)
+
+# own checks
+signoff_db = $(signoff_flow)/final.odb
+
+current-density:
+	CHECKED_DB=$(signoff_db) SIGNOFF_RUNS="$(signoff_out) $(msgrate_out)" \
+		openroad -no_init -exit -threads 1 scripts/current_density.tcl
+
+utilization:
+	CHECKED_DB=$(signoff_db) openroad -no_init -exit -threads 1 scripts/utilization.tcl
+
+power-modes:
+	tclsh scripts/power_modes.tcl $(signoff_out) $(msgrate_out)
+
+signoff-scan-flush:
+	$(MAKE) --no-print-directory scan-flush FLOW_DIR=$(signoff_flow) ODB=$(abspath $(signoff_db)) \
+		scan_dir=$(abspath $(checks_out)/scan)
+
+# each on a broken copy, passing only when the check fails
+current-density-fails:
+	CHECKED_DB=$(signoff_db) RUN=$(signoff_out) CASE_DIR=$(checks_out)/cases tclsh tests/cases/current_density_fails.tcl
+
+utilization-fails:
+	CHECKED_DB=$(signoff_db) CASE_DIR=$(checks_out)/cases \
+		openroad -no_init -exit -threads 1 tests/cases/utilization_fails.tcl
+
+power-modes-fails:
+	tclsh tests/cases/power_modes_fails.tcl $(signoff_out) $(msgrate_out) $(checks_out)/cases
+
+signoff-scan-flush-fails:
+	$(MAKE) --no-print-directory scan-flush-fails FLOW_DIR=$(signoff_flow) ODB=$(abspath $(signoff_db)) \
+		scan_dir=$(abspath $(checks_out)/scan)
