@@ -36,3 +36,71 @@ Supply
 ------
 
 VDD and VSS are joined by the chip's TopMetal2 trunks, which cross the block north to south at five points for each rail. The block's supply pins are TopMetal1 straps directly under those trunks, and it draws nothing on TopMetal2.
+
+Hand-off views
+--------------
+
+The views of the block are made from its routed database by ``make handoff FLOW_DIR=build/NAME``. They are written to ``build/NAME/handoff``, or to the folder named by ``HANDOFF_DIR``. The target takes ``final.odb`` and ``final.gds`` of the flow folder as they stand and runs no flow stage, so ``make final gds`` comes first. The GDS is copied, and every other view is written by an OpenROAD script ``flow/handoff_*.tcl``. The netlists are written by ``write_verilog``, with ``-include_pwr_gnd`` for the one with supply pins, and the abstract by ``write_abstract_lef``.
+
+.. list-table:: Hand-off files
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Corner or mode
+   * - ``current_fw.gds``
+     - Layout, the flow's stream of the routed database
+     - none
+   * - ``current_fw.lef``
+     - Abstract with the signal pins, VDD and VSS as pins on the five TopMetal1 straps under the trunks, and Metal1 to TopMetal1 obstructed over the whole die
+     - none
+   * - ``current_fw.v``
+     - Routed netlist without supply pins, for timing
+     - none
+   * - ``current_fw_pg.v``
+     - Routed netlist with VDD and VSS on every cell and SRAM, for LVS
+     - none
+   * - ``current_fw_slow.spef``, ``current_fw_typ.spef``, ``current_fw_fast.spef``
+     - Parasitics of the routed nets
+     - slow, typical, fast
+   * - ``current_fw_slow.lib``, ``current_fw_typ.lib``, ``current_fw_fast.lib``
+     - Timing model of the block (cell ``current_fw``)
+     - slow, typical and fast, functional mode
+   * - ``current_fw_func.sdc``, ``current_fw_mbist.sdc``, ``current_fw_shift.sdc``
+     - Constraints of the block as read on the routed layout
+     - functional, memory BIST and scan shift
+   * - ``current_fw_power.txt``
+     - Peak power of the block from its sign-off, which the supply grid is sized for
+     - slow, functional mode
+
+.. list-table:: Corners
+   :header-rows: 1
+
+   * - Corner
+     - Cells
+     - SRAMs
+     - Capacitance
+   * - slow
+     - 1.08 V, 125 °C
+     - 1.08 V, 125 °C
+     - 1.12 times nominal
+   * - typical
+     - 1.20 V, 25 °C
+     - 1.20 V, 25 °C
+     - nominal
+   * - fast
+     - 1.32 V, -40 °C
+     - 1.32 V, -55 °C
+     - 0.88 times nominal
+
+The parasitics are extracted with the platform's rules, which are nominal, and every capacitance is scaled for the corner as the sign-off does. Via resistances are those of the kit's technology LEF.
+
+The timing models are made by ``write_timing_model`` in the functional mode, with ``test_mode`` and ``scan_en`` low and the SRAMs on their functional ports. Each corner is made in a session of its own with only that corner's Liberty and parasitics loaded, since with several corners loaded the fast model took the slow clock-to-output times and would hide hold misses at the chip. The functional constraints are read without their driving cell, which would otherwise be counted into every arc through the clock ports. The arcs count from the block's clock ports, so they contain the block's clock insertion delay and the 5 % derates of its constraints. VDD and VSS appear in the models as input pins without arcs. The memory BIST and scan modes have no timing model and are timed at the chip with the netlist, the parasitics and their constraints.
+
+The constraints are written by ``write_sdc`` after each mode's file has been read on the routed layout with the parasitics of all three corners, once the tree is taken as built. The port delays are plain numbers, and each counts from the clock pin of a register near the mean clock arrival, named with ``-reference_pin``. One pin serves all three corners, the one closest to the mean at every corner, so at a single corner a budget can differ by some picoseconds from the sign-off's, which chooses the pin for each corner alone. These pins exist only in the netlist, so the constraints serve timing of the block with ``current_fw.v`` and not with the abstract and the timing model.
+
+``current_fw_power.txt`` holds ``power_mw`` and the other power figures of the sign-off report ``build/signoff/NAME/report.json`` (``SIGNOFF_REPORT`` names another). The target fails when the report is missing or has no power figure. Sign-off of the same layout must therefore have run first.
+
+The abstract, the timing models and the parasitics are read back as the chip reads them before the target succeeds. The abstract is read with ``read_lef`` into a database of its own and compared with the layout's ports, pin shapes, supply straps and obstructions. Each timing model is read with ``read_liberty``, must hold every port, and a few setup, hold and clock-to-output arcs are reported, with the clock-to-output times falling from slow to typical to fast. Each SPEF is read with ``read_spef`` on ``current_fw.v`` and must annotate every driven net, and the functional constraints are read with it. ``make handoff-fails`` shows each of these checks failing on a damaged copy, and the power step failing without a report.
+
+Nothing else is run on the views. The GDS is the flow's stream and is not checked again for DRC or LVS against ``current_fw_pg.v``. The timing models are not compared with flat timing of the block at the chip, and they hold no power or noise data. The abstract has not been tried in the chip's floorplan under its trunks.
