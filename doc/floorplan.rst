@@ -134,14 +134,23 @@ The chip's TopMetal2 trunks cross the block from north to south, VDD at 0.05,
 and 0.95. Under each trunk a TopMetal1 strap along the full height of the die is
 the block's supply pin. Further TopMetal1 straps divide the trunk pitch into
 five, so that the VDD and VSS straps alternate at a tenth of the trunk pitch and
-every trunk has a strap of its own net below it. Metal1 rails run in the rows
-and are joined to the TopMetal1 straps by via stacks.
+every trunk has a strap of its own net below it. The bus strips lie outside
+that pattern, so each strip has a VDD and a VSS strap of its own, 4 um apart
+about its middle. Metal1 rails run in the rows and are joined to the TopMetal1
+straps by via stacks.
+
+Only the pin straps are fed, so the other straps draw their current through the
+rails and, over the SRAM rows, through the Metal5 straps. On the first routed
+layout (run f1) the strips had no strap and their rails were fed along the rows
+from the channels. That gave the largest drop of the block at the peak workload,
+16.5 mV on VDD and 20.7 mV on VSS in the west strip, against at most 2.3 mV
+elsewhere, and the highest current in the Metal1 rails.
 
 Metal5 straps run east to west over each SRAM. They cross the SRAMs' upright
 Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on
 VDD) and meet the TopMetal1 straps. Over the rows the Metal5 straps are left
 out, since pdngen then leaves the rails beside each of them without a via stack
-to TopMetal1.
+to TopMetal1 and stops (PDN-0178, PDN-0179).
 
 .. list-table:: Grid layers
    :header-rows: 1

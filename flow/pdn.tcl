@@ -46,12 +46,32 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topmetal1_pitch \
   -offset $topmetal1_offset -spacing $topmetal1_spacing -starts_with POWER -extend_to_boundary
+
+# strip straps
+# The bus strips between the core edge and the SRAM columns lie outside the regular straps, so
+# each gets a VDD and a VSS strap of its own. Without them the strips' rails were fed only
+# along the rows from the channels, and dropped 20 mV at the peak workload.
+set sram_left [expr {double([$core xMax]) / $dbu}]
+set sram_right [expr {double([$core xMin]) / $dbu}]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  set sram_left [expr {min($sram_left, double([$box xMin]) / $dbu)}]
+  set sram_right [expr {max($sram_right, double([$box xMax]) / $dbu)}]
+}
+set west_strip [expr {($core_left + $sram_left) / 2}]
+set east_strip [expr {($sram_right + double([$core xMax]) / $dbu) / 2}]
+set strip_spacing 4.0
+set strip_offset [on_grid [expr {$west_strip - $core_left - ($topmetal1_width + $strip_spacing) / 2}]]
+add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width \
+  -pitch [on_grid [expr {$east_strip - $west_strip}]] -offset $strip_offset -spacing $strip_spacing \
+  -starts_with POWER -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # sram grid
 # Metal5 straps cross the SRAMs' upright Metal4 supply pins and meet the TopMetal1 straps.
 # They stay over the SRAMs, since across the rows pdngen leaves the rails next to each Metal5
-# strap without a via to TopMetal1 (PDN-0178).
+# strap without a via to TopMetal1 (PDN-0178, PDN-0179).
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
   -offset $metal5_offset -spacing $metal5_spacing
