@@ -57,13 +57,13 @@ $(FLOW_DIR)/8_detail_place.digest: $(FLOW_DIR)/7_scan_chains.digest FORCE
 	$(call refresh,$< flow/detail_place.tcl)
 
 $(FLOW_DIR)/9_place_repair.digest: $(FLOW_DIR)/8_detail_place.digest FORCE
-	$(call refresh,$< flow/place_repair.tcl $(func_sdc))
+	$(call refresh,$< flow/repair.tcl flow/place_repair.tcl $(func_sdc))
 
 $(FLOW_DIR)/10_cts.digest: $(FLOW_DIR)/9_place_repair.digest FORCE
 	$(call refresh,$< flow/cts.tcl $(mode_sdc))
 
 $(FLOW_DIR)/11_cts_repair.digest: $(FLOW_DIR)/10_cts.digest FORCE
-	$(call refresh,$< flow/cts_repair.tcl)
+	$(call refresh,$< flow/repair.tcl flow/cts_repair.tcl)
 
 $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
 	$(call refresh,$< flow/global_route.tcl)
