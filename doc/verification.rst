@@ -107,16 +107,16 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - The three resets together inside a frame, then ``trst_n`` at ten points and ``rst_fw_n`` at fourteen points from 195 ns before to 75 ns after the Update-DR of a memory BIST request. A ``trst_n`` before Update-DR or a ``rst_fw_n`` after it must leave no run, and a request 100 ns before ``trst_n`` or three ``tck`` cycles after the release of ``rst_fw_n`` must start one. ``MBIST_STATUS`` must be idle after every trial. Then a request in the middle of the fill must start a run when the fill ends, and one after both resets must start a run.
      - Clocks and resets, Memory BIST, review case R6
    * - ``+test=tcp``
-     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A reconnect with a new ISN. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, its retransmission and its successor, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a SYN of 60 or 54 bytes followed back to back by a segment of its direction at candidate 0, for a new direction and for a blocked entry that holds part of a header, with segments of 9 and 8 beats. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later) and requires the segments behind the SYN to pass. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index until its next SYN. A SYN whose first candidate is that new index must then leave A in place.
+     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A reconnect with a new ISN. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, its retransmission and its successor, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a SYN of 60 or 54 bytes followed back to back by a segment of its direction at candidate 0, for a new direction and for a blocked entry that holds part of a header, with segments of 9 and 8 beats. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later) and requires the segments behind the SYN to pass. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index until its next SYN. A SYN whose first candidate is that new index must then leave A in place. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75.
      - TCP, review cases R2, R3, R4, S1, S2, S3
    * - ``+test=session``
-     - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. Timeouts of 0 and 127 then act as one and 64 ticks. With the connection timeout at 64 ticks, a direction is idle three times for 50 ticks, and the segment after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks its segment is dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and a connection must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
+     - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. Timeouts of 0 and 127 then act as one and 64 ticks. With the connection timeout at 64 ticks, three directions, one of them with its entry at index 107, are idle three times for 50 ticks, and the segments after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks a segment is dropped with ``TCP_UNKNOWN``. During these spans a SYN writes an entry at index 245 in the cycle in which the coarse entry ages step, and a segment of its direction half a tick before 128 ticks later must be dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and two connections, one at index 13, must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
      - Lookup, Session order, Pending table, Expiry, review cases R5, S5
    * - ``+test=udp``
-     - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options, ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, ICMP, a tagged management frame, and frames of ports 8 and 12.
+     - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options, ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12.
      - Frame classification, SOME/IP messages, review cases R12, S4
    * - ``+test=mgmt``
-     - Reads of every register, writes read back, a new ``PORT_RANGE`` and default action in use, refused commands (undefined addresses, counters beyond ``STATS_PER_PORT``, writes to read-only registers, undefined opcodes), an end command, a partial last beat, and a management frame from port 3. Policy writes between back-to-back frames that must see the old and the new rule, after a long frame of messages. ``lookup_policy_write_between_records``: eight management frames, each with a policy write of one rule between two frames of messages of that rule, with 0 to 3 idle cycles after it and in some a read behind the write. A counter read after each of one, two and three dropped frames of one port. Counter reads after idling, where the range is exact, and under traffic.
+     - Reads of every register, writes read back, a new ``PORT_RANGE`` and default action in use, refused commands (undefined addresses, counters beyond ``STATS_PER_PORT``, writes to read-only registers, undefined opcodes), an end command, a partial last beat, and a management frame from port 3. Policy writes between back-to-back frames that must see the old and the new rule, after a long frame of messages. ``lookup_policy_write_between_records``: eight management frames, each with a policy write of one rule between two frames of messages of that rule, with 0 to 3 idle cycles after it and in some a read behind the write. A counter read after each of one, two and three dropped frames of one port. Three one-beat frames from each port back to back, whose verdicts come in consecutive cycles. Counter reads after idling, where the range is exact, and under traffic.
      - Management, Registers, Where requests meet
    * - ``+test=random +seed=1``
      - 1,300 random frames with random gaps and beats withheld in mid-frame: TCP on six directions with random segment lengths, retransmissions, keepalives, segments ahead, RST, bad checksums and reconnects, UDP with up to five random messages, padded and tagged frames, fragments, IPv6, ARP, policy rewrites, register and counter reads, management frames from other ports and changes of the default action. Counters are read at the end.
@@ -163,7 +163,11 @@ Every run passes on the RTL of commit 268e122. Three cases failed on earlier RTL
 Mutants
 -------
 
-On the RTL of commit 268e122 the mutant check catches 23 of 30 in the general draw (26 are needed) and 18 of 20 in the control draw. The survivors are listed below. Four of them are in the flow context's entry ages, which were added after the tests were written: the cases that idle a connection for 50 ticks three times and then for 70, and the segment sent on every admitted direction after the 256 SYNs, did not catch them. Expiry also rests on the 7-bit stamp, which hides the coarse age whenever both agree, so a case that separates them is still to be found. The control survivors are the egress valid register without a reset, which clears while the clock runs in reset, and the age step of the flow context.
+With this revision of the bench, on the RTL of commit 268e122, the mutant check catches 27 of 30 in the general draw (26 are needed) and 19 of 20 in the control draw (14 are needed). The survivors of the earlier bench in the flow context's entry ages and occupancy are caught by ``tcp_relocation_targets`` in ``+test=tcp`` and by the directions at indices 107, 245 and 13 in ``+test=session``. Each mutant there changes one index only, which is why the cases name their indices.
+
+The SYN at index 245 is timed from the write of ``TICK``, which restarts the flow context's tick count 8 cycles after the last beat of its frame, and the entry is written 8 cycles after the SYN's last beat. These delays are the RTL's and not the specification's, so on a design with other delays the case still passes but its write no longer meets the step of the coarse age. The bench fails the run as a test error if the SYN's last beat is not accepted in the planned cycle.
+
+The remaining survivors change no output that the specification fixes.
 
 .. list-table::
    :header-rows: 1
@@ -172,15 +176,23 @@ On the RTL of commit 268e122 the mutant check catches 23 of 30 in the general dr
    * - Mutant
      - Reason
    * - ``fw_header``: bit 24 of ``ip_save`` inverted in the carry of ``ip_carry_next``
-     - The sum of an IPv4 header is at most 30 words of 16 bits and stays below 2^21, so bit 24 of the carry-save sum is never set.
+     - The sum of an IPv4 header is at most 30 words of 16 bits and stays below 2^21. Neither carry-save word exceeds the sum, so bit 24 of ``ip_carry`` is never set, and the inverted bit meets a zero.
    * - ``fw_icg``: clock of the gate of counter 1 of port 2 inverted
-     - The counter takes the same sum half a cycle early, which a zero-delay simulation does not show at the ports. Reads after one, two and three frames of that port do not show it either.
+     - The counter takes the same sum at the falling edge instead of the next rising edge. Only a counter read in that cycle can see it, and the count it then adds is that of a verdict given after the first beat of the management frame, which a read may include or not.
    * - ``fw_lookup``: bit 31 of ``issued`` (``client[15]``) inverted
-     - Clients with bit 15 set, outside a client range and as a pending key, do not show it, and no other case was found.
-   * - ``fw_flow_ctx``: bit 2 of the constant in ``outcome_move_index[3:0] == 4'(i)`` of ``occupied``
-     - A SYN onto the index that a relocated entry moved to does not show it, and no other case was found.
-   * - ``fw_flow_ctx``: the moved entry's age inverted, and the age step stuck at 0 or 1 in the age and expiry updates
-     - Not shown by the idle and relocation cases above. No case yet separates the coarse age from the stamp compare.
+     - The register holds in odd cycles by loading its own output, so the inverted bit is stored inverted and reads true again in the even cycle. The policy compare whose result the decision uses and the next pipeline stage take it in that cycle, and the compare of the odd cycle is not used.
+   * - ``fw_egress``: ``early_valid`` without a reset (control draw)
+     - The internal reset ends two ``clk_fw`` edges after ``rst_fw_n`` is released, and at each edge during it the register loads the valid bit of the payload delay, which is reset.
+
+Gate-level simulation
+---------------------
+
+The gatesim check runs every run on the synthesized netlist and on the netlist written from the layout database, each from three random starts of the registers, memories and the bench's variables and from all ones. On the synthesized netlist of the RTL of commit 268e122 and on the placed and repaired layout of the same RTL, before clock tree synthesis, all twelve runs pass from all four starts (24 of 24 items). The bench needed no change for the netlists. ``+test=session`` takes about 12 s of wall time on a netlist, against under 3 s on the RTL.
+
+Coverage
+--------
+
+With this revision of the bench, on the RTL of commit 268e122, the twelve runs reach 99.9 % of the lines (1,843 of 1,845) and 99.3 % of the branches (604 of 608) in the coverage check. The points not reached are the fail flag of the SRAM BIST compare, the test-mode reset bypass of ``fw_rst_sync`` and the TAP's return from Exit2 to Shift, all of which are listed below.
 
 Running
 -------
@@ -193,9 +205,42 @@ Not tested
 * A scan that leaves Exit2-IR or Exit2-DR for Shift. The Verilator build of the netlist that the mutant check simulates misses the change of ``tms`` in Exit2 and takes the Update branch, although the RTL and the netlist alone both return to Shift, so the pause scans go on to Update.
 * A fail bit of the memory BIST, which needs a faulty SRAM.
 * Scan: ``test_mode`` and ``scan_en`` stay low.
-* Frames longer than about 4,200 bytes, and counters near their wrap at 2^32.
+* Screened frames longer than about 4,200 bytes, and counters near their wrap at 2^32.
 * Expiry within a tick of its window, and a change of ``TICK`` while entries are live.
 * A SYN or RST with a bad TCP checksum, a TCP frame shorter than its total length, RST with payload, IHL below 5 and TCP data offsets below 5.
 * Session and pending effects of a segment that was inside the block when its direction was blocked.
 * Register writes within 16 cycles of a frame, and management commands with a nonzero table byte or policy addresses above bit 9.
 * Version fields other than 4 with EtherType 0x0800, and a request made less than three ``tck`` cycles after the release of ``rst_fw_n``, where the specification gives no window.
+
+Sign-off scripts
+----------------
+
+``make signoff FLOW_DIR=build/NAME`` builds the layout of that folder up to ``final.gds`` and runs the sign-off on it into ``build/signoff/NAME``. It then runs power and drop again on the activity of ``+test=msgrate`` into ``build/signoff/NAME-msgrate``, and the checks below into ``build/signoff/NAME-checks``. Every check runs whatever the others gave, and the target fails at the end if any of them failed. Without ``FLOW_DIR`` the layout is built in ``build/signoff_flow``. ``make signoff-record`` runs the whole sign-off with ``--record``, which renews ``runs/signoff.csv``.
+
+Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-off runs are there. Its ``-fails`` target runs it on a broken copy and passes only when the check fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - Target
+     - Check
+     - Broken copy
+   * - ``current-density``
+     - The current of every supply wire and via in the solver's output of both runs, scaled to 1.25 times the larger of the two powers, is at most 70 % of the average DC limit of its layer in the technology LEF (per um of width for wires, per cut for vias). The worst element of each layer is printed.
+     - One TopMetal1 element of VDD at 1 A
+   * - ``utilization``
+     - Cell area without fill and SRAM area over the core area of the routed layout, at most 60 %. The core is sized for 50 % at the floorplan (held by ``check-floorplan``), and scan, repair and the clock tree were planned to add up to a fifth of the cell area.
+     - Every standard cell placed twice
+   * - ``power-modes``
+     - Power and the drop on each supply net of both runs, side by side. Each drop is scaled to the larger of the two powers and held to the sign-off's bar of 1.6 %, which is 2 % at 1.25 times the power (review case R10).
+     - The msgrate power tripled, then the msgrate report removed
+   * - ``signoff-scan-flush``
+     - The scan flush of ``make scan-flush`` on the netlist written from ``final.odb``
+     - ``signoff-scan-flush-fails`` runs the broken chains of ``make scan-flush-fails`` on that netlist
+
+The locked limits fix the power workload at ``+test=peak`` and its window. The msgrate run reads a copy of them made at run time, which names ``test=msgrate`` and no window, so its power is the mean over the whole run with the fill and the set-up. It runs only power and ir and is no sign-off.
+
+The solver's current file gives nodes and currents but no widths. A wire element takes the width across its direction of the widest shape of the net (wire, via metal or cell pin) that holds both of its nodes, or else its middle. The solver moves the nodes of a via onto nearby nodes, so a via row counts toward the nearest via of its layers within 10 um, and the current of a via is shared equally by its cuts. The solver also joins the shapes of one cell pin without resistance, so part of a rail's current can pass through the narrow stub of a pin. Such elements are judged like any other.
+
+A check fails when a report, file, net or figure that it reads is missing, or when it meets a line that it does not understand.

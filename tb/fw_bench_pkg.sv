@@ -235,6 +235,7 @@ package fw_bench_pkg;
     int record_index = 0;
     longint beat_cycle[longint];
     int unsure_seen = 0;
+    longint frame_end[int];
 
     function void reset_scoreboard();
       egress.delete();
@@ -415,6 +416,7 @@ package fw_bench_pkg;
                  verdict_text(expected.data), rx_label);
       verdicts.push_back(expected);
       awaiting.push_back(last_cycle);
+      frame_end[int'(rx_user[13:4])] = last_cycle;
       frames_processed++;
     endfunction
 
@@ -811,6 +813,45 @@ package fw_bench_pkg;
 
     task wait_cycles(int count);
       repeat (count) @(negedge pins.clk_fw);
+    endtask
+
+    // frames sent while idle, each so that its last beat is accepted in a given cycle
+    typedef struct {
+      longint last_cycle;
+      bytes_t frame;
+      int     port;
+      string  label;
+    } aimed_t;
+
+    aimed_t aimed[$];
+    int aimed_tags[$];
+
+    task aim(bytes_t frame, int port, longint last_cycle, string label);
+      aimed.push_back('{last_cycle: last_cycle, frame: frame, port: port, label: label});
+    endtask
+
+    // Beats queued after a rising edge are presented from the next falling edge, one a cycle.
+    task idle(int count);
+      longint stop;
+      int beats;
+      stop = cycle + count;
+      while (cycle < stop) begin
+        @(posedge pins.clk_fw);
+        if (aimed.size() == 0)
+          continue;
+        beats = (aimed[0].frame.size() + 7) / 8;
+        if (cycle + beats > aimed[0].last_cycle) begin
+          fail($sformatf("test setup: %s missed its cycle %0d", aimed[0].label, aimed[0].last_cycle));
+          void'(aimed.pop_front());
+        end
+        else if (cycle + beats == aimed[0].last_cycle) begin
+          if (stimulus.size() != 0 || (presented.valid && !presented_accepted))
+            fail($sformatf("test setup: %s meets other traffic", aimed[0].label));
+          send(aimed[0].frame, aimed[0].port, aimed[0].label);
+          aimed_tags.push_back(last_tag);
+          void'(aimed.pop_front());
+        end
+      end
     endtask
 
     // everything queued has left and been checked
@@ -1424,6 +1465,7 @@ package fw_bench_pkg;
       tcp_backtoback_candidate0();
       tcp_denied_then_syn_backtoback();
       tcp_syn_relocates_denied_connection();
+      tcp_relocation_targets();
 
       // 256 syns with random 5-tuples into an empty table
       pulse_fw_reset(4);
@@ -1601,6 +1643,15 @@ package fw_bench_pkg;
       return flow;
     endfunction
 
+    // a direction whose entry is written at the given index
+    function flow_t flow_at(int index);
+      flow_t flow;
+      do
+        flow = search_flow();
+      while (candidate(flow, 0) != index || !free_candidates(flow));
+      return flow;
+    endfunction
+
     function bit shares_candidate(flow_t first, flow_t second);
       for (int k = 0; k < 4; k++)
         for (int j = 0; j < 4; j++)
@@ -1753,6 +1804,86 @@ package fw_bench_pkg;
       end
     endtask
 
+    // Opens A at its first candidate and moves it to its second, the target index, with a syn of B
+    // whose candidates are all in use, the first by A. A segment of A at its new index is optional,
+    // since its write marks the index occupied again.
+    task relocate_to(int target, int port, bit segment_after, inout direction_t a);
+      int tags[$];
+      int reasons[$];
+      direction_t b;
+      direction_t filler;
+      flow_t flow;
+      do
+        flow = search_flow();
+      while (candidate(flow, 1) != target || !free_candidates(flow));
+      a = direction(flow, port, 32'h7000_0000 + 32'h0100_0000 * port);
+      do
+        flow = search_flow();
+      while (candidate(flow, 0) != candidate(a.flow, 0) || !free_candidates_but_first(flow, a.flow));
+      b = direction(flow, port, 32'h7800_0000);
+      open(a);
+      for (int k = 1; k < 4; k++) begin
+        do
+          flow = search_flow();
+        while (candidate(flow, 0) != candidate(b.flow, k) || shares_candidate(flow, a.flow));
+        filler = direction(flow, 5, 32'h7C00_0000);
+        open(filler);
+      end
+      drain();
+      if (model.relocation_source(signature_of(b.flow)) != candidate(a.flow, 0))
+        fail($sformatf("test setup: tcp_relocation_targets syn moves no entry to %0d", target));
+      syn_case(b, 0, REASON_SCREENED, tags, reasons, $sformatf("tcp_relocation_targets: syn moving A to %0d", target));
+      gap(24);
+      if (segment_after)
+        segment_case(a, notification(), REASON_SCREENED, tags, reasons, $sformatf("tcp_relocation_targets: A at %0d", target));
+      check_all(tags, reasons, $sformatf("tcp_relocation_targets, move to %0d", target));
+      if (model.find_flow(signature_of(a.flow)) != target)
+        fail($sformatf("test setup: tcp_relocation_targets did not move A to %0d", target));
+    endtask
+
+    // Entries moved to indices 107 and 75 must be live and count as occupied. A second move, of D,
+    // has index 75 among its candidates ahead of a free one, and must take the free one.
+    task tcp_relocation_targets();
+      int tags[$];
+      int reasons[$];
+      direction_t a;
+      direction_t c;
+      direction_t d;
+      direction_t filler;
+      flow_t flow;
+      relocate_to(107, 1, 1'b1, a);
+      relocate_to(75, 2, 1'b0, a);
+
+      do
+        flow = search_flow();
+      while (candidate(flow, 1) != 75 || model.flows[candidate(flow, 0)].valid || model.flows[candidate(flow, 2)].valid
+             || candidate(flow, 0) == candidate(flow, 2) || candidate(flow, 0) == 75 || candidate(flow, 2) == 75);
+      d = direction(flow, 3, 32'h7A00_0000);
+      do
+        flow = search_flow();
+      while (candidate(flow, 0) != candidate(d.flow, 0) || !free_candidates_but_first(flow, d.flow));
+      c = direction(flow, 4, 32'h7B00_0000);
+      open(d);
+      for (int k = 1; k < 4; k++) begin
+        do
+          flow = search_flow();
+        while (candidate(flow, 0) != candidate(c.flow, k) || shares_candidate(flow, d.flow));
+        filler = direction(flow, 5, 32'h7D00_0000);
+        open(filler);
+      end
+      drain();
+      if (model.relocation_source(signature_of(c.flow)) != candidate(d.flow, 0))
+        fail("test setup: tcp_relocation_targets second syn moves no entry");
+      syn_case(c, 0, REASON_SCREENED, tags, reasons, "tcp_relocation_targets: syn moving D past index 75");
+      gap(24);
+      segment_case(a, notification(), REASON_SCREENED, tags, reasons, "tcp_relocation_targets: A kept at 75");
+      segment_case(d, notification(), REASON_SCREENED, tags, reasons, "tcp_relocation_targets: D at its third candidate");
+      segment_case(c, notification(), REASON_SCREENED, tags, reasons, "tcp_relocation_targets: segment of C");
+      check_all(tags, reasons, "tcp_relocation_targets, second move");
+      if (model.find_flow(signature_of(d.flow)) != candidate(d.flow, 2))
+        fail("test setup: tcp_relocation_targets did not move D to its third candidate");
+    endtask
+
     // candidates 1 to 3 distinct, unused and apart from those of other
     function bit free_candidates_but_first(flow_t flow, flow_t other);
       for (int k = 1; k < 4; k++) begin
@@ -1792,10 +1923,17 @@ package fw_bench_pkg;
       direction_t f;
       direction_t h;
       direction_t g;
+      direction_t k;
+      direction_t e;
+      direction_t m;
+      longint tick_written;
+      longint step;
       start_up();
 
       // tick 1024 cycles, pending 2, session 3, connection 4 ticks
       configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0004_0302)});
+      drain();
+      tick_written = frame_end[last_tag];
       load_base_rules();
       commands.delete();
       policy_commands(commands, 0, 16'h6666, 16'h0106, rule(16'h6666, 8'h02, 2'd1, 16'h0000, 16'hFFFF));
@@ -1938,31 +2076,61 @@ package fw_bench_pkg;
       // contain at least one multiple of 64 ticks, where the coarse age of the entry steps.
       configure('{command(OP_WRITE, REG_TIMEOUT, 32'h0040_0302)});
       // A second direction is written after each segment of the first, so that the first is read
-      // back from the table and not from a write still held in the block.
+      // back from the table and not from a write still held in the block. The third has its entry at
+      // index 107, since each index keeps its own coarse age.
       h = direction(client_flow(7, 16'd49700), 7, 32'h0000_8000);
       g = direction(client_flow(7, 16'd49702), 7, 32'h0000_9000);
+      k = direction(flow_at(107), 7, 32'h0000_A000);
       open(h);
       tags.push_back(last_tag);
       reasons.push_back(REASON_SCREENED);
       open(g);
       tags.push_back(last_tag);
       reasons.push_back(REASON_SCREENED);
+      open(k);
+      tags.push_back(last_tag);
+      reasons.push_back(REASON_SCREENED);
       check_all(tags, reasons, "64-tick timeout, syn");
+
+      // The flow context restarts its tick count 8 cycles after the last beat of the TICK write, and
+      // its coarse ages step in the last cycle of every 64th tick. The entry of e is written in such a
+      // cycle, 8 cycles after its syn, and its segment comes half a tick before 128 ticks have passed,
+      // when its stamp matches again and only the coarse age shows it expired.
+      step = tick_written + 8 + 63 * 1024;
+      while (step < cycle + 1024)
+        step += 64 * 1024;
+      e = direction(flow_at(245), 7, 32'h0000_B000);
+      aim(syn_frame(e, 0), e.port, step - 8, "syn written at a step of the coarse age");
+      e.sequence_number += 1;
+      aim(tcp_frame(e.flow, e.sequence_number, PSH | ACK, notification(), plain()), e.port, step + 128 * 1024 - 512,
+          "segment half a tick before 128 ticks");
+
       for (int round = 0; round < 3; round++) begin
-        wait_cycles(50 * 1024);
+        idle(50 * 1024);
         segment(h, notification());
         tags.push_back(last_tag);
         reasons.push_back(REASON_SCREENED);
         segment(g, notification());
         tags.push_back(last_tag);
         reasons.push_back(REASON_SCREENED);
+        segment(k, notification());
+        tags.push_back(last_tag);
+        reasons.push_back(REASON_SCREENED);
         check_all(tags, reasons, $sformatf("64-tick timeout, 50 ticks idle, round %0d", round));
       end
-      wait_cycles(70 * 1024);
+      idle(70 * 1024);
       segment(h, notification());
       tags.push_back(last_tag);
       reasons.push_back(REASON_TCP_UNKNOWN);
       check_all(tags, reasons, "64-tick timeout, 70 ticks idle");
+      if (aimed.size() != 0 || aimed_tags.size() != 2)
+        fail("test setup: the frames of e were not sent");
+      else begin
+        if (frame_end[aimed_tags[0]] != step - 8)
+          fail("test setup: the syn of e missed the step of the coarse age");
+        expect_reason(aimed_tags[0], REASON_SCREENED, "syn written at a step of the coarse age");
+        expect_reason(aimed_tags[1], REASON_TCP_UNKNOWN, "segment half a tick before 128 ticks");
+      end
 
       // entries stay expired past the wrap of their 7-bit stamp at 128 ticks
       configure('{command(OP_WRITE, REG_TIMEOUT, 32'h0004_0302)});
@@ -1970,11 +2138,16 @@ package fw_bench_pkg;
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01A1, 16'h0100, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons, "session to wrap");
       f.sequence_number = 32'h0000_7000;
       open(f);
+      m = direction(flow_at(13), 6, 32'h0000_C000);
+      open(m);
       check_all(tags, reasons, "before the wrap");
       wait_cycles(128 * 1024 + 300);
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01A0, 16'h0001, TYPE_RESPONSE, REASON_UNMATCHED_RESPONSE, tags, reasons, "response 128 ticks on");
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01A1, 16'h0001, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons, "restart 128 ticks on");
       segment(f, notification());
+      tags.push_back(last_tag);
+      reasons.push_back(REASON_TCP_UNKNOWN);
+      segment(m, notification());
       tags.push_back(last_tag);
       reasons.push_back(REASON_TCP_UNKNOWN);
       check_all(tags, reasons, "128 ticks on");
@@ -2190,6 +2363,7 @@ package fw_bench_pkg;
       frame_case(tcp_frame(other, 32'h1, PSH | ACK, notification(), plain()), 1, REASON_NOT_SCREENED, tags, reasons, "tcp outside the range");
       frame_case(other_frame(16'h86DD, 90), 1, REASON_NOT_SCREENED, tags, reasons, "ipv6");
       frame_case(other_frame(16'h0806, 60), 1, REASON_NOT_SCREENED, tags, reasons, "arp");
+      frame_case(other_frame(16'h0806, 131200), 1, REASON_NOT_SCREENED, tags, reasons, "arp longer than 16,383 beats");
       frame = ethernet(16'h0800, 0, 1'b0);
       append(frame, ipv4(flow, 8'd1, notification(12), plain()));
       frame_case(frame, 1, REASON_NOT_SCREENED, tags, reasons, "icmp");
@@ -2300,8 +2474,12 @@ package fw_bench_pkg;
         drain();
       end
 
-      // counters after idling, then under traffic
+      // counters after idling, then under traffic, the first counts from one-beat frames of each
+      // port whose verdicts come in consecutive cycles
       load_base_rules();
+      for (int port = 0; port < 8; port++)
+        for (int i = 0; i < 3; i++)
+          send(slice(other_frame(16'h0806, 14), 0, 8), port, "one-beat frame");
       counter_traffic();
       drain();
       wait_cycles(32);
