@@ -63,7 +63,7 @@ $(FLOW_DIR)/10_cts.digest: $(FLOW_DIR)/9_place_repair.digest FORCE
 	$(call refresh,$< flow/cts.tcl $(mode_sdc))
 
 $(FLOW_DIR)/11_cts_repair.digest: $(FLOW_DIR)/10_cts.digest FORCE
-	$(call refresh,$< flow/repair.tcl flow/cts_repair.tcl)
+	$(call refresh,$< flow/repair.tcl flow/cts_repair.tcl flow/test_hold.tcl $(mode_sdc))
 
 $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
 	$(call refresh,$< flow/global_route.tcl)
@@ -109,8 +109,11 @@ $(FLOW_DIR)/9_place_repair.odb: $(FLOW_DIR)/9_place_repair.digest $(FLOW_DIR)/8_
 $(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/10_cts.digest $(FLOW_DIR)/9_place_repair.odb
 	$(call openroad,cts)
 
+# Hold in the test modes is repaired after the functional repair, a mode to a session.
 $(FLOW_DIR)/11_cts_repair.odb: $(FLOW_DIR)/11_cts_repair.digest $(FLOW_DIR)/10_cts.odb
 	$(call openroad,cts_repair)
+	MODE=shift $(call openroad,test_hold,test_hold_shift)
+	MODE=mbist $(call openroad,test_hold,test_hold_mbist)
 
 $(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/12_global_route.digest $(FLOW_DIR)/11_cts_repair.odb
 	$(call openroad,global_route)

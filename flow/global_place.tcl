@@ -11,6 +11,29 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.3
 
+# channel middles
+# The placer spilled spine logic into the channels between facing SRAMs, and every wire of it
+# then crossed a channel mouth, where global routing overflowed. Soft blockages keep the middle
+# of each channel free in global placement, and leave 20 um along each SRAM's pin edge.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_band [expr {20 * $dbu}]
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram} {
+    lappend macros [$inst getBBox]
+  }
+}
+foreach lower $macros {
+  foreach upper $macros {
+    set channel [expr {[$upper yMin] - [$lower yMax]}]
+    if {[$upper xMin] != [$lower xMin] || $channel <= 2 * $pin_band || $channel > 150 * $dbu} continue
+    set blockage [odb::dbBlockage_create $block [$lower xMin] [expr {[$lower yMax] + $pin_band}] \
+      [$lower xMax] [expr {[$upper yMin] - $pin_band}]]
+    $blockage setSoft
+  }
+}
+
 global_placement -timing_driven -routability_driven -density 0.60
 
 write_db $flow_dir/6_global_place.odb
