@@ -49,6 +49,8 @@ module fw_stats
     logic [31:0] selected_next;
     logic [31:0] selected;
     logic [31:0] total;
+    logic [16:0] low_total;
+    logic [15:0] high_next;
 
     if (kind == 0) begin : g_kept
       always_comb increment = {11'd0, ~verdict_drop};
@@ -73,8 +75,12 @@ module fw_stats
     end
 
     // One adder serves the eight ports. Its operand is read a cycle ahead, from the verdict's
-    // port, and a count written in that cycle is taken from the adder instead.
-    assign total = selected + {20'd0, amount};
+    // port, and a count written in that cycle is taken from the adder instead. The upper half's
+    // increment is formed beside the lower half's sum and chosen by its carry, which halves the
+    // carry chain.
+    assign low_total = {1'b0, selected[15:0]} + {5'd0, amount};
+    assign high_next = selected[31:16] + 16'd1;
+    assign total = {low_total[16] ? high_next : selected[31:16], low_total[15:0]};
 
     always_comb begin
       selected_next = '0;
