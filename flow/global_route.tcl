@@ -7,12 +7,13 @@ read_sdc constraints/current_fw_func.sdc
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # routing layers
-# Metal2 and Metal3 keep room for pin access, which speeds detailed routing. With 0.65 on
-# Metal2 and 0.5 on Metal3 the overflow did not clear.
+# Metal2 and Metal3 keep room for pin access, which speeds detailed routing. The grown RTL has
+# a quarter more wire than run f1's, and with 0.45, 0.35 and 0.1 its overflow at the SRAM
+# column edges did not clear in 100 iterations.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
-set_global_routing_layer_adjustment Metal2 0.45
-set_global_routing_layer_adjustment Metal3 0.35
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.1
+set_global_routing_layer_adjustment Metal2 0.35
+set_global_routing_layer_adjustment Metal3 0.25
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
 
 # global route
 # Congestion stops the flow here (GRT-0116), before detailed routing.
