@@ -97,6 +97,36 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - 54,975 synthesized, 42,510 without buffers
      - 3,554,000
+   * - g1
+     - 268e122
+     - global-route probes of p3's placement, no tree
+     - not timed
+     - not timed
+     - not timed
+     - 41 to 595 (Metal5 mostly)
+     - not run
+     - 44,679 placed
+     - 3,554,000
+   * - f3
+     - a009400
+     - global route after the tree, stopped with overflow
+     - +0.053 after the tree, chains removed by hand
+     - 0
+     - +0.042 (func)
+     - not cleared
+     - not run
+     - 56,039 placed
+     - 3,554,000
+   * - f4
+     - ef48c05
+     - global route after the tree, stopped; cleared by lower adjustments in a probe
+     - -0.501 after the tree
+     - -23.3
+     - -0.119 (func)
+     - 0 at 0.35, 0.25, 0.05
+     - not run
+     - 56,861 placed
+     - 3,554,000
 
 Records
 -------
@@ -106,3 +136,4 @@ Records
 * :doc:`f1_first_route`
 * :doc:`p3_placed_timing_met`
 * :doc:`f2_stopped_in_global_route`
+* :doc:`g1_global_route_probes`
