@@ -69,3 +69,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "Scan flip-flops and chains are inserted after the floorplan. The RTL declares the scan ports and ties scan_out low, and the layout drives it from the chains."
+
+# DRC
+# The extra rules are left out, as a release of over 10,000 cells leaves them out.
+[decks]
+extra_rules = false
