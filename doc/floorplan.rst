@@ -186,6 +186,15 @@ another clock tree an ``sg13g2_dllrq_1`` lockup latch, open while the launching
 clock is low, holds the bit for half a cycle. No chain ends on the first stage
 of a synchronizer.
 
+Placement
+---------
+
+Global placement aims at a cell density of 0.60. During it, a soft placement
+blockage covers each channel except 20 um along either SRAM's pin edge, so
+that the channels hold the cells that serve the SRAM pins and the spine keeps
+its own logic. Left open, the channels took 1,800 to 2,500 cells of spine logic
+each, and global routing overflowed at their mouths (run record g1).
+
 Timing repair
 -------------
 
@@ -193,7 +202,10 @@ After detailed placement the nets are repaired for slew, capacitance and
 fanout, and setup is repaired at the slow corner under the functional
 constraints, with ``scan_en`` and ``test_mode`` held by their case analysis.
 Left free, their test budgets would count as crossings into ``clk_fw`` that no
-mode has. The cells are then legalized again.
+mode has. The repair can string small ``rebuffer`` cells in series on a side
+path and then fail on it, so every such cell in series with another is taken
+out and the paths are sized again without new buffers. The cells are then
+legalized again.
 
 Clock tree
 ----------
@@ -216,9 +228,18 @@ behind a clock gate, and the nearest six are tried in turn.
 ``reports/11_sram_clocks.rpt`` lists the branch and the lead of each SRAM.
 
 After the tree the port budgets are set again from the mean clock arrival.
-Setup is repaired first, then hold at both corners with a margin of 0.05 ns.
-Hold repair leaves ``scan_en`` and ``test_mode`` free, so that the shift paths
-are repaired too.
+Setup is repaired first, with the rebuffer chains taken out as after
+placement, then hold at both corners with a margin of 0.05 ns. Hold repair
+leaves ``scan_en`` and ``test_mode`` free, so that the shift paths are
+repaired too. Hold is then repaired again under the shift constraints and the
+memory BIST constraints, each in a session of its own, since in shift mode
+``tck`` clocks every register and the TAP's branch meets the trees behind the
+clock muxes.
+
+A builder can hang more than eight leaf buffers on the root of a small tree,
+which it did on ``tck``. Any clock net with more than eight loads is therefore
+split after the tree is built, its loads grouped by place into eights behind a
+buffer each.
 
 Routing
 -------
@@ -238,11 +259,15 @@ routing follows. No decap cells are used, since they break M1.b.
    * - Layer
      - Share
    * - Metal2
-     - 45 %
-   * - Metal3
      - 35 %
+   * - Metal3
+     - 25 %
    * - Metal4 to TopMetal1
-     - 10 %
+     - 5 %
+
+Run f1 routed with 45 %, 35 % and 10 %. The RTL has since grown by about a
+quarter of its wire, and with those shares its overflow at the SRAM column
+edges no longer cleared (run record g1).
 
 The final database and its DEF are streamed to GDS by KLayout with the
 platform's layer map, the standard cell GDS and the SRAM's GDS.
