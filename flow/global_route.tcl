@@ -13,7 +13,10 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2 0.35
 set_global_routing_layer_adjustment Metal3 0.25
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.05
+set_global_routing_layer_adjustment Metal4-Metal5 0.05
+# Over an SRAM TopMetal1 is the only upright layer, and its wires need 3.28 um from one to the
+# next on tracks 2.28 um apart, so only every other track can be used.
+set_global_routing_layer_adjustment TopMetal1 0.5
 
 # global route
 # Congestion stops the flow here (GRT-0116), before detailed routing.
