@@ -244,3 +244,5 @@ The locked limits fix the power workload at ``+test=peak`` and its window. The m
 The solver's current file gives nodes and currents but no widths. A wire element takes the width across its direction of the widest shape of the net (wire, via metal or cell pin) that holds both of its nodes, or else its middle. The solver moves the nodes of a via onto nearby nodes, so a via row counts toward the nearest via of its layers within 10 um, and the current of a via is shared equally by its cuts. The solver also joins the shapes of one cell pin without resistance, so part of a rail's current can pass through the narrow stub of a pin. Such elements are judged like any other.
 
 A check fails when a report, file, net or figure that it reads is missing, or when it meets a line that it does not understand.
+
+The constraints set no transition limit on clock paths (``set_max_transition -clock_path``), so the project has no clock-slew script of its own. The sign-off holds the slew at every register and macro clock pin to 150 ps at the typical corner.
