@@ -5,7 +5,7 @@ signoff_out := build/signoff/$(notdir $(signoff_flow))
 msgrate_out := $(signoff_out)-msgrate
 checks_out := $(signoff_out)-checks
 
-# layout stages, in order (an ECO stage goes after gds)
+# layout stages up to the stream, the repair after routing among them
 signoff_stages := gds
 
 # checks, each run to the end whatever the others gave
