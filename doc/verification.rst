@@ -158,12 +158,12 @@ The SRAM rule that ``A_MEN`` and ``A_BIST_MEN`` are low one cycle on each side o
 Failing cases
 -------------
 
-Every run passes on the RTL of commit 268e122. Three cases failed on earlier RTL and stay in: ``+test=session`` at 128 ticks (connection entries came back to life after their 7-bit stamp wrapped), ``tcp_denied_then_syn_backtoback`` and ``tcp_syn_relocates_denied_connection`` (a 60-byte SYN close behind a denied segment left the blocked bit wrong). The flow context was fixed for all three.
+Every run passes on the RTL of commit 268e122, and again on that of commit 82ee3cb (the statistics adder's carry select). Three cases failed on earlier RTL and stay in: ``+test=session`` at 128 ticks (connection entries came back to life after their 7-bit stamp wrapped), ``tcp_denied_then_syn_backtoback`` and ``tcp_syn_relocates_denied_connection`` (a 60-byte SYN close behind a denied segment left the blocked bit wrong). The flow context was fixed for all three.
 
 Mutants
 -------
 
-With this revision of the bench, on the RTL of commit 268e122, the mutant check catches 27 of 30 in the general draw (26 are needed) and 19 of 20 in the control draw (14 are needed). The survivors of the earlier bench in the flow context's entry ages and occupancy are caught by ``tcp_relocation_targets`` in ``+test=tcp`` and by the directions at indices 107, 245 and 13 in ``+test=session``. Each mutant there changes one index only, which is why the cases name their indices.
+With this revision of the bench, on the RTL of commit 268e122 and again at commit f72208d (CI in a fresh clone), the mutant check catches 27 of 30 in the general draw (26 are needed) and 19 of 20 in the control draw (14 are needed). The survivors of the earlier bench in the flow context's entry ages and occupancy are caught by ``tcp_relocation_targets`` in ``+test=tcp`` and by the directions at indices 107, 245 and 13 in ``+test=session``. Each mutant there changes one index only, which is why the cases name their indices.
 
 The SYN at index 245 is timed from the write of ``TICK``, which restarts the flow context's tick count 8 cycles after the last beat of its frame, and the entry is written 8 cycles after the SYN's last beat. These delays are the RTL's and not the specification's, so on a design with other delays the case still passes but its write no longer meets the step of the coarse age. The bench fails the run as a test error if the SYN's last beat is not accepted in the planned cycle.
 
@@ -192,7 +192,7 @@ The gatesim check runs every run on the synthesized netlist and on the netlist w
 Coverage
 --------
 
-With this revision of the bench, on the RTL of commit 268e122, the twelve runs reach 99.9 % of the lines (1,843 of 1,845) and 99.3 % of the branches (604 of 608) in the coverage check. The points not reached are the fail flag of the SRAM BIST compare, the test-mode reset bypass of ``fw_rst_sync`` and the TAP's return from Exit2 to Shift, all of which are listed below.
+With this revision of the bench, on the RTL of commit 268e122 and again at commit f72208d, the twelve runs reach 99.9 % of the lines (1,843 of 1,845) and 99.3 % of the branches (604 of 608) in the coverage check. The points not reached are the fail flag of the SRAM BIST compare, the test-mode reset bypass of ``fw_rst_sync`` and the TAP's return from Exit2 to Shift, all of which are listed below.
 
 Running
 -------
