@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $flow_dir/13_detail_route.odb
+read_db $flow_dir/eco_routed/final.odb
 source $platform/setRC.tcl
 
 # sign-off parasitics
