@@ -1,11 +1,18 @@
 source flow/setup.tcl
-read_db $flow_dir/eco_routed/final.odb
+
+# rounds
+# Each round reads the routed database of the one before it, with sign-off's parasitics.
+set round $::env(ECO_ROUND)
+set stage [expr {13 + $round}]
+set previous [expr {$round == 1 ? "13_route_drc" : "[expr {$stage - 1}]_route_drc"}]
+set eco_input $flow_dir/eco_input_$round
+read_db $eco_input/final.odb
 source $platform/setRC.tcl
 
 # sign-off parasitics
 # They are read before the constraints, since the port budgets count from the clock arrivals
 # that the SDC measures when it is read.
-set parasitics $flow_dir/eco_routed/signoff/parasitics
+set parasitics $eco_input/signoff/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
@@ -28,7 +35,7 @@ proc report_figures {label} {
   }
   puts "eco $label tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]\
     hold_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]]"
-  set report $::reports/14_eco_checks_$label.rpt
+  set report $::reports/${::stage}_eco_checks_$label.rpt
   report_check_types -violators -max_slew -max_capacitance -max_fanout > $report
   set counts {}
   set in [open $report]
@@ -185,7 +192,7 @@ est::set_parasitics_src placement
 set dbu [$block getDbUnitsPerMicron]
 set driver_buffers 0
 for {set round 0} {$round < 6} {incr round} {
-  set drivers [overloaded_drivers $reports/14_eco_drivers.rpt]
+  set drivers [overloaded_drivers $reports/${stage}_eco_drivers.rpt]
   puts "eco drivers round $round [llength $drivers]"
   if {![llength $drivers]} break
   foreach driver $drivers {
@@ -246,6 +253,58 @@ foreach net [$block getNets] {
 # clock gates
 balance_clock_gates 0.25
 report_figures gates
+
+# port buffers
+# Every port that switches meets a buffer of its own. The flow's buffering skipped the ports
+# that scan added, those under case analysis and a few outputs.
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu + 2}]
+set core_right [expr {double([$core xMax]) / $dbu - 2}]
+set core_bottom [expr {double([$core yMin]) / $dbu + 2}]
+set core_top [expr {double([$core yMax]) / $dbu - 2}]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [[[$iterm getInst] getMaster] getName]
+  }
+  if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} continue
+  set box [$bterm getBBox]
+  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+  set location [list [expr {min(max($x, $core_left), $core_right)}] [expr {min(max($y, $core_bottom), $core_top)}]]
+  if {[$bterm getIoType] eq "OUTPUT"} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} continue
+  }
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers -location $location
+  incr port_buffers
+}
+puts "eco port buffers $port_buffers"
+
+# latch clocks
+# A lockup latch hangs on whatever clock net was nearest when the chains were stitched, which
+# can be a trunk far from its driver. A buffer beside the latch sharpens its clock edge.
+set latch_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set pin [get_pins [$inst getName]/GATE_N]
+  if {[get_property $pin slew_max] < 0.2} continue
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name eco_latch_clock_$latch_buffers \
+    -net_name eco_latch_clock_net_$latch_buffers -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+  incr latch_buffers
+}
+puts "eco latch clock buffers $latch_buffers"
+report_figures ports
 
 # slew, capacitance and fanout
 # The margins cover the nets that the repair changes, whose wires are estimated.
@@ -326,7 +385,7 @@ dict for {name pins} [net_pins] {
 # nets with router markers
 # The router can leave a net that crosses an SRAM with a wrong-way Metal5 jog across the
 # SRAM's supply straps. Every signal net named in its markers is routed again.
-set markers [open $reports/13_route_drc.rpt]
+set markers [open $reports/$previous.rpt]
 while {[gets $markers line] >= 0} {
   foreach {found name} [regexp -all -inline {net:(\S+)} $line] {
     set net [$block findNet $name]
@@ -349,28 +408,28 @@ foreach name [dict keys $changed] {
 }
 puts "eco nets routed again $destroyed"
 
-global_route -end_incremental -congestion_report_file $reports/14_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
 
 # detailed route
 # Each route stops after 8 iterations. Changed nets that cross an SRAM leave about 200 markers
 # there (shorts with its Metal4 pins and Metal5 straps), which later iterations, at 3 minutes
 # each, did not lower.
-detailed_route -output_drc $reports/14_route_drc.rpt -droute_end_iter 8 -verbose 1
-write_db $flow_dir/14_eco_routed.odb
+detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
+write_db $flow_dir/${stage}_eco_routed.odb
 
 # antennas left by routing
 set rounds 0
 while {[set antenna_nets [check_antennas]] && $rounds < 2} {
   puts "eco antenna round $rounds nets $antenna_nets"
   repair_antennas
-  detailed_route -output_drc $reports/14_route_drc.rpt -droute_end_iter 8 -verbose 1
+  detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
   incr rounds
 }
-check_antennas -report_file $reports/14_antennas.rpt
+check_antennas -report_file $reports/${stage}_antennas.rpt
 
 # fill
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 
-write_db $flow_dir/14_eco.odb
+write_db $flow_dir/${stage}_eco.odb

@@ -1,5 +1,10 @@
 source flow/setup.tcl
-read_db $flow_dir/13_detail_route.odb
+set round $::env(ECO_ROUND)
+if {$round == 1} {
+  read_db $flow_dir/13_detail_route.odb
+} else {
+  read_db $flow_dir/[expr {12 + $round}]_eco.odb
+}
 
 # net names shared with an instance
 # The clock tree stage named the nets of its split buffers after the buffers. In the extracted
@@ -14,4 +19,4 @@ foreach net [$block getNets] {
 }
 puts "eco_prepare: $renamed nets renamed"
 
-write_db $flow_dir/eco_routed/final.odb
+write_db $flow_dir/eco_input_$round/final.odb
