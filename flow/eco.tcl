@@ -284,7 +284,7 @@ foreach bterm [$block getBTerms] {
     }
     if {$driver eq ""} continue
   }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [string map {[ \[ ] \]} [$net getName]]] \
     -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers -location $location
   incr port_buffers
 }
