@@ -127,6 +127,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - 56,861 placed
      - 3,554,000
+   * - r1
+     - b3f252a
+     - GDS and full sign-off, one repair round after routing
+     - -0.653 (BIST compare)
+     - -8.8
+     - -0.046 (shift, fast)
+     - 0
+     - 0 DRC, 0 router markers
+     - 58,509 placed, 12 SRAMs
+     - 3,545,085
 
 Records
 -------
@@ -137,3 +147,5 @@ Records
 * :doc:`p3_placed_timing_met`
 * :doc:`f2_stopped_in_global_route`
 * :doc:`g1_global_route_probes`
+* :doc:`e1_eco_trial`
+* :doc:`r1_first_signoff`
