@@ -146,6 +146,9 @@ Figures
    * - ``peak_from_ns``, ``peak_to_ns``
      -
      - In ``+test=peak``, the times after the first 16 frames of steady traffic and at its last beat, for the power window
+   * - ``msgrate_from_ns``, ``msgrate_to_ns``
+     -
+     - In ``+test=msgrate``, the beats that complete the first packed message of the first packed frame and the last packed message of the last, for the second power window
    * - ``connections_admitted``
      - at least 224
      - In ``+test=tcp``, SYNs of the 256 random 5-tuples kept with ``SCREENED``
@@ -239,7 +242,7 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
      - The scan flush of ``make scan-flush`` on the netlist written from ``final.odb``
      - ``signoff-scan-flush-fails`` runs the broken chains of ``make scan-flush-fails`` on that netlist
 
-The locked limits fix the power workload at ``+test=peak`` and its window. The msgrate run reads a copy of them made at run time, which names ``test=msgrate`` and no window, so its power is the mean over the whole run with the fill and the set-up. It runs only power and ir and is no sign-off.
+The locked limits fix the power workload at ``+test=peak`` and its window. The msgrate run reads a copy of them made at run time, which names ``test=msgrate`` and the window between ``msgrate_from_ns`` and ``msgrate_to_ns``. Its power is therefore the mean over the packed minimum messages, without the fill and the set-up. The target fails if the copy does not name the msgrate run and its window. It runs only power and ir and is no sign-off.
 
 The solver's current file gives nodes and currents but no widths. A wire element takes the width across its direction of the widest shape of the net (wire, via metal or cell pin) that holds both of its nodes, or else its middle. The solver moves the nodes of a via onto nearby nodes, so a via row counts toward the nearest via of its layers within 10 um, and the current of a via is shared equally by its cuts. The solver also joins the shapes of one cell pin without resistance, so part of a rail's current can pass through the narrow stub of a pin. Such elements are judged like any other.
 

@@ -33,14 +33,18 @@ signoff-record:
 
 # power and drop on the msgrate run
 # The locked limits fix the workload at the peak run and its window. This run reads a copy of them
-# with the msgrate run instead, over the whole run, and is no sign-off.
+# with the msgrate run and its window of packed messages instead, and is no sign-off.
 signoff-msgrate:
 	mkdir -p $(dir $(msgrate_out))
-	sed -e 's/^workload = "test=peak"$$/workload = "test=msgrate"/' -e '/^from_ns = /d' -e '/^to_ns = /d' \
+	sed -e 's/^workload = "test=peak"$$/workload = "test=msgrate"/' \
+		-e 's/^from_ns = "peak_from_ns"$$/from_ns = "msgrate_from_ns"/' \
+		-e 's/^to_ns = "peak_to_ns"$$/to_ns = "msgrate_to_ns"/' \
 		signoff/current_fw.limits.toml > $(msgrate_out).limits.toml
 	sed -e 's|^include = .*|include = "$(msgrate_out).limits.toml"\nname = "current_fw-msgrate"|' \
 		signoff/current_fw.toml > $(msgrate_out).toml
 	grep -q '^workload = "test=msgrate"$$' $(msgrate_out).limits.toml
+	grep -q '^from_ns = "msgrate_from_ns"$$' $(msgrate_out).limits.toml
+	grep -q '^to_ns = "msgrate_to_ns"$$' $(msgrate_out).limits.toml
 	! grep -q '^[a-z_]* = ".*peak' $(msgrate_out).limits.toml
 	grep -q '^include = "$(msgrate_out).limits.toml"$$' $(msgrate_out).toml
 	signoff run $(msgrate_out).toml --only power,ir -D flow=$(signoff_flow) --out $(msgrate_out) -j $(THREADS)

@@ -1037,6 +1037,10 @@ package fw_bench_pkg;
       longint window_beats;
       int first_beat;
       int last_beat;
+      longint from_beat;
+      longint to_beat;
+      realtime from_ns;
+      realtime to_ns;
       start_up();
       load_base_rules();
       forward = direction(client_flow(1, 16'd50000), 1, 32'hFFFF_F000);
@@ -1079,6 +1083,16 @@ package fw_bench_pkg;
         segment(forward, payload, PSH | ACK, 0, "odd spacing segment");
         datagram(flow, 1, payload, 0, "odd spacing datagram");
       end
+
+      // steady part, first to last packed message
+      from_beat = longint'(frames[0].tag) * 4096 + (frames[0].header + frames[0].size - 1) / 8;
+      to_beat = longint'(frames[$].tag) * 4096 + (frames[$].header + frames[$].size * frames[$].count - 1) / 8;
+      while (!beat_cycle.exists(from_beat) && (stimulus.size() != 0 || presented.valid))
+        @(negedge pins.clk_fw);
+      from_ns = $realtime;
+      while (!beat_cycle.exists(to_beat) && (stimulus.size() != 0 || presented.valid))
+        @(negedge pins.clk_fw);
+      to_ns = $realtime;
       drain();
       record_beats = 1'b0;
 
@@ -1105,6 +1119,8 @@ package fw_bench_pkg;
       else begin
         $display("FIGURE clocks_per_message %0.3f", real'(span) / real'(intervals));
         $display("FIGURE clocks_per_beat %0.3f", real'(window_cycles) / real'(window_beats));
+        $display("FIGURE msgrate_from_ns %0d", longint'(from_ns));
+        $display("FIGURE msgrate_to_ns %0d", longint'(to_ns));
       end
 
       // cases of the lookup-pipeline model
