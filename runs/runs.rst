@@ -137,6 +137,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 router markers
      - 58,509 placed, 12 SRAMs
      - 3,545,085
+   * - r2
+     - 956134d
+     - GDS and full sign-off, two repair rounds after routing
+     - -0.330 (BIST compare)
+     - -1.1
+     - -0.010 (shift, fast)
+     - 0
+     - 0 DRC, 0 router markers
+     - 59,081 placed, 12 SRAMs
+     - 3,545,085
 
 Records
 -------
@@ -149,3 +159,4 @@ Records
 * :doc:`g1_global_route_probes`
 * :doc:`e1_eco_trial`
 * :doc:`r1_first_signoff`
+* :doc:`r2_second_repair_round`

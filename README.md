@@ -2,39 +2,45 @@
 
 Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ethernet switch. It screens every frame of the switch's eight 1 Gb/s automotive ports before the shared packet buffer commits it, and gives a keep or drop verdict for each frame within 16 clocks of its last beat. Frames pass through on a 64-bit AXI4-Stream. The block tracks TCP connections, parses SOME/IP headers across segments, and checks each message against a policy table, per-client session order and a table of pending requests. It is one flat block, `current_fw`, on IHP SG13G2 at 133 MHz, with twelve 256x64 SRAMs, full scan and a memory BIST reached through its own TAP. The packet buffer's 160-bit write bus crosses it on its own clock.
 
-![Placed and routed block, run f1](runs/layout.png)
+![Routed block, run r2](runs/layout.png)
 
-The picture shows run f1, coloured by cell density: the twelve SRAMs in two columns of facing pairs, the spine of standard cells between them, and the north and south bands.
+The picture shows run r2, coloured by cell density, with the clock wiring: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands.
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and the commit the run was made from. The design is not signed off: `signoff run` has not been run in full, and the items below that miss are open.
+Each figure names its run (records in `runs/`) and the commit it was made from. The layout is at GDS and has a complete sign-off report in all three modes (func, mbist, shift) at the slow, typical and fast corners. It is not signed off: `signoff run` ends FAIL on the items below that miss, each listed in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | -2.476 ns (177 endpoints), sign-off extraction, older RTL | f1, a1e7354 |
-| clk_fw setup, slow corner, placed | within 5% of the period (-0.375 ns) | +0.06 ns after placement repair, ideal clocks | p3, 268e122 RTL with the constraints of e17f030 |
-| Hold, routed | 0 | -0.71 ns (slow), -0.29 ns (fast) | f1, a1e7354 |
-| Standard cells | about 31,000, at most 62,000 | 42,510 without buffers (54,975 with them); 35,346 at the first synthesis | p3, 268e122; p1, c8fd5b4 |
-| Die | 1.4:1 at 50% utilization | 2,263.68 x 1,632.96 um, 49.9% | p3, 268e122 |
-| Verdict latency | 16 clocks | 15 in every bench run | bench, 268e122 |
-| Message rate | 2 clocks a message | 2.000 | bench msgrate, 268e122 |
-| Beat rate | 1 clock a beat | 1.000 | bench msgrate, 268e122 |
-| Connections admitted of 256 | at least 224 | 242 | bench tcp, 268e122 |
-| Routing | no violation | 2 Metal5 shorts, 20 antenna nets | f1, a1e7354 |
-| Static IR drop | 2% at 1.25 times peak | not run | |
-| Current density | 70% of DC limits at 1.25 times peak | not run | |
+| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | -0.330 ns, 16 BIST compare endpoints, TNS -1.11 ns | r2, RTL 82ee3cb, flow 956134d |
+| Hold, every mode and corner | 0 | -0.010 ns, one endpoint in shift at the fast corner; func +0.067 ns | r2 |
+| Clock pin slew, typical | 150 ps | 291.6 ps at one register, the other 6,704 pins within | r2 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | one SRAM output at 64.87 fF against 64 | r2 |
+| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r2 |
+| Standard cells | about 31,000, at most 62,000 | 42,458 logic cells (54,650 synthesized with buffers, 59,081 placed with tree, repair and port buffers) | r2 |
+| Die | 1.4:1 at 50% utilization | 2,263.20 x 1,629.18 um (3.69 mm2), 50.0% at the floorplan, 58.6% routed | r2 |
+| Power at the peak workload | | 104.0 mW (slow corner); msgrate 96.9 mW | r2 |
+| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.30% (3.27 mV); msgrate scaled to the peak's power 0.33% | r2 |
+| Current density | 70% of DC limits at 1.25 times peak | 0.94 of that bar, Metal1 at a cell pin in a channel; every other layer under 0.1 | r2 |
+| Verdict latency | 16 clocks | 15 in every bench run | bench, e283d55 |
+| Message rate | 2 clocks a message | 2.000 | bench msgrate, e283d55 |
+| Beat rate | 1 clock a beat | 1.000 | bench msgrate, e283d55 |
+| Connections admitted of 256 | at least 224 | 242 | bench tcp, e283d55 |
+| Coverage | 90% of lines and branches | 99.9% and 99.3% | r2 |
+| Mutants | 85% general, 70% control | 90% (27 of 30), 95% (19 of 20) | r2 |
 
 ## State
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL; the reference model and the testbench, whose twelve runs all pass on the RTL; coverage (99.9% of lines, 99.3% of branches) and mutants (27 of 30 general, 19 of 20 control, the four survivors unobservable at the ports, each with its reason in `doc/verification.rst`); the bench on the synthesized and placed netlists (gatesim, 24 of 24, `+test=mbist` among them); equivalence, RTL match, structure and crossings on the placed database; the flow from synthesis through a repair stage after routing to GDS; the own sign-off checks (`make signoff`) and the hand-off views (`make handoff`), each shown failing on a bad input.
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists (gatesim 24 of 24, `+test=mbist` among them); coverage and mutants; equivalence, RTL match, structure and crossings of the final netlist; the flow from synthesis to GDS with two repair rounds after routing; DRC, LVS, routing, antennas, grid, power and IR; the own sign-off checks (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views (`make handoff`): GDS, LEF, netlists, SPEF and Liberty for the slow, typical and fast corners, SDC for each mode, and the peak power.
 
 Open, each listed in `signoff/pending` or below:
 
-- The first full pass of this RTL (`make signoff` in `build/signoff_flow`) is in detailed routing. Its global route had no overflow after lowering the router's held-back shares and keeping spine logic out of the SRAM channels (run record g1). Setup at global route was -0.70 ns, mostly the statistics counters, whose gated clocks arrive 0.9 ns early; the repair stage after routing delays those gates.
-- Routed figures in the table below are still those of run f1 on an older RTL.
+- Setup: 16 BIST compare registers miss by up to 0.33 ns; their expected-data nets cross the die from the BIST controller, and the repair after routing sizes but adds no buffer (run record r2).
+- Hold: one shift-mode path to the TAP's status synchronizer misses by 10 ps at the fast corner.
+- One register clock pin at 292 ps and one SRAM output at 64.87 fF.
 - Back-end stamp wrap: session and pending entries can look live again if records fill every even slot for 128 ticks and starve the sweep.
 - An out-of-window SYN replaces a connection's entry (second review, S3).
+- The repair's first round buffered 537 ports where 17 lacked a buffer (run record r2).
 
 ## Building and testing
 
