@@ -272,6 +272,25 @@ edges no longer cleared (run record g1).
 The final database and its DEF are streamed to GDS by KLayout with the
 platform's layer map, the standard cell GDS and the SRAM's GDS.
 
+Repair after routing
+--------------------
+
+Two repair rounds follow detailed routing, each on the routed database of the
+step before it. A round copies that database with any net that shares an
+instance's name renamed, since the SPEF would map both to one string, and has
+the sign-off extract it. It then reads the slow and fast parasitics and the
+functional constraints, and in turn sizes up the drivers of nets over their
+slew or capacitance limit (or buffers one that has no larger size), puts a
+delay cell in front of each clock gate whose registers are clocked more than
+0.25 ns before the mean, buffers every port that meets logic directly, puts a
+buffer beside any lockup latch whose clock slew exceeds 0.2 ns, repairs slew,
+capacitance and fanout, repairs setup by sizing only, and repairs hold at both
+corners. Unchanged cells are locked while the new ones are legalized, and the
+changed nets, with every net named in the last route's markers, are routed
+again with the global-route stage's shares, followed by antenna repair and
+fill. Setup repair adds no buffer, because buffers added on estimated wires
+formed a chain of 30 cells that missed by 1.6 ns once routed (run record e1).
+
 Flow
 ----
 
@@ -323,6 +342,9 @@ in ``flow/`` that reads the database of the stage before it.
    * - ``detail_route``
      - ``flow/detail_route.tcl``
      - ``13_detail_route.odb``
+   * - ``eco``
+     - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``mk/eco.mk``
+     - ``14_eco.odb``, ``15_eco.odb``
    * - ``final``
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``
