@@ -148,6 +148,8 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 59,081 placed, 12 SRAMs
      - 3,545,085
 
+``runs/signoff.csv`` holds the main sign-off figures of run r2. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), whose verdict was SIGNOFF OPEN: 26 checks passed and slack, clocks and electrical failed only on the items in ``signoff/pending``.
+
 Records
 -------
 

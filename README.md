@@ -8,7 +8,7 @@ The picture shows run r2, coloured by cell density, with the clock wiring: the t
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and the commit it was made from. The layout is at GDS and has a complete sign-off report in all three modes (func, mbist, shift) at the slow, typical and fast corners. It is not signed off: `signoff run` ends FAIL on the items below that miss, each listed in `signoff/pending`.
+Each figure names its run (records in `runs/`) and the commit it was made from. The layout is at GDS and has a complete sign-off report in all three modes (func, mbist, shift) at the slow, typical and fast corners. It is not signed off: `signoff run` ends OPEN, with every miss below listed in `signoff/pending`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
