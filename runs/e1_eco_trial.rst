@@ -110,7 +110,7 @@ Results
 
 The functional hold misses and nearly all the electrical ones are gone. The setup figure in the session (-0.236 ns) did not hold: the worst path after routing, from ``u_front.u_flow_ctx.move_slot`` to ``arrival_total[12]`` (+2.148 ns before), now passes a chain of about 30 ``rebuffer`` cells (sg13g2_buf_1) that the setup repair strung in. The repair added 329 such cells to the 406 the database had. At 0.12 to 0.19 ns a stage the chain alone takes about 4 ns. The session timed the chain before legalisation. With every other cell locked, legalisation spread it over about 50 by 60 um, so its wires probably came out longer than estimated. The sign-off tool's closing notes (section "ihp-sg13g2, at size") describe the same trap. The next trial should keep buffering out of the setup repair (``-sequence`` without buffers, or ``-skip_buffering``), or remove such chains before legalisation, and time the database once more after legalisation.
 
-The shift-mode misses are unchanged, since the stage repairs in the func mode, where scan_in has no hold check and the bus_out ports count from clk_bus. Two scan-enable fanout buffers (``fanout6562``, ``fanout7568``) are over their capacitance limit in the shift mode only, since scan_en is constant in the func mode. These need a repair in a session that reads the shift constraints. The stage leaves the mbist and shift modes to the partial sign-off: one session cannot read a second mode's constraints, since the port budgets' helper refuses a second input delay with a reference pin on the same port, even in a mode made by ``set_mode``. The three slow clock pins sit on a clk_fw branch (``clknet_7_0__leaf_fw_clk_regs``) whose driver lies 330 um away across two SRAMs, which is for the clock tree stage to mend.
+The shift-mode misses are unchanged, since the stage repairs in the func mode, where scan_in has no hold check and the bus_out ports count from clk_bus. Two scan-enable fanout buffers (``fanout6562``, ``fanout7568``) are over their capacitance limit in the shift mode only, since scan_en is constant in the func mode. These need a repair in a session that reads the shift constraints. The stage leaves the mbist and shift modes to the partial sign-off: one session cannot read a second mode's constraints, since the port-budget procedure (at_mean_arrival) refuses a second input delay with a reference pin on the same port, even in a mode made by ``set_mode``. The three slow clock pins sit on a clk_fw branch (``clknet_7_0__leaf_fw_clk_regs``) whose driver lies 330 um away across two SRAMs, which is for the clock tree stage to mend.
 
 Run times
 ---------
