@@ -145,7 +145,7 @@ A frame is screened when it is IPv4 (version 4, IHL of 5 or more) with TCP or UD
    * - More-fragments flag clear and fragment offset zero
      - ``IP_FRAGMENT``
    * - TCP rules (see TCP)
-     - ``TCP_BLOCKED``, ``TCP_UNKNOWN``, ``TCP_AHEAD``, ``TCP_TABLE_FULL``, ``BAD_HEADER``
+     - ``TCP_BLOCKED``, ``TCP_SYN_LIVE``, ``TCP_UNKNOWN``, ``TCP_AHEAD``, ``TCP_TABLE_FULL``, ``BAD_HEADER``
 
 The payload length is the IPv4 total length less the IP and TCP or UDP headers. Bytes after the IPv4 total length (Ethernet padding, such as the padding of a 54-byte pure ACK to 60 bytes) are never payload. The TCP checksum is verified on every screened TCP frame over the pseudo-header, the TCP header and the payload. A failed TCP checksum is found only at the frame's end, after its messages have been looked up. The frame is then dropped with ``CHECKSUM``, its connection context is not changed, and the effects of its allowed messages on the session and pending tables stand. A frame shorter than its IPv4 total length is likewise found only at its end. It is dropped with ``BAD_HEADER``, and the effects of its allowed messages stand. The UDP checksum is not verified.
 
@@ -258,6 +258,8 @@ Pending table
 
 The pending table has two ways of 256 sets. The key of a request or response is (service, method, client, session), and its set is ``client[7:0] XOR session[7:0]``. A live entry is one that is valid and not expired. An expired way counts as empty at every decision. In idle slots the block sweeps the tables and clears expired entries, which changes no verdict.
 
+The sweep takes every even slot that no record uses. It visits the 512 session slots in index order, one a sweep, and each pending set at the sweep of session slot ``set`` and again at that of ``set + 256``. A session or pending entry also counts as expired, at every decision and sweep, when the pass of its table's sweep in which its slot or set was last visited began 64 or more tick boundaries ago. A session pass covers slots 0 to 511, a pending pass sets 0 to 255. Such an entry could otherwise come back to life when its 7-bit stamp wraps after 128 ticks. A pass takes that long only when fewer than one even slot in 64 is free for 64 tick periods or more, for example with back-to-back IP datagrams of 64 KB packed with 16-byte messages at one beat every clock. Traffic at the eight ports' line rate leaves on average at least one even slot in 16 free, so the rule changes no verdict of such traffic.
+
 Expiry
 ~~~~~~
 
@@ -286,11 +288,13 @@ A segment covers the sequence numbers from its sequence number ``seq`` to ``end 
 
    * - Segment
      - Outcome
-   * - SYN
-     - Opens the entry, or replaces an entry with the same signature, with ``expected = seq + 1``, no held bytes and the blocked bit clear. A SYN is not parsed, and a SYN with payload is dropped with ``BAD_HEADER``. Kept with ``SCREENED``.
+   * - SYN with no entry
+     - Opens the entry with ``expected = seq + 1``, no held bytes and the blocked bit clear. A SYN is not parsed, and a SYN with payload is dropped with ``BAD_HEADER``. Kept with ``SCREENED``.
+   * - SYN of a live entry that is not blocked
+     - Never replaces the entry, which stays unchanged. With ``seq + 1 = expected`` (a repeated SYN) kept unparsed with ``NO_NEW_BYTES``; with any other ``seq`` dropped with ``TCP_SYN_LIVE``.
    * - Any other segment with no entry
      - Dropped with ``TCP_UNKNOWN``
-   * - Any other segment of a blocked entry
+   * - Any segment of a blocked entry, a SYN too
      - Dropped with ``TCP_BLOCKED``
    * - RST with ``seq = expected``
      - Frees the entry. Kept with ``SCREENED``.
@@ -301,7 +305,9 @@ A segment covers the sequence numbers from its sequence number ``seq`` to ``end 
    * - ``seq`` at or before ``expected`` and ``end`` after it
      - The bytes before ``expected`` are skipped as already screened and the rest is parsed. Unless the frame is dropped before its end (TCP checksum), ``expected`` becomes ``end``. An accepted FIN keeps the entry, which then ages out. Kept with ``SCREENED`` unless a message is denied.
 
-The outcomes are checked in the table's order, so a blocked entry is tested before the sequence number. A frame that is dropped for a denied message or a bad message has already advanced its entry, and its entry is then blocked. Every later segment of that direction up to the next SYN is dropped with ``TCP_BLOCKED``, including segments that were already inside the block when the blocked bit was set. A dropped segment therefore stays dropped when it is retransmitted. A segment dropped before its lookup never changes its entry.
+The outcomes are checked in the table's order, except that a blocked entry is tested first, before the SYN and the sequence number. A frame that is dropped for a denied message or a bad message has already advanced its entry, and its entry is then blocked. Every later segment of that direction, a SYN too, is dropped with ``TCP_BLOCKED`` until the entry expires, including segments that were already inside the block when the blocked bit was set. A dropped segment therefore stays dropped when it is retransmitted. A segment dropped before its lookup never changes its entry.
+
+A SYN never moves a live entry's ``expected``. Were it to, a later segment that starts below the SYN's sequence number would count as a retransmission and pass unparsed: with ``expected`` at 1,000, a SYN with sequence number 5,000,000 followed by a denied 16-byte message at 1,000 would let that message through. The SYN is therefore dropped with ``TCP_SYN_LIVE``, and the message at 1,000 is parsed and denied. A direction that restarts on the same 5-tuple must wait for its entry to expire or free it with an RST at ``seq = expected``.
 
 Reasons
 -------
@@ -390,6 +396,10 @@ Reasons
      - ``BAD_HEADER``
      - 1
      - Headers inconsistent with the frame, or SYN with payload
+   * - 24
+     - ``TCP_SYN_LIVE``
+     - 1
+     - SYN of a live entry with a sequence number other than ``expected - 1``
 
 A frame is dropped when a check before lookup fails, when its TCP checksum fails, when its connection is blocked while it is inside the block, or when any of its messages is denied. The reason is the first of these that applies, in that order, and among messages the first denied one.
 
@@ -497,7 +507,7 @@ Counters count frames and messages of ports 0 to 7 and wrap at 2^32. A build has
    * - 3
      - Messages denied
    * - 4
-     - Frames dropped before lookup (reasons 16 to 23)
+     - Frames dropped before lookup (reasons 16 to 24)
    * - 5
      - Messages denied by the session or pending table (reasons 11 to 13)
 

@@ -97,3 +97,8 @@ max = 2.0
 [[goal]]
 figure = "bench_clocks_per_beat"
 max = 1.0
+
+# outline at RTL freeze, 1.4:1 at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 3700000
