@@ -8,7 +8,7 @@ export FLOW_DIR
 
 .PHONY: all synth floorplan place pins scan pdn global_place scan_chains detail_place timing \
   place_repair cts global_route detail_route eco final gds picture \
-  check-floorplan check-floorplan-fails FORCE
+  check-floorplan check-floorplan-fails check-bist-compare check-bist-compare-fails FORCE
 
 all: place
 
@@ -188,6 +188,13 @@ check-floorplan: $(FLOW_DIR)/8_detail_place.odb
 
 check-floorplan-fails: $(FLOW_DIR)/8_detail_place.odb
 	FLOW_DIR=$(FLOW_DIR) CHECKED_DB=$< openroad -no_init -exit tests/cases/check_floorplan_fails.tcl
+
+# bist compare check
+check-bist-compare: $(FLOW_DIR)/2_floorplan.odb
+	FLOW_DIR=$(FLOW_DIR) CHECKED_DB=$< openroad -no_init -exit scripts/bist_compare.tcl
+
+check-bist-compare-fails: $(FLOW_DIR)/2_floorplan.odb
+	FLOW_DIR=$(FLOW_DIR) CHECKED_DB=$< openroad -no_init -exit tests/cases/bist_compare_fails.tcl
 
 FORCE:
 

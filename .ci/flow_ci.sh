@@ -21,5 +21,5 @@ if [ $status -ne 0 ]; then
   exit $status
 fi
 
-make check-floorplan check-floorplan-fails
+make check-floorplan check-floorplan-fails check-bist-compare check-bist-compare-fails
 signoff run signoff/current_fw.toml --early $flow/8_detail_place.odb

@@ -243,7 +243,7 @@ Clock to ``A_DOUT`` is 5.15 ns of the 7.5 ns period at the slow corner, so the r
 Fill and memory BIST
 ~~~~~~~~~~~~~~~~~~~~
 
-The BIST controller drives the BIST ports of all SRAMs over one shared bus, with one memory enable per SRAM. Each ``fw_sram`` compares its own registered read data with the expected word and keeps a sticky fail flag. After every release of ``rst_fw_n`` the controller writes zero to every word, one SRAM at a time (12 x 256 = 3,072 writes), so that the fill draws no more current than traffic. Then it raises the ready signal that lets the ingress accept beats.
+The BIST controller drives the BIST ports of all SRAMs over one shared bus, with one memory enable per SRAM. Each ``fw_sram`` compares its own registered read data with the expected word and keeps a sticky fail flag. The expected word is a pair of bits repeated across the word. The controller sends it one cycle after the read, and each ``fw_sram`` registers it beside its macro with its own read, so that no compare path crosses the die within one clock. A BIST read issued at edge *n* is captured in the read-data register at *n* + 2 and sets the fail flag at *n* + 3, as before the expected word was registered locally. After every release of ``rst_fw_n`` the controller writes zero to every word, one SRAM at a time (12 x 256 = 3,072 writes), so that the fill draws no more current than traffic. Then it raises the ready signal that lets the ingress accept beats.
 
 A start request from the TAP reaches the controller as a level through a ``fw_sync``. The controller takes it only when it is not busy, acknowledges it, and clears it at every reset of either side, so that a reset never starts a run. It then asks the ingress to stop at the next frame boundary, waits 64 cycles for the pipelines to drain, stops the sweep and management writes, and keeps ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each side of every ``A_BIST_EN`` change, as the SRAM datasheet requires. Each SRAM in turn gets March C- over the solid and the checkerboard background. The zero fill follows, and the ingress starts again.
 

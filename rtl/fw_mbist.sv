@@ -78,10 +78,7 @@ module fw_mbist
   logic [7:0]            bist_address;
   logic [1:0]            bist_data;
   logic                  bist_clear;
-  logic                  read_issued;
   logic [1:0]            read_pattern;
-  logic                  bist_compare;
-  logic [1:0]            bist_expected;
 
   // start request
   // A request level that is already high when the reset ends is old, and a request during a
@@ -264,18 +261,13 @@ module fw_mbist
     end
   end
 
-  // compare two cycles after each read
+  // expected pair, a cycle behind the read
+  // Each fw_sram registers it beside its macro, so no compare path crosses the die.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      read_issued <= 1'b0;
       read_pattern <= '0;
-      bist_compare <= 1'b0;
-      bist_expected <= '0;
     end else begin
-      read_issued <= bist_read;
       read_pattern <= bist_data;
-      bist_compare <= read_issued;
-      bist_expected <= read_pattern;
     end
   end
 
@@ -285,8 +277,7 @@ module fw_mbist
     bist.read = bist_read;
     bist.address = bist_address;
     bist.data = {32{bist_data}};
-    bist.compare = bist_compare;
-    bist.expected = {32{bist_expected}};
+    bist.expected = read_pattern;
     bist.clear = bist_clear;
   end
 

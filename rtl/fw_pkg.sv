@@ -100,8 +100,7 @@ package fw_pkg;
     logic        read;
     logic [7:0]  address;
     logic [63:0] data;
-    logic        compare;
-    logic [63:0] expected;
+    logic [1:0]  expected;
     logic        clear;
   } bist_bus_t;
 

@@ -18,6 +18,7 @@ module fw_sram
   logic        read_done;
   logic        bist_read_done;
   logic        bist_check;
+  logic [1:0]  bist_expected;
 
   RM_IHPSG13_1P_256x64_c2_bm_bist u_macro (
     .A_CLK       (clk),
@@ -72,13 +73,22 @@ module fw_sram
     end
   end
 
+  // expected pair, taken beside the macro with this sram's own read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bist_expected <= '0;
+    end else if (bist_read_done) begin
+      bist_expected <= bist.expected;
+    end
+  end
+
   // sticky compare for the bist controller
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= 1'b0;
     end else if (bist.clear) begin
       bist_fail <= 1'b0;
-    end else if (bist_check && bist.compare && read_data != bist.expected) begin
+    end else if (bist_check && read_data != {32{bist_expected}}) begin
       bist_fail <= 1'b1;
     end
   end
