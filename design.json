@@ -84,6 +84,7 @@
       "+test=reset_all",
       "+test=tcp",
       "+test=session",
+      "+test=sweep",
       "+test=udp",
       "+test=mgmt",
       "+test=random +seed=1"

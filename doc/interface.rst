@@ -258,7 +258,7 @@ Pending table
 
 The pending table has two ways of 256 sets. The key of a request or response is (service, method, client, session), and its set is ``client[7:0] XOR session[7:0]``. A live entry is one that is valid and not expired. An expired way counts as empty at every decision. In idle slots the block sweeps the tables and clears expired entries, which changes no verdict.
 
-The sweep takes every even slot that no record uses. It visits the 512 session slots in index order, one a sweep, and each pending set at the sweep of session slot ``set`` and again at that of ``set + 256``. A session or pending entry also counts as expired, at every decision and sweep, when the pass of its table's sweep in which its slot or set was last visited began 64 or more tick boundaries ago. A session pass covers slots 0 to 511, a pending pass sets 0 to 255. Such an entry could otherwise come back to life when its 7-bit stamp wraps after 128 ticks. A pass takes that long only when fewer than one even slot in 64 is free for 64 tick periods or more, for example with back-to-back IP datagrams of 64 KB packed with 16-byte messages at one beat every clock. Traffic at the eight ports' line rate leaves on average at least one even slot in 16 free, so the rule changes no verdict of such traffic.
+The sweep takes every even slot that no record uses. It visits the 512 session slots in index order, one a sweep, and each pending set at the sweep of session slot ``set`` and again at that of ``set + 256``. A session or pending entry also counts as expired, at every decision and sweep, when the pass of its table's sweep in which its slot or set was last visited began 64 or more tick boundaries ago. A session pass covers slots 0 to 511, a pending pass sets 0 to 255. Such an entry could otherwise come back to life when its 7-bit stamp wraps after 128 ticks. A pass takes that long only when fewer than one even slot in 64 is free for 64 tick periods or more, for example with back-to-back IP datagrams of 64 KB packed with 16-byte messages at one beat every clock. Traffic at the eight ports' line rate leaves on average at least one even slot in 16 free, so the rule changes no verdict of such traffic. After such a pass, an entry written before the sweep next visits its slot or set also counts as expired, however new, so a response can then be denied as unmatched and a session ID that does not advance can be accepted. The counts restart when the tables are filled after a reset or a memory BIST run.
 
 Expiry
 ~~~~~~

@@ -169,6 +169,8 @@ The session and pending SRAMs are read at odd edges and written at even ones. A 
 
 An even slot that no record uses takes a sweep operation, which reads the next session entry and pending set and writes them back with expired entries cleared. The sweep goes through the same decision stage, so the bypass covers it.
 
+For each table the lookup also counts the ticks since the current and the previous pass of the sweep began, held at 64. A session pass begins when the sweep pointer wraps to 0, a pending pass when its low eight bits do. An operation compares its index with the pointer as it enters, takes the counter of the pass in which its slot or set was last swept (the current pass for an index below the pointer), and carries the result as a stale flag to the decision. There the flag is ORed into the expiry test of the bypass entry and of every way.
+
 A policy write from the management unit goes to the policy SRAM in the cycle *t* + 9 of its command beat, in any cycle, without waiting for a slot. Management commands arrive one a beat, twice the even-slot rate, so a queue for slots would have no bound. The write is still ordered with messages exactly, because the beats of a management frame carry no message header: records of earlier frames have read the policy SRAMs by *t* + 7 of the command beat, and a record of a later frame reads them at *t* + 16 at the earliest. An assertion in the policy table fires if a read and a write ever meet.
 
 Flow context
@@ -213,7 +215,7 @@ A segment's context is written from a write-request register once the parser has
 * A read that comes after a write request was registered compares the candidate index with that register and takes its entry on a match.
 * A segment whose candidates were read before the previous segment's write keeps its selected entry and its candidates' signatures in registers until its parser starts. Every write issued while they are held and whose index matches one of them replaces the held copy.
 
-The parser's write never writes the blocked bit, which is masked with ``A_BM``. Only a SYN, which writes the whole entry, clears it. When the verdict stage drops a tracked frame for a denied or bad message, it sends the frame's flow index to the flow context, which writes the blocked bit alone with a masked write. A frame of that direction between its context read and its end record is marked blocked in the front end. A frame between its end record and its verdict is marked blocked by the verdict stage. A relocation may move an entry that still has a frame inside the block. The flow context then redirects a blocked-bit request for that frame's old index to the entry's new one, so the back end never sees the move.
+The parser's write never writes the blocked bit, which is masked with ``A_BM``. It is cleared only by the whole-entry write of a SYN that opens an entry, at an index that is empty, expired or freed by a relocation. A SYN of a live entry writes nothing. When the verdict stage drops a tracked frame for a denied or bad message, it sends the frame's flow index to the flow context, which writes the blocked bit alone with a masked write. A frame of that direction between its context read and its end record is marked blocked in the front end. A frame between its end record and its verdict is marked blocked by the verdict stage. A relocation may move an entry that still has a frame inside the block. The flow context then redirects a blocked-bit request for that frame's old index to the entry's new one, so the back end never sees the move.
 
 Memories
 --------

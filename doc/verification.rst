@@ -62,13 +62,14 @@ A run ends with ``BENCH PASS`` when no check failed and at least one verdict was
 Reference model
 ---------------
 
-The model processes a frame when its last beat is accepted, at the cycle of that beat, and a management command when its beat is accepted. Counters count at the verdict's frame, and the scoreboard keeps a second set that follows the verdicts actually given, which bounds counter reads. An expiry decision compares the cycles since the entry's last write with the timeout in ticks of ``TICK`` cycles. It is live below ``timeout - 1`` ticks and expired from ``timeout`` ticks, each with 64 cycles of skew, and in between the run fails as a test error. A memory BIST run clears the model's tables when ``s_axis_tready`` rises again, and ``rst_fw_n`` resets the whole model. ``STATS_PER_PORT`` is learnt from the first register read of each run and must lie between 2 and 6.
+The model processes a frame when its last beat is accepted, at the cycle of that beat, and a management command when its beat is accepted. Counters count at the verdict's frame, and the scoreboard keeps a second set that follows the verdicts actually given, which bounds counter reads. An expiry decision compares the cycles since the entry's last write with the timeout in ticks of ``TICK`` cycles. It is live below ``timeout - 1`` ticks and expired from ``timeout`` ticks, each with 64 cycles of skew, and in between the run fails as a test error. The model has no sweep and does not apply the rule on starved sweep passes. A run that keeps records in every even slot for 64 ticks or more therefore looks only at entries that have expired by their own timeout, and writes no entry that it looks at again until the block has been idle for three ticks. A memory BIST run clears the model's tables when ``s_axis_tready`` rises again, and ``rst_fw_n`` resets the whole model. ``STATS_PER_PORT`` is learnt from the first register read of each run and must lie between 2 and 6.
 
 Where the specification leaves a choice open, the model reads it as follows.
 
 * A frame too short to hold the ports of an IPv4 TCP or UDP header is not screened.
 * A frame shorter than its IPv4 total length has its messages looked up as far as its bytes reach and is dropped with ``BAD_HEADER``, ahead of a failed TCP checksum. Its connection context is not changed.
 * A SYN or a RST with a failed TCP checksum leaves the connection entry unchanged.
+* A SYN with payload is dropped with ``BAD_HEADER`` also when its direction has a live entry, unless that entry is blocked. A SYN of a live entry with a sequence number other than ``expected - 1`` is dropped with ``TCP_SYN_LIVE`` whatever its TCP checksum, and a repeated SYN with a failed checksum with ``CHECKSUM``.
 * When a relocation finds several empty candidates of the occupant, it takes the first in candidate order.
 * Messages of a frame dropped for its TCP checksum or for a short frame are counted as allowed or denied by their lookup.
 * A refused register write leaves its data field unchanged, and a refused read returns zero data.
@@ -107,19 +108,22 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - The three resets together inside a frame, then ``trst_n`` at ten points and ``rst_fw_n`` at fourteen points from 195 ns before to 75 ns after the Update-DR of a memory BIST request. A ``trst_n`` before Update-DR or a ``rst_fw_n`` after it must leave no run, and a request 100 ns before ``trst_n`` or three ``tck`` cycles after the release of ``rst_fw_n`` must start one. ``MBIST_STATUS`` must be idle after every trial. Then a request in the middle of the fill must start a run when the fill ends, and one after both resets must start a run.
      - Clocks and resets, Memory BIST, review case R6
    * - ``+test=tcp``
-     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A reconnect with a new ISN. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, its retransmission and its successor, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a SYN of 60 or 54 bytes followed back to back by a segment of its direction at candidate 0, for a new direction and for a blocked entry that holds part of a header, with segments of 9 and 8 beats. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later) and requires the segments behind the SYN to pass. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index until its next SYN. A SYN whose first candidate is that new index must then leave A in place. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75.
+     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A SYN with a new ISN on the blocked connection, which must be dropped with ``TCP_BLOCKED`` like the segment behind it, and a reconnect from another source port, on which the cases up to the FIN run. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, then its retransmission, its successor, a new SYN and a segment behind that, each dropped with ``TCP_BLOCKED``, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a 60-byte SYN of a new direction followed back to back by a 9-beat segment of it at candidate 0. Two more SYNs of that direction with other ISNs, of 54 and 60 bytes, are each followed back to back by segments of 8 and 9 beats at the SYN's numbers. The entry must stay as it was, so these SYNs are dropped with ``TCP_SYN_LIVE`` and the segments behind them with ``TCP_AHEAD``, one with a denied message among them. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later). The SYN is inside the block when the blocked bit is set, and it and the segments behind it must be dropped with ``TCP_BLOCKED``. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index, its own SYN included. A SYN whose first candidate is that new index must then leave A in place, still blocked. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75. The other cases of the flow-context model take 5-tuples whose candidates avoid indices 107 and 75, so that both are free for this one. ``tcp_syn_live_out_of_window`` is review case S3: a SYN at 999 opens a direction with ``expected`` at 1,000, a SYN with ISN 5,000,000 must be dropped with ``TCP_SYN_LIVE``, and a 16-byte request at 1,000 under a deny rule must be parsed and dropped with ``RULE_DENY``, its retransmission with ``TCP_BLOCKED``. The frames are 24 cycles apart in one trial and back to back in the other. ``tcp_syn_repeated`` sends the SYN of a new direction again before any data, which must be kept with ``NO_NEW_BYTES``, and again after the first segment, which must be dropped with ``TCP_SYN_LIVE``. The next segment must pass, with 24 cycles between the frames and with none. A third trial sends a 54-byte SYN of a new direction at candidate 0 with an 8-beat segment right behind it, then the repeated SYN and the rest of the split header, which must pass. The counters are read after idling, before the 256 SYNs.
      - TCP, review cases R2, R3, R4, S1, S2, S3
    * - ``+test=session``
-     - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. Timeouts of 0 and 127 then act as one and 64 ticks. With the connection timeout at 64 ticks, three directions, one of them with its entry at index 107, are idle three times for 50 ticks, and the segments after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks a segment is dropped with ``TCP_UNKNOWN``. During these spans a SYN writes an entry at index 245 in the cycle in which the coarse entry ages step, and a segment of its direction half a tick before 128 ticks later must be dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and two connections, one at index 13, must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
-     - Lookup, Session order, Pending table, Expiry, review cases R5, S5
+     - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. ``tcp_syn_blocked_until_expiry``: after a denied segment, a SYN at ``expected - 1``, a SYN with a new ISN and a segment must be dropped with ``TCP_BLOCKED``, and once the entry has expired, four ticks later, a SYN must open a new entry whose segment passes. Timeouts of 0 and 127 then act as one and 64 ticks. A SYN of a direction whose entry is still live is dropped there with ``TCP_SYN_LIVE``, and five ticks later a segment at that SYN's number with ``TCP_AHEAD``, which shows the entry still live. With the connection timeout at 64 ticks, three directions, one of them with its entry at index 107, are idle three times for 50 ticks, and the segments after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks a segment is dropped with ``TCP_UNKNOWN``. During these spans a SYN writes an entry at index 245 in the cycle in which the coarse entry ages step, and a segment of its direction half a tick before 128 ticks later must be dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and two connections, one at index 13, must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
+     - Lookup, Session order, Pending table, Expiry, TCP, review cases R5, S5
+   * - ``+test=sweep``
+     - ``TICK`` of 1,024 cycles and pending and session timeouts of 6 ticks. One datagram carries requests of eight clients whose session slots lie 64 apart and whose pending sets lie 32 apart. Seventeen UDP datagrams of 3,912 16-byte notifications (7,830 beats each) follow back to back at one beat every clock, so that records take every even slot for 130 ticks. The response of each client must then be denied with ``UNMATCHED_RESPONSE``, and a request of each client with the session ID one below its last must be allowed. The sweep still advances by a few slots between datagrams, which is why the entries are spread over the tables. After three idle ticks a request of another client, its response and a repeat of its session ID must give ``SCREENED``, ``SCREENED`` and ``SESSION_ORDER``.
+     - Pending table (starved sweep passes), Session order, Expiry
    * - ``+test=udp``
-     - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options, ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12.
+     - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options (a SYN and a segment with a VLAN tag and TCP options on the connection blocked by the bad message, both dropped with ``TCP_BLOCKED``, then IPv4 and TCP options on a new connection), ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12.
      - Frame classification, SOME/IP messages, review cases R12, S4
    * - ``+test=mgmt``
      - Reads of every register, writes read back, a new ``PORT_RANGE`` and default action in use, refused commands (undefined addresses, counters beyond ``STATS_PER_PORT``, writes to read-only registers, undefined opcodes), an end command, a partial last beat, and a management frame from port 3. Policy writes between back-to-back frames that must see the old and the new rule, after a long frame of messages. ``lookup_policy_write_between_records``: eight management frames, each with a policy write of one rule between two frames of messages of that rule, with 0 to 3 idle cycles after it and in some a read behind the write. A counter read after each of one, two and three dropped frames of one port. Three one-beat frames from each port back to back, whose verdicts come in consecutive cycles. Counter reads after idling, where the range is exact, and under traffic.
      - Management, Registers, Where requests meet
    * - ``+test=random +seed=1``
-     - 1,300 random frames with random gaps and beats withheld in mid-frame: TCP on six directions with random segment lengths, retransmissions, keepalives, segments ahead, RST, bad checksums and reconnects, UDP with up to five random messages, padded and tagged frames, fragments, IPv6, ARP, policy rewrites, register and counter reads, management frames from other ports and changes of the default action. Counters are read at the end.
+     - 1,300 random frames with random gaps and beats withheld in mid-frame: TCP on six directions with random segment lengths, retransmissions, keepalives, segments ahead, RST, bad checksums and reconnects, UDP with up to five random messages, padded and tagged frames, fragments, IPv6, ARP, policy rewrites, register and counter reads, management frames from other ports and changes of the default action. A direction whose SYN meets its own live or blocked entry moves to another client port. Counters are read at the end.
      - Everything above in combination
 
 Register writes that change screening (``CONTROL``, ``PORT_RANGE``, ``TICK``, ``TIMEOUT``) are sent with 20 idle cycles on both sides, since the order of such a write with frames closer than 16 cycles is free. A TCP segment that follows a denied segment of its direction in random traffic waits 24 cycles, since the session and pending effects of a segment already inside the block when the blocked bit is set are not specified.
@@ -161,12 +165,31 @@ The SRAM rule that ``A_MEN`` and ``A_BIST_MEN`` are low one cycle on each side o
 Failing cases
 -------------
 
-Every run passes on the RTL of commit 268e122, and again on that of commit 82ee3cb (the statistics adder's carry select). Three cases failed on earlier RTL and stay in: ``+test=session`` at 128 ticks (connection entries came back to life after their 7-bit stamp wrapped), ``tcp_denied_then_syn_backtoback`` and ``tcp_syn_relocates_denied_connection`` (a 60-byte SYN close behind a denied segment left the blocked bit wrong). The flow context was fixed for all three.
+Before ``TCP_SYN_LIVE`` and the rule on starved sweep passes, the bench passed every run on the RTL of commit 268e122, and again on that of commit 82ee3cb (the statistics adder's carry select). Three cases failed on earlier RTL and stay in: ``+test=session`` at 128 ticks (connection entries came back to life after their 7-bit stamp wrapped), ``tcp_denied_then_syn_backtoback`` and ``tcp_syn_relocates_denied_connection`` (a 60-byte SYN close behind a denied segment left the blocked bit wrong). The flow context was fixed for all three.
+
+The rules for a SYN of a live or blocked entry changed the expectations of these cases: the reconnect and the SYN after a denied segment in ``+test=tcp``, ``tcp_backtoback_candidate0``, ``tcp_denied_then_syn_backtoback``, ``tcp_syn_relocates_denied_connection``, the SYN and segment with TCP options in ``+test=udp``, and the SYN of the 127-tick timeout in ``+test=session``. The present bench was run on the RTL of commit fcbb86a, which still follows the earlier rules, with the error limit raised so that every failed frame is reported. Runs ``+test=tcp``, ``+test=session``, ``+test=sweep``, ``+test=udp`` and ``+test=random +seed=1`` fail there, and every new case fails:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Verdicts on the RTL of commit fcbb86a
+   * - ``tcp_syn_live_out_of_window``
+     - In both trials the SYN at 5,000,000 is kept with ``SCREENED``, and the denied request at 1,000 and its retransmission pass with ``NO_NEW_BYTES``.
+   * - ``tcp_syn_repeated``
+     - The repeated SYN is kept with ``SCREENED``, and the SYN after data is kept and moves the entry, so the segments after it are dropped with ``TCP_AHEAD``, in all three trials.
+   * - ``tcp_syn_blocked_until_expiry``
+     - Both SYNs of the blocked entry and the segment behind them are kept with ``SCREENED``.
+   * - ``+test=sweep``
+     - Seven of the eight responses after 130 ticks pass with ``SCREENED``, and seven of the eight lower session IDs are dropped with ``SESSION_ORDER``. The response of client 0x0488 and the request of client 0x0448 give the expected verdicts.
+
+The cases with changed expectations fail there as well, each SYN of a live or blocked entry being kept with ``SCREENED``. All thirteen runs pass on the RTL changed for the two rules.
 
 Mutants
 -------
 
-With this revision of the bench, on the RTL of commit 268e122 and again at commit f72208d (CI in a fresh clone), the mutant check catches 27 of 30 in the general draw (26 are needed) and 19 of 20 in the control draw (14 are needed). The survivors of the earlier bench in the flow context's entry ages and occupancy are caught by ``tcp_relocation_targets`` in ``+test=tcp`` and by the directions at indices 107, 245 and 13 in ``+test=session``. Each mutant there changes one index only, which is why the cases name their indices.
+With the bench before ``TCP_SYN_LIVE``, on the RTL of commit 268e122 and again at commit f72208d (CI in a fresh clone), the mutant check catches 27 of 30 in the general draw (26 are needed) and 19 of 20 in the control draw (14 are needed). The survivors of the earlier bench in the flow context's entry ages and occupancy are caught by ``tcp_relocation_targets`` in ``+test=tcp`` and by the directions at indices 107, 245 and 13 in ``+test=session``. Each mutant there changes one index only, which is why the cases name their indices.
 
 The SYN at index 245 is timed from the write of ``TICK``, which restarts the flow context's tick count 8 cycles after the last beat of its frame, and the entry is written 8 cycles after the SYN's last beat. These delays are the RTL's and not the specification's, so on a design with other delays the case still passes but its write no longer meets the step of the coarse age. The bench fails the run as a test error if the SYN's last beat is not accepted in the planned cycle.
 
@@ -190,17 +213,17 @@ The remaining survivors change no output that the specification fixes.
 Gate-level simulation
 ---------------------
 
-The gatesim check runs every run on the synthesized netlist and on the netlist written from the layout database, each from three random starts of the registers, memories and the bench's variables and from all ones. On the synthesized netlist of the RTL of commit 268e122 and on the placed and repaired layout of the same RTL, before clock tree synthesis, all twelve runs pass from all four starts (24 of 24 items). The bench needed no change for the netlists. ``+test=session`` takes about 12 s of wall time on a netlist, against under 3 s on the RTL.
+The gatesim check runs every run on the synthesized netlist and on the netlist written from the layout database, each from three random starts of the registers, memories and the bench's variables and from all ones. On the synthesized netlist of the RTL of commit 268e122 and on the placed and repaired layout of the same RTL, before clock tree synthesis, all twelve runs of the bench before ``TCP_SYN_LIVE`` pass from all four starts (24 of 24 items). The bench needed no change for the netlists. ``+test=session`` takes about 12 s of wall time on a netlist, against under 3 s on the RTL.
 
 Coverage
 --------
 
-With this revision of the bench, on the RTL of commit 268e122 and again at commit f72208d, the twelve runs reach 99.9 % of the lines (1,843 of 1,845) and 99.3 % of the branches (604 of 608) in the coverage check. The points not reached are the fail flag of the SRAM BIST compare, the test-mode reset bypass of ``fw_rst_sync`` and the TAP's return from Exit2 to Shift, all of which are listed below.
+With the bench before ``TCP_SYN_LIVE``, on the RTL of commit 268e122 and again at commit f72208d, the twelve runs reach 99.9 % of the lines (1,843 of 1,845) and 99.3 % of the branches (604 of 608) in the coverage check. The points not reached are the fail flag of the SRAM BIST compare, the test-mode reset bypass of ``fw_rst_sync`` and the TAP's return from Exit2 to Shift, all of which are listed below.
 
 Running
 -------
 
-``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The twelve runs take about six seconds together.
+``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The thirteen runs take about ten seconds together, of which ``+test=session`` takes about five and ``+test=sweep`` about two.
 
 Not tested
 ----------
@@ -208,9 +231,11 @@ Not tested
 * A scan that leaves Exit2-IR or Exit2-DR for Shift. The Verilator build of the netlist that the mutant check simulates misses the change of ``tms`` in Exit2 and takes the Update branch, although the RTL and the netlist alone both return to Shift, so the pause scans go on to Update.
 * A fail bit of the memory BIST, which needs a faulty SRAM.
 * Scan: ``test_mode`` and ``scan_en`` stay low.
-* Screened frames longer than about 4,200 bytes, and counters near their wrap at 2^32.
+* Counters 2 to 5, among them counter 4, which counts ``TCP_SYN_LIVE`` with the other drops before lookup, since the default build has a ``STATS_PER_PORT`` of 2.
+* Screened frames longer than about 4,200 bytes, apart from the packed datagrams of 62,634 bytes in ``+test=sweep``, and counters near their wrap at 2^32.
 * Expiry within a tick of its window, and a change of ``TICK`` while entries are live.
-* A SYN or RST with a bad TCP checksum, a TCP frame shorter than its total length, RST with payload, IHL below 5 and TCP data offsets below 5.
+* A SYN or RST with a bad TCP checksum, a SYN with payload on a live or blocked entry, a TCP frame shorter than its total length, RST with payload, IHL below 5 and TCP data offsets below 5.
+* Entries written during a starved sweep pass or before the sweep visits them after one, which count as expired however new. The model has no sweep.
 * Session and pending effects of a segment that was inside the block when its direction was blocked.
 * Register writes within 16 cycles of a frame, and management commands with a nonzero table byte or policy addresses above bit 9.
 * Version fields other than 4 with EtherType 0x0800, and a request made less than three ``tck`` cycles after the release of ``rst_fw_n``, where the specification gives no window.

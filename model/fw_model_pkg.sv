@@ -22,6 +22,7 @@ package fw_model_pkg;
   localparam int REASON_CHECKSUM = 21;
   localparam int REASON_MANAGEMENT_PORT = 22;
   localparam int REASON_BAD_HEADER = 23;
+  localparam int REASON_TCP_SYN_LIVE = 24;
 
   // message types
   localparam bit [7:0] TYPE_REQUEST = 8'h00;
@@ -554,15 +555,26 @@ package fw_model_pkg;
       signature = {crc24_key(key), crc};
       checksum_good = tcp_checksum_good(frame, ip_start, ip_header, total);
 
+      // a blocked entry is tested first, a syn included
+      index = find_flow(signature);
+      if (index >= 0 && flows[index].blocked)
+        return REASON_TCP_BLOCKED;
+
       // syn
       if (flags[1]) begin
         if (payload != 0)
           return REASON_BAD_HEADER;
+
+        // a live entry is never replaced
+        if (index >= 0) begin
+          if (sequence_number + 1 != flows[index].expected)
+            return REASON_TCP_SYN_LIVE;
+          return checksum_good ? REASON_NO_NEW_BYTES : REASON_CHECKSUM;
+        end
+
         if (!checksum_good)
           return REASON_CHECKSUM;
-        index = find_flow(signature);
-        if (index < 0)
-          index = place_flow(signature);
+        index = place_flow(signature);
         if (index < 0)
           return REASON_TCP_TABLE_FULL;
         flows[index].valid = 1'b1;
@@ -575,11 +587,8 @@ package fw_model_pkg;
         return REASON_SCREENED;
       end
 
-      index = find_flow(signature);
       if (index < 0)
         return REASON_TCP_UNKNOWN;
-      if (flows[index].blocked)
-        return REASON_TCP_BLOCKED;
 
       // rst
       if (flags[2] && sequence_number == flows[index].expected) begin
@@ -718,7 +727,7 @@ package fw_model_pkg;
         counters[port][0]++;
       counters[port][2] += verdict.allowed;
       counters[port][3] += verdict.denied;
-      if (verdict.reason >= REASON_TCP_AHEAD)
+      if (verdict.reason >= REASON_TCP_AHEAD && verdict.reason <= REASON_TCP_SYN_LIVE)
         counters[port][4]++;
       counters[port][5] += verdict.table_denied;
     endfunction

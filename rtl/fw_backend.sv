@@ -65,6 +65,8 @@ module fw_backend
   logic [6:0]  now;
   logic [6:0]  session_timeout;
   logic [6:0]  pending_timeout;
+  logic        session_stale;
+  logic        pending_stale;
   logic        session_write;
   logic        pending_insert;
   logic        pending_clear;
@@ -136,6 +138,8 @@ module fw_backend
     .now                  (now),
     .session_timeout      (session_timeout),
     .pending_timeout      (pending_timeout),
+    .session_stale        (session_stale),
+    .pending_stale        (pending_stale),
     .session_write        (session_write),
     .pending_insert       (pending_insert),
     .pending_clear        (pending_clear),
@@ -178,6 +182,7 @@ module fw_backend
     .session     (session),
     .now         (now),
     .timeout     (session_timeout),
+    .stale       (session_stale),
     .write       (session_write),
     .order_ok    (order_ok),
     .bist        (bist),
@@ -200,6 +205,7 @@ module fw_backend
     .set         (decision_set),
     .now         (now),
     .timeout     (pending_timeout),
+    .stale       (pending_stale),
     .insert      (pending_insert),
     .clear       (pending_clear),
     .full        (pending_full),

@@ -687,12 +687,14 @@ module fw_flow_ctx
     end
   end
 
-  // the segment's end is ready before its candidates arrive
+  // The segment's end is ready before its candidates arrive. A syn ends at seq + 1, so the
+  // stop test also finds a repeated syn and gives the expected value of an opened entry.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       segment_stop <= '0;
     end else if (segment_valid) begin
-      segment_stop <= segment_sequence + {16'd0, segment_length} + {31'd0, segment_fin};
+      segment_stop <= segment_sequence + {16'd0, segment_length & {16{~segment_syn}}}
+                    + {31'd0, segment_fin | segment_syn};
     end
   end
 
@@ -718,12 +720,20 @@ module fw_flow_ctx
     kind_next = WRITE_NONE;
     index_next = signature[8*match_step +: 8];
     move_next = 1'b0;
-    if (segment_syn) begin
+    if (match_found && candidate_blocked[match_step]) begin
+      drop_next = 1'b1;
+      reason_next = REASON_TCP_BLOCKED;
+    end else if (segment_syn) begin
+      // a syn never writes over a live entry
       if (segment_length != '0) begin
         drop_next = 1'b1;
         reason_next = REASON_BAD_HEADER;
+      end else if (match_found && stop_zero) begin
+        markable_next = 1'b1;
+        reason_next = REASON_NO_NEW_BYTES;
       end else if (match_found) begin
-        kind_next = WRITE_OPEN;
+        drop_next = 1'b1;
+        reason_next = REASON_TCP_SYN_LIVE;
       end else if (free_found) begin
         kind_next = WRITE_OPEN;
         index_next = signature[8*free_step +: 8];
@@ -738,9 +748,6 @@ module fw_flow_ctx
     end else if (!match_found) begin
       drop_next = 1'b1;
       reason_next = REASON_TCP_UNKNOWN;
-    end else if (candidate_blocked[match_step]) begin
-      drop_next = 1'b1;
-      reason_next = REASON_TCP_BLOCKED;
     end else if (segment_rst && ahead_zero) begin
       markable_next = 1'b1;
       kind_next = WRITE_FREE;
@@ -757,11 +764,15 @@ module fw_flow_ctx
     end
   end
 
+  logic [4:0] decided_reason;
+  logic       syn_live;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outcome_parse <= 1'b0;
       outcome_drop <= 1'b0;
-      outcome_reason <= '0;
+      decided_reason <= '0;
+      syn_live <= 1'b0;
       outcome_markable <= 1'b0;
       outcome_kind <= WRITE_NONE;
       outcome_index <= '0;
@@ -775,7 +786,8 @@ module fw_flow_ctx
     end else if (evaluate) begin
       outcome_parse <= parse_next;
       outcome_drop <= drop_next;
-      outcome_reason <= reason_next;
+      decided_reason <= reason_next;
+      syn_live <= segment_syn & match_found;
       outcome_markable <= markable_next;
       outcome_kind <= kind_next;
       outcome_index <= index_next;
@@ -783,7 +795,7 @@ module fw_flow_ctx
       outcome_move_index <= candidate_way[move_step];
       outcome_move_blocked <= candidate_blocked[move_step];
       outcome_slot <= slot_select;
-      outcome_expected <= segment_syn ? segment_sequence + 32'd1 : segment_stop;
+      outcome_expected <= segment_stop;
       outcome_signature <= signature;
       start_remaining <= ({32{match_pending}} & arrival_start) | ({32{match_kept}} & kept_start);
     end
@@ -813,6 +825,10 @@ module fw_flow_ctx
 
   // the frame in the outcome register during a renaming commit is that syn, which is never marked
   assign outcome_blocked = blocked_flag | (block.valid & (block.flow_index == outcome_index));
+
+  // A syn of a live entry that is blocked while the syn is in the front end is dropped as blocked,
+  // not with its own reason, because the parser lets a drop outcome win over the mark.
+  assign outcome_reason = (syn_live & outcome_blocked) ? REASON_TCP_BLOCKED : decided_reason;
 
   // occupancy and requests at the frame end; a block for an entry that a syn reopens is stale
   assign block_stale = end_commit & (outcome_kind == WRITE_OPEN)

@@ -40,6 +40,8 @@ module fw_lookup
   output logic [6:0]  now,
   output logic [6:0]  session_timeout,
   output logic [6:0]  pending_timeout,
+  output logic        session_stale,
+  output logic        pending_stale,
   output logic        session_write,
   output logic        pending_insert,
   output logic        pending_clear,
@@ -59,6 +61,8 @@ module fw_lookup
     logic        request;
     logic        no_return;
     logic        response;
+    logic        session_stale;
+    logic        pending_stale;
     logic [15:0] service;
     logic [15:0] method;
     logic [15:0] client;
@@ -70,11 +74,18 @@ module fw_lookup
   logic        record_enter;
   logic        sweep_enter;
   logic [8:0]  sweep_pointer;
+  logic        session_pass_start;
+  logic        pending_pass_start;
+  logic [6:0]  session_current_age;
+  logic [6:0]  session_previous_age;
+  logic [6:0]  pending_current_age;
+  logic [6:0]  pending_previous_age;
   operation_t  entering;
   operation_t  issued;
   operation_t  deciding;
   logic [23:0] tick_limit;
   logic [23:0] tick_count;
+  logic        tick;
   logic        allow_rule;
   logic        allowed;
   logic [4:0]  reason;
@@ -115,6 +126,19 @@ module fw_lookup
     entering.method = record.method;
     entering.client = sweep_enter ? {7'd0, sweep_pointer} : record.client;
     entering.session = sweep_enter ? 16'd0 : record.session;
+
+    // A slot below the pointer was last swept in the current pass. Any other slot, the sweep's own
+    // included, was last swept in the previous pass. The flags are taken at entry, before a sweep
+    // steps the pointer, and the three cycles to the decision add at most one tick, which the 7-bit
+    // stamp still covers.
+    entering.session_stale = session_previous_age[6];
+    if (record_enter && record.client[8:0] < sweep_pointer) begin
+      entering.session_stale = session_current_age[6];
+    end
+    entering.pending_stale = pending_previous_age[6];
+    if (record_enter && (record.client[7:0] ^ record.session[7:0]) < sweep_pointer[7:0]) begin
+      entering.pending_stale = pending_current_age[6];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -122,6 +146,36 @@ module fw_lookup
       sweep_pointer <= '0;
     end else if (sweep_enter) begin
       sweep_pointer <= sweep_pointer + 9'd1;
+    end
+  end
+
+  // ticks since the current and the previous sweep pass began, held at 64
+  function automatic logic [6:0] aged(input logic [6:0] age, input logic step);
+    return age[6] ? age : age + {6'd0, step};
+  endfunction
+
+  always_comb begin
+    session_pass_start = sweep_enter & sweep_pointer == 9'd511;
+    pending_pass_start = sweep_enter & sweep_pointer[7:0] == 8'd255;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      session_current_age <= '0;
+      session_previous_age <= '0;
+      pending_current_age <= '0;
+      pending_previous_age <= '0;
+    end else if (tables_busy) begin
+      // the fill that ends a bist run or a reset empties every entry
+      session_current_age <= '0;
+      session_previous_age <= '0;
+      pending_current_age <= '0;
+      pending_previous_age <= '0;
+    end else begin
+      session_current_age <= session_pass_start ? 7'd0 : aged(session_current_age, tick);
+      session_previous_age <= aged(session_pass_start ? session_current_age : session_previous_age, tick);
+      pending_current_age <= pending_pass_start ? 7'd0 : aged(pending_current_age, tick);
+      pending_previous_age <= aged(pending_pass_start ? pending_current_age : pending_previous_age, tick);
     end
   end
 
@@ -160,6 +214,8 @@ module fw_lookup
     client = deciding.client;
     session = deciding.session;
     decision_set = deciding.client[7:0] ^ deciding.session[7:0];
+    session_stale = deciding.session_stale;
+    pending_stale = deciding.pending_stale;
   end
 
   // tick counter
@@ -168,13 +224,14 @@ module fw_lookup
     if (tick_cycles < 24'd1024) begin
       tick_limit = 24'd1023;
     end
+    tick = tick_count >= tick_limit;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tick_count <= '0;
       now <= '0;
-    end else if (tick_count >= tick_limit) begin
+    end else if (tick) begin
       tick_count <= '0;
       now <= now + 7'd1;
     end else begin

@@ -17,6 +17,7 @@ module fw_pending
   input  logic [7:0]  set,
   input  logic [6:0]  now,
   input  logic [6:0]  timeout,
+  input  logic        stale,
   input  logic        insert,
   input  logic        clear,
   output logic        full,
@@ -112,11 +113,11 @@ module fw_pending
   // in and-or form, which synthesis does not fold into one test of a multiplexed entry.
   always_comb begin
     key = {service, method, client_high, session};
-    request_expired = 7'(now - request_entry[6:0]) >= timeout;
+    request_expired = (7'(now - request_entry[6:0]) >= timeout) | stale;
     request_live = request_entry[63] & ~request_expired;
     request_hit = request_live & request_entry[62:7] == key;
     for (int way = 0; way < 2; way++) begin
-      way_expired[way] = 7'(now - way_data[way][6:0]) >= timeout;
+      way_expired[way] = (7'(now - way_data[way][6:0]) >= timeout) | stale;
       way_live[way] = way_data[way][63] & ~way_expired[way];
       way_hit[way] = way_live[way] & way_data[way][62:7] == key;
       valid[way] = (bypass[way] & request_entry[63]) | (~bypass[way] & way_data[way][63]);

@@ -31,6 +31,7 @@ package fw_pkg;
   localparam logic [4:0] REASON_CHECKSUM = 5'd21;
   localparam logic [4:0] REASON_MANAGEMENT_PORT = 5'd22;
   localparam logic [4:0] REASON_BAD_HEADER = 5'd23;
+  localparam logic [4:0] REASON_TCP_SYN_LIVE = 5'd24;
 
   // some/ip message types
   localparam logic [7:0] TYPE_REQUEST = 8'h00;

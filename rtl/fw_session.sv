@@ -14,6 +14,7 @@ module fw_session
   input  logic [15:0] session,
   input  logic [6:0]  now,
   input  logic [6:0]  timeout,
+  input  logic        stale,
   input  logic        write,
   output logic        order_ok,
 
@@ -126,9 +127,9 @@ module fw_session
     valid[0] = request_entry[30];
     valid[1] = half_data_0[30];
     valid[2] = half_data_1[30];
-    expired[0] = 7'(now - request_entry[6:0]) >= timeout;
-    expired[1] = 7'(now - half_data_0[6:0]) >= timeout;
-    expired[2] = 7'(now - half_data_1[6:0]) >= timeout;
+    expired[0] = (7'(now - request_entry[6:0]) >= timeout) | stale;
+    expired[1] = (7'(now - half_data_0[6:0]) >= timeout) | stale;
+    expired[2] = (7'(now - half_data_1[6:0]) >= timeout) | stale;
     in_order[0] = ordered(request_entry[30:7], expired[0], client[15:9], session);
     in_order[1] = ordered(half_data_0[30:7], expired[1], client[15:9], session);
     in_order[2] = ordered(half_data_1[30:7], expired[2], client[15:9], session);

@@ -145,6 +145,7 @@ package fw_bench_pkg;
         REASON_CHECKSUM: return "CHECKSUM";
         REASON_MANAGEMENT_PORT: return "MANAGEMENT_PORT";
         REASON_BAD_HEADER: return "BAD_HEADER";
+        REASON_TCP_SYN_LIVE: return "TCP_SYN_LIVE";
         default: return $sformatf("reason %0d", reason);
       endcase
     endfunction
@@ -329,7 +330,7 @@ package fw_bench_pkg;
           seen_counters[port][expected.verdict.drop ? 1 : 0]++;
           seen_counters[port][2] += expected.verdict.allowed;
           seen_counters[port][3] += expected.verdict.denied;
-          if (expected.verdict.reason >= REASON_TCP_AHEAD)
+          if (expected.verdict.reason >= REASON_TCP_AHEAD && expected.verdict.reason <= REASON_TCP_SYN_LIVE)
             seen_counters[port][4]++;
           seen_counters[port][5] += expected.verdict.table_denied;
         end
@@ -1344,12 +1345,21 @@ package fw_bench_pkg;
         expect_reason(tags[i], REASON_SCREENED, $sformatf("piece %0d of a split header", i));
       tags.delete();
 
-      // a blocked connection reopens with the same 5-tuple and a new isn
+      // A syn with a new isn does not reopen the blocked connection, so the client reconnects from
+      // another source port and the cases below run on that connection.
       a.sequence_number = 32'h0123_4567;
       open(a);
       segment(a, notification());
       drain();
-      expect_reason(last_tag - 1, REASON_SCREENED, "reconnect syn");
+      expect_reason(last_tag - 1, REASON_TCP_BLOCKED, "reconnect syn on the blocked 5-tuple");
+      expect_reason(last_tag, REASON_TCP_BLOCKED, "segment after the reconnect syn");
+      a = direction(client_flow(2, 16'd49201), 2, 32'h0123_4567);
+      b = direction(reverse(a.flow), 2, 32'h7FFF_FFF8);
+      open(a);
+      open(b);
+      segment(a, notification());
+      drain();
+      expect_reason(last_tag - 2, REASON_SCREENED, "reconnect syn from another port");
       expect_reason(last_tag, REASON_SCREENED, "first segment after the reconnect");
 
       // keepalives, pure ack, retransmission, partial overlap, ahead
@@ -1423,13 +1433,15 @@ package fw_bench_pkg;
       tags.push_back(last_tag);
       c.sequence_number = 32'hABCD_0000;
       open(c);
+      tags.push_back(last_tag);
       segment(c, notification());
       tags.push_back(last_tag);
       drain();
       expect_reason(tags[0], REASON_NO_RULE, "denied segment");
       expect_reason(tags[1], REASON_TCP_BLOCKED, "retransmission of a denied segment");
       expect_reason(tags[2], REASON_TCP_BLOCKED, "next segment of a blocked connection");
-      expect_reason(tags[3], REASON_SCREENED, "segment after a new syn");
+      expect_reason(tags[3], REASON_TCP_BLOCKED, "new syn of a blocked connection");
+      expect_reason(tags[4], REASON_TCP_BLOCKED, "segment after the new syn");
       tags.delete();
 
       // denied segment followed directly by the next one
@@ -1482,6 +1494,14 @@ package fw_bench_pkg;
       tcp_denied_then_syn_backtoback();
       tcp_syn_relocates_denied_connection();
       tcp_relocation_targets();
+      tcp_syn_live_out_of_window();
+      tcp_syn_repeated();
+
+      // counters after idling
+      drain();
+      wait_cycles(32);
+      read_counters();
+      drain();
 
       // 256 syns with random 5-tuples into an empty table
       pulse_fw_reset(4);
@@ -1637,12 +1657,19 @@ package fw_bench_pkg;
       return flow;
     endfunction
 
-    // four distinct candidates, none of them in use
-    function bit free_candidates(flow_t flow);
+    // Indices 107 and 75 are kept for tcp_relocation_targets, which needs them free.
+    function bit reserved_index(int index);
+      return index == 107 || index == 75;
+    endfunction
+
+    // four distinct candidates, none of them in use or reserved unless it is the one allowed
+    function bit free_candidates(flow_t flow, int allowed = -1);
       bit [55:0] signature;
       signature = signature_of(flow);
       for (int k = 0; k < 4; k++) begin
         if (model.flows[signature[8 * k +: 8]].valid)
+          return 1'b0;
+        if (reserved_index(signature[8 * k +: 8]) && signature[8 * k +: 8] != allowed)
           return 1'b0;
         for (int j = 0; j < k; j++)
           if (signature[8 * k +: 8] == signature[8 * j +: 8])
@@ -1664,7 +1691,7 @@ package fw_bench_pkg;
       flow_t flow;
       do
         flow = search_flow();
-      while (candidate(flow, 0) != index || !free_candidates(flow));
+      while (candidate(flow, 0) != index || !free_candidates(flow, index));
       return flow;
     endfunction
 
@@ -1703,7 +1730,8 @@ package fw_bench_pkg;
     endtask
 
     // A syn followed back to back by a segment of its direction, whose entry is at candidate 0. The
-    // segment reads its candidates before the syn has written its entry.
+    // segment reads its candidates before the syn has written its entry. Once the entry is live, a syn
+    // with another isn leaves it unchanged, and the segments right behind at the syn's numbers are ahead.
     task tcp_backtoback_candidate0();
       int tags[$];
       int reasons[$];
@@ -1713,35 +1741,35 @@ package fw_bench_pkg;
       h = direction(free_flow(), 6, 32'h2000_0000);
       header = message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0139, 16'h0001, TYPE_NOTIFICATION, 0);
 
-      // a new direction, behind a 60-byte and a 54-byte syn
+      // a new direction, behind a 60-byte syn, then a 54-byte syn of the live entry
       syn_case(h, 60, REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: syn");
       segment_case(h, notification(), REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: minimum segment");
       check_all(tags, reasons, "tcp_backtoback_candidate0, new direction");
       if (model.find_flow(signature_of(h.flow)) != candidate(h.flow, 0))
         fail("test setup: tcp_backtoback_candidate0 entry not at candidate 0");
       h.sequence_number = 32'h2100_0000;
-      syn_case(h, 0, REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: short syn");
-      segment_case(h, slice(header, 0, 10), REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: 8-beat segment");
-      segment_case(h, slice(header, 10, 6), REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: rest of the header");
-      check_all(tags, reasons, "tcp_backtoback_candidate0, reopened");
+      syn_case(h, 0, REASON_TCP_SYN_LIVE, tags, reasons, "tcp_backtoback_candidate0: short syn of the live entry");
+      segment_case(h, slice(header, 0, 10), REASON_TCP_AHEAD, tags, reasons, "tcp_backtoback_candidate0: 8-beat segment");
+      segment_case(h, slice(header, 10, 6), REASON_TCP_AHEAD, tags, reasons, "tcp_backtoback_candidate0: rest of the header");
+      check_all(tags, reasons, "tcp_backtoback_candidate0, short syn");
 
-      // a blocked entry holding 5 bytes of a header, opened again
+      // a denied message and 5 bytes of a header, ahead as well, and a 60-byte syn
       payload = message(SERVICE_DENY, METHOD_DENY, 16'h0139, 16'h0001, TYPE_NOTIFICATION, 0);
       append(payload, slice(header, 0, 5));
-      segment_case(h, payload, REASON_RULE_DENY, tags, reasons, "tcp_backtoback_candidate0: denied, header held");
-      check_all(tags, reasons, "tcp_backtoback_candidate0, blocked");
+      segment_case(h, payload, REASON_TCP_AHEAD, tags, reasons, "tcp_backtoback_candidate0: denied message, ahead");
+      check_all(tags, reasons, "tcp_backtoback_candidate0, segment ahead");
       h.sequence_number = 32'h2200_0000;
-      syn_case(h, 60, REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: syn of a blocked entry");
-      segment_case(h, notification(), REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: segment after the syn");
-      segment_case(h, slice(header, 0, 10), REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: 8-beat segment");
-      segment_case(h, slice(header, 10, 6), REASON_SCREENED, tags, reasons, "tcp_backtoback_candidate0: rest of the header");
-      check_all(tags, reasons, "tcp_backtoback_candidate0, blocked entry opened again");
+      syn_case(h, 60, REASON_TCP_SYN_LIVE, tags, reasons, "tcp_backtoback_candidate0: syn of the live entry");
+      segment_case(h, notification(), REASON_TCP_AHEAD, tags, reasons, "tcp_backtoback_candidate0: segment after the syn");
+      segment_case(h, slice(header, 0, 10), REASON_TCP_AHEAD, tags, reasons, "tcp_backtoback_candidate0: 8-beat segment");
+      segment_case(h, slice(header, 10, 6), REASON_TCP_AHEAD, tags, reasons, "tcp_backtoback_candidate0: rest of the header");
+      check_all(tags, reasons, "tcp_backtoback_candidate0, 60-byte syn");
       if (model.find_flow(signature_of(h.flow)) != candidate(h.flow, 0))
         fail("test setup: tcp_backtoback_candidate0 entry not at candidate 0");
     endtask
 
-    // A denied segment followed back to back by a syn of its direction, whose write meets the
-    // blocked-bit write, then segments right behind the syn and later.
+    // A denied segment followed back to back by a syn of its direction, which is inside the block when
+    // the blocked bit is written, then segments right behind the syn and later. All of them are dropped.
     task tcp_denied_then_syn_backtoback();
       int tags[$];
       int reasons[$];
@@ -1755,16 +1783,17 @@ package fw_bench_pkg;
         segment_case(j, denied, REASON_RULE_DENY, tags, reasons, "tcp_denied_then_syn_backtoback: denied");
         gap(trial == 2 ? 1 : 0);
         j.sequence_number = 32'h3100_0000 * (trial + 2);
-        syn_case(j, trial == 1 ? 0 : 60, REASON_SCREENED, tags, reasons, "tcp_denied_then_syn_backtoback: syn");
-        segment_case(j, notification(), REASON_SCREENED, tags, reasons, "tcp_denied_then_syn_backtoback: right behind the syn");
+        syn_case(j, trial == 1 ? 0 : 60, REASON_TCP_BLOCKED, tags, reasons, "tcp_denied_then_syn_backtoback: syn");
+        segment_case(j, notification(), REASON_TCP_BLOCKED, tags, reasons, "tcp_denied_then_syn_backtoback: right behind the syn");
         gap(24);
-        segment_case(j, notification(), REASON_SCREENED, tags, reasons, "tcp_denied_then_syn_backtoback: later segment");
+        segment_case(j, notification(), REASON_TCP_BLOCKED, tags, reasons, "tcp_denied_then_syn_backtoback: later segment");
         check_all(tags, reasons, $sformatf("tcp_denied_then_syn_backtoback, trial %0d", trial));
       end
     endtask
 
     // A denied segment of A, then back to back a syn of B whose candidates are all in use, the first
-    // by A, so that A moves to another of its candidates and B takes its index.
+    // by A, so that A moves to another of its candidates and B takes its index. A stays blocked at its
+    // new index, its own syn included.
     task tcp_syn_relocates_denied_connection();
       int tags[$];
       int reasons[$];
@@ -1803,9 +1832,9 @@ package fw_bench_pkg;
         if (model.find_flow(signature_of(a.flow)) < 0 || model.find_flow(signature_of(a.flow)) == candidate(a.flow, 0))
           fail("test setup: tcp_syn_relocates_denied_connection did not move A");
         a.sequence_number = 32'h4800_0000;
-        syn_case(a, 60, REASON_SCREENED, tags, reasons, "tcp_syn_relocates_denied_connection: A opened again");
-        segment_case(a, notification(), REASON_SCREENED, tags, reasons, "tcp_syn_relocates_denied_connection: segment of A");
-        check_all(tags, reasons, $sformatf("tcp_syn_relocates_denied_connection, trial %0d reopened", trial));
+        syn_case(a, 60, REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_relocates_denied_connection: syn of A at its new index");
+        segment_case(a, notification(), REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_relocates_denied_connection: segment of A");
+        check_all(tags, reasons, $sformatf("tcp_syn_relocates_denied_connection, trial %0d syn of A", trial));
 
         // the index A moved to is in use for a syn whose first candidate it is
         do
@@ -1814,7 +1843,7 @@ package fw_bench_pkg;
         filler = direction(flow, 5, 32'h6800_0000);
         syn_case(filler, 0, REASON_SCREENED, tags, reasons, "tcp_syn_relocates_denied_connection: syn onto the new index");
         gap(24);
-        segment_case(a, notification(), REASON_SCREENED, tags, reasons, "tcp_syn_relocates_denied_connection: A kept");
+        segment_case(a, notification(), REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_relocates_denied_connection: A kept");
         segment_case(filler, notification(), REASON_SCREENED, tags, reasons, "tcp_syn_relocates_denied_connection: its segment");
         check_all(tags, reasons, $sformatf("tcp_syn_relocates_denied_connection, trial %0d index in use", trial));
       end
@@ -1829,9 +1858,13 @@ package fw_bench_pkg;
       direction_t b;
       direction_t filler;
       flow_t flow;
+      if (model.flows[target].valid) begin
+        fail($sformatf("test setup: tcp_relocation_targets index %0d in use", target));
+        return;
+      end
       do
         flow = search_flow();
-      while (candidate(flow, 1) != target || !free_candidates(flow));
+      while (candidate(flow, 1) != target || !free_candidates(flow, target));
       a = direction(flow, port, 32'h7000_0000 + 32'h0100_0000 * port);
       do
         flow = search_flow();
@@ -1900,10 +1933,78 @@ package fw_bench_pkg;
         fail("test setup: tcp_relocation_targets did not move D to its third candidate");
     endtask
 
-    // candidates 1 to 3 distinct, unused and apart from those of other
+    // Review case S3. With expected at 1,000, a syn with isn 5,000,000 is dropped and leaves the entry
+    // as it was, so a denied message at 1,000 is parsed and denied rather than passed as old bytes. The
+    // first trial leaves 24 cycles between the frames, the second sends them back to back.
+    task tcp_syn_live_out_of_window();
+      int tags[$];
+      int reasons[$];
+      direction_t s;
+      direction_t late;
+      bytes_t denied;
+      int spacing;
+      for (int trial = 0; trial < 2; trial++) begin
+        spacing = (trial == 0) ? 24 : 0;
+        s = direction(free_flow(), 2 + trial, 32'd999);
+        late = s;
+        late.sequence_number = 32'd5_000_000;
+        denied = message(SERVICE_DENY, METHOD_DENY, 16'h013C, 16'(trial + 1), TYPE_REQUEST, 0);
+        syn_case(s, 0, REASON_SCREENED, tags, reasons, "tcp_syn_live_out_of_window: syn at 999");
+        gap(spacing);
+        syn_case(late, (trial == 0) ? 0 : 60, REASON_TCP_SYN_LIVE, tags, reasons, "tcp_syn_live_out_of_window: syn at 5,000,000");
+        gap(spacing);
+        segment_case(s, denied, REASON_RULE_DENY, tags, reasons, "tcp_syn_live_out_of_window: denied message at 1,000");
+        check_all(tags, reasons, $sformatf("tcp_syn_live_out_of_window, trial %0d", trial));
+        s.sequence_number = 32'd1000;
+        segment_case(s, denied, REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_live_out_of_window: retransmission at 1,000");
+        check_all(tags, reasons, $sformatf("tcp_syn_live_out_of_window, trial %0d retransmission", trial));
+      end
+    endtask
+
+    // A syn repeated before any data (seq + 1 = expected) is kept unparsed and changes nothing. Once
+    // data has arrived, the same syn is dropped. Each trial ends with a segment that must pass. Trial 0
+    // leaves 24 cycles between frames and trial 1 none. Trial 2 sends a 54-byte syn of a new entry at
+    // candidate 0 with an 8-beat segment right behind, and the dropped syn lands between the two parts
+    // of a split header.
+    task tcp_syn_repeated();
+      int tags[$];
+      int reasons[$];
+      direction_t r;
+      direction_t first;
+      bytes_t header;
+      int spacing;
+      header = message(SERVICE_ALLOW, METHOD_ALLOW, 16'h013D, 16'h0001, TYPE_NOTIFICATION, 0);
+      for (int trial = 0; trial < 3; trial++) begin
+        spacing = (trial == 0) ? 24 : 0;
+        r = direction(free_flow(), 4 + trial, 32'h9000_0000 + 32'h0100_0000 * trial);
+        first = r;
+        syn_case(r, 0, REASON_SCREENED, tags, reasons, "tcp_syn_repeated: syn");
+        gap(spacing);
+        if (trial < 2) begin
+          syn_case(first, 60, REASON_NO_NEW_BYTES, tags, reasons, "tcp_syn_repeated: repeated syn, no data yet");
+          gap(spacing);
+          segment_case(r, notification(), REASON_SCREENED, tags, reasons, "tcp_syn_repeated: first segment");
+          gap(spacing);
+          first.sequence_number -= 1;
+          syn_case(first, 60, REASON_TCP_SYN_LIVE, tags, reasons, "tcp_syn_repeated: repeated syn after data");
+          gap(spacing);
+        end
+        else begin
+          segment_case(r, slice(header, 0, 10), REASON_SCREENED, tags, reasons, "tcp_syn_repeated: 8-beat segment behind the syn");
+          syn_case(first, 0, REASON_TCP_SYN_LIVE, tags, reasons, "tcp_syn_repeated: repeated syn, header held");
+          segment_case(r, slice(header, 10, 6), REASON_SCREENED, tags, reasons, "tcp_syn_repeated: rest of the header");
+        end
+        segment_case(r, notification(), REASON_SCREENED, tags, reasons, "tcp_syn_repeated: segment after the syns");
+        check_all(tags, reasons, $sformatf("tcp_syn_repeated, trial %0d", trial));
+        if (model.find_flow(signature_of(r.flow)) != candidate(r.flow, 0))
+          fail("test setup: tcp_syn_repeated entry not at candidate 0");
+      end
+    endtask
+
+    // candidates 1 to 3 distinct, unused, not reserved and apart from those of other
     function bit free_candidates_but_first(flow_t flow, flow_t other);
       for (int k = 1; k < 4; k++) begin
-        if (model.flows[candidate(flow, k)].valid)
+        if (model.flows[candidate(flow, k)].valid || reserved_index(candidate(flow, k)))
           return 1'b0;
         for (int j = 0; j < k; j++)
           if (candidate(flow, k) == candidate(flow, j))
@@ -2039,6 +2140,7 @@ package fw_bench_pkg;
       // cases of the message-level model
       session_alias_replay();
       pending_session_wrap_refresh();
+      tcp_syn_blocked_until_expiry();
 
       // entries for the expiry checks
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0180, 16'h0100, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons, "session to expire");
@@ -2076,15 +2178,18 @@ package fw_bench_pkg;
       configure('{command(OP_WRITE, REG_TIMEOUT, 32'h007F_7F7F)});
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0191, 16'h0001, TYPE_REQUEST, REASON_SCREENED, tags, reasons, "request, 127-tick timeout");
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0192, 16'h0100, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons, "session, 127-tick timeout");
+      // the entry of f is still live, so this syn changes nothing and the segment at its number is ahead
       f.sequence_number = 32'h0000_6000;
       open(f);
+      tags.push_back(last_tag);
+      reasons.push_back(REASON_TCP_SYN_LIVE);
       check_all(tags, reasons, "long timeout");
       wait_cycles(5400);
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0191, 16'h0001, TYPE_RESPONSE, REASON_SCREENED, tags, reasons, "response five ticks on");
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0192, 16'h0001, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons, "session five ticks on");
       segment(f, notification());
       tags.push_back(last_tag);
-      reasons.push_back(REASON_SCREENED);
+      reasons.push_back(REASON_TCP_AHEAD);
       check_all(tags, reasons, "long timeout");
 
       // connection timeout of 64 ticks
@@ -2224,6 +2329,91 @@ package fw_bench_pkg;
       check_all(tags, reasons, "pending_session_wrap_refresh");
     endtask
 
+    // Every syn of a blocked entry is dropped, one with seq + 1 = expected too, until the entry has
+    // expired (connection timeout 4 ticks). A syn then opens a new entry.
+    task tcp_syn_blocked_until_expiry();
+      int tags[$];
+      int reasons[$];
+      direction_t j;
+      direction_t repeated;
+      direction_t later;
+      j = direction(free_flow(), 6, 32'h0000_D000);
+      later = j;
+      later.sequence_number = 32'h0000_E000;
+      syn_case(j, 0, REASON_SCREENED, tags, reasons, "tcp_syn_blocked_until_expiry: syn");
+      segment_case(j, message(SERVICE_DENY, METHOD_DENY, 16'h01B8, 16'h0001, TYPE_NOTIFICATION, 0), REASON_RULE_DENY, tags, reasons,
+                   "tcp_syn_blocked_until_expiry: denied segment");
+      gap(24);
+      repeated = j;
+      repeated.sequence_number -= 1;
+      syn_case(repeated, 0, REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_blocked_until_expiry: syn at expected - 1");
+      syn_case(later, 60, REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_blocked_until_expiry: syn with a new isn");
+      segment_case(later, notification(), REASON_TCP_BLOCKED, tags, reasons, "tcp_syn_blocked_until_expiry: segment after it");
+      check_all(tags, reasons, "tcp_syn_blocked_until_expiry, blocked");
+
+      wait_cycles(4 * 1024 + 300);
+      later.sequence_number = 32'h0000_F000;
+      syn_case(later, 0, REASON_SCREENED, tags, reasons, "tcp_syn_blocked_until_expiry: syn after expiry");
+      segment_case(later, notification(), REASON_SCREENED, tags, reasons, "tcp_syn_blocked_until_expiry: segment of the new entry");
+      check_all(tags, reasons, "tcp_syn_blocked_until_expiry, expired");
+    endtask
+
+    // starved sweep
+
+    // Back-to-back datagrams of 16-byte notifications take every even slot, and the sweep advances only
+    // by a few slots between datagrams. The eight clients and their pending sets are spread over the
+    // tables so that it can reach no more than one or two of them.
+    task test_sweep();
+      int tags[$];
+      int reasons[$];
+      bit [15:0] client[8];
+      bit [15:0] session[8];
+      bit [7:0] set;
+      bytes_t requests;
+      bytes_t filler;
+      flow_t flow;
+      start_up();
+      flow = client_flow(4, 16'd50900);
+
+      // tick 1,024 cycles, pending and session timeouts 6 ticks
+      configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0004_0606)});
+      load_base_rules();
+      drain();
+
+      // session slots 64 apart, pending sets 32 apart
+      for (int i = 0; i < 8; i++) begin
+        client[i] = 16'(16'h0408 + 64 * i);
+        set = 8'(8'h10 + 32 * i);
+        session[i] = {8'h01, set ^ client[i][7:0]};
+        append(requests, message(SERVICE_ALLOW, METHOD_ALLOW, client[i], session[i], TYPE_REQUEST, 0));
+      end
+      for (int i = 0; i < 3912; i++)
+        append(filler, message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h0300, 16'h0001, TYPE_NOTIFICATION, 0));
+
+      // 17 datagrams of 7,830 beats, 130 ticks with a record in every even slot
+      frame_case(udp_frame(flow, requests, plain()), 4, REASON_SCREENED, tags, reasons, "sweep: requests");
+      for (int i = 0; i < 17; i++)
+        frame_case(udp_frame(flow, filler, plain()), 4, REASON_SCREENED, tags, reasons, "sweep: packed notifications");
+      for (int i = 0; i < 8; i++)
+        frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, client[i], session[i], TYPE_RESPONSE, 0), plain()), 4,
+                   REASON_UNMATCHED_RESPONSE, tags, reasons, $sformatf("sweep: response of client %h after 130 ticks", client[i]));
+      for (int i = 0; i < 8; i++)
+        frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, client[i], session[i] - 1, TYPE_REQUEST_NO_RETURN, 0), plain()), 4,
+                   REASON_SCREENED, tags, reasons, $sformatf("sweep: lower session of client %h after 130 ticks", client[i]));
+      check_all(tags, reasons, "sweep, starved");
+
+      // Entries written right after the starved passes can count as expired until the sweep has been
+      // round the tables again, which takes two ticks when idle.
+      wait_cycles(3 * 1024);
+      frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0420, 16'h0001, TYPE_REQUEST, 0), plain()), 4,
+                 REASON_SCREENED, tags, reasons, "sweep: request after the sweep has caught up");
+      frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0420, 16'h0001, TYPE_RESPONSE, 0), plain()), 4,
+                 REASON_SCREENED, tags, reasons, "sweep: its response");
+      frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0420, 16'h0001, TYPE_REQUEST_NO_RETURN, 0), plain()), 4,
+                 REASON_SESSION_ORDER, tags, reasons, "sweep: repeated session");
+      check_all(tags, reasons, "sweep, caught up");
+    endtask
+
     // udp, headers and malformed messages
 
     task frame_case(bytes_t frame, int port, int reason, inout int tags[$], inout int reasons[$], input string label);
@@ -2351,9 +2541,10 @@ package fw_bench_pkg;
       options = plain();
       options.tcp_option_words = 3;
       options.vlans = 1;
-      frame_case(tcp_frame(t.flow, 32'h0000_2000, SYN, no_payload, options), 1, REASON_SCREENED, tags, reasons, "syn with tcp options");
+      frame_case(tcp_frame(t.flow, 32'h0000_2000, SYN, no_payload, options), 1, REASON_TCP_BLOCKED, tags, reasons,
+                 "syn with tcp options, connection blocked");
       frame_case(tcp_frame(t.flow, 32'h0000_2001, PSH | ACK, message(SERVICE_NONE, METHOD_NONE, 16'h0150, 16'h0001, TYPE_NOTIFICATION, 0), options),
-                 1, REASON_NO_RULE, tags, reasons, "tcp options");
+                 1, REASON_TCP_BLOCKED, tags, reasons, "tcp options, connection blocked");
       t.sequence_number = 32'h0000_2001;
       t.flow = client_flow(1, 16'd50202);
       open(t);
@@ -3040,6 +3231,14 @@ package fw_bench_pkg;
             random_send(tcp_frame(current.d.flow, current.d.sequence_number, SYN, no_payload, plain()), current.d.port, "random syn", verdict);
             current.d.sequence_number += 1;
             current.open = verdict.reason == REASON_SCREENED;
+
+            // a live or blocked entry stays, so the client tries again from another port
+            if (verdict.reason == REASON_TCP_BLOCKED || verdict.reason == REASON_TCP_SYN_LIVE) begin
+              if (current.d.flow.source_port == SERVICE_PORT)
+                current.d.flow.destination_port += 16;
+              else
+                current.d.flow.source_port += 16;
+            end
           end
           else begin
             pick = random.range(0, 99);
@@ -3176,6 +3375,7 @@ package fw_bench_pkg;
         "udp": test_udp();
         "mgmt": test_mgmt();
         "random": test_random();
+        "sweep": test_sweep();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
