@@ -117,9 +117,9 @@ Second review
    * - S3
      - A segment with a wrong TCP checksum advances the expected number, so a later denied message at the old number passes unparsed as a retransmission. An out-of-window SYN has the same effect.
      - serious
-     - IPv4 and TCP checksums are verified, and a failed one leaves the context unchanged. The out-of-window SYN remains open.
-     - ``+test=tcp`` (bad checksum, then the corrected segment)
-     - checksum passes; out-of-window SYN open
+     - IPv4 and TCP checksums are verified, and a failed one leaves the context unchanged. A SYN never writes a live entry: it is dropped with ``TCP_SYN_LIVE``, or kept with ``NO_NEW_BYTES`` when it repeats the entry's SYN, and a blocked entry drops every segment until it expires.
+     - ``+test=tcp`` (bad checksum, then the corrected segment; ``tcp_syn_live_out_of_window`` with expected 1,000, a SYN at 5,000,000 and a denied 16-byte message at 1,000; ``tcp_syn_repeated``), ``+test=session`` (``tcp_syn_blocked_until_expiry``)
+     - passes (bench and RTL 3ec6673); the SYN cases failed on the RTL of fcbb86a
    * - S4
      - IPv4 fragments carry a denied message past the block, because the plan has no rule for them.
      - serious
