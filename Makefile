@@ -36,7 +36,7 @@ $(FLOW_DIR)/1_synth.digest: FORCE
 	$(call refresh,$(DESIGN_JSON) $(rtl_files) flow/config.mk $(func_sdc))
 
 $(FLOW_DIR)/2_floorplan.digest: $(FLOW_DIR)/1_synth.digest FORCE
-	$(call refresh,$< flow/setup.tcl flow/floorplan.tcl $(func_sdc))
+	$(call refresh,$< flow/setup.tcl flow/rc.tcl flow/floorplan.tcl $(func_sdc))
 
 $(FLOW_DIR)/3_pins.digest: $(FLOW_DIR)/2_floorplan.digest FORCE
 	$(call refresh,$< flow/pins.tcl)

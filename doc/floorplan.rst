@@ -10,44 +10,52 @@ spine between the columns and two bands across the north and the south.
 Die and core
 ------------
 
-The core is sized from the synthesized netlist after the mapper's buffers are
-removed. The cell area and the SRAM area are read from the database, and the
-core holds both at a utilization of 50 %. The core is 1.4 times as wide as it is
-high, and a margin of 17.5 um surrounds it. The width is rounded up to whole
-sites of 0.48 um and the height to whole rows of 3.78 um, and the margins are
-rounded up to the same grid, so that the sites and rows fall on the routing
-tracks.
+The die and core are fixed figures of the RTL frozen at commit 3ec6673. They were
+derived once from its synthesized netlist, after the mapper's buffers were
+removed: the cells and the SRAMs cover half of a core that is 1.4 times as wide
+as it is high, and a margin of 17.5 um surrounds it. The width is a whole number
+of sites of 0.48 um and the height a whole number of rows of 3.78 um, and the
+margins are rounded up to the same grid, so that the sites and rows fall on the
+routing tracks. The height is rounded down to 421 rows, where 422 would put the
+die 1,573 um² over its goal of 3,700,000 um², which leaves the utilization at
+50.2 %.
 
-.. list-table:: Derived sizes
+.. list-table:: Fixed outline
    :header-rows: 1
 
    * - Quantity
      - Rule
-     - At the estimate
+     - Value
    * - Cell area
-     - synthesized, without mapper buffers
-     - 0.55 mm²
+     - synthesized at commit 3ec6673, without mapper buffers
+     - 665,946 um²
    * - SRAM area
      - 12 x 784.48 um x 118.78 um
-     - 1.12 mm²
-   * - Core area
+     - 1,118,166 um²
+   * - Core area at 50 %
      - (cells + SRAMs) / 0.50
-     - 3.34 mm²
+     - 3,568,224 um²
    * - Core width
-     - sqrt(1.4 x core area), whole sites
-     - 2,161 um
+     - sqrt(1.4 x core area), 4,657 sites
+     - 2,235.36 um
    * - Core height
-     - core area / width, whole rows
-     - 1,545 um
+     - 421 rows
+     - 1,591.38 um
+   * - Utilization
+     - (cells + SRAMs) / core
+     - 50.2 %
    * - Margin
      - 17.5 um, rounded up to 17.76 um (x) and 18.90 um (y)
      -
+   * - Die
+     - core and margins
+     - 2,270.88 x 1,629.18 um, 3,699,634 um²
    * - Strip
      - 45 um, whole sites
      - 45.12 um
    * - Spine
      - core width - 2 strips - 2 SRAM widths
-     - about 500 um
+     - 575.84 um
    * - Channel
      - 100 um, whole rows
      - 98.28 um
@@ -56,8 +64,10 @@ tracks.
      - 15.70 um
    * - North and south bands
      - core height - SRAM rows, 60 % north and 40 % south
-     - about 300 um and 200 um
+     - 331.04 um and 221.42 um
 
+The floorplan check (``make check-floorplan``, in CI) holds the die and core to
+these figures and the utilization at the floorplan to 50 % within 2 points.
 The floorplan stage writes these figures to ``reports/2_floorplan.rpt``. It
 stops when the spine would be narrower than 100 um or the bands lower than
 100 um together.

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/9_place_repair.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 
 # The tree is built in shift mode, where tck reaches every register through the clock muxes, so
 # that the builder matches the TAP's own branch to the trees behind the muxes.
@@ -46,7 +46,7 @@ foreach net [$block getNets] {
     set group [lsort -integer -index 1 [lrange $loads $first [expr {$first + $size - 1}]]]
     set name [$net getName]_split_$split
     set buffer [odb::dbInst_create $block $clock_buffer $name]
-    set branch [odb::dbNet_create $block $name]
+    set branch [odb::dbNet_create $block ${name}_net]
     $branch setSigType CLOCK
     set sum_x 0
     set sum_y 0
@@ -65,6 +65,68 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $split buffers added where a clock net had more than eight loads"
+
+# registers on long branch nets
+# The builder hangs a few registers straight on upper branch nets that run up to 1,200 um to
+# their leaf buffers (run r2: nine such nets after the tree, one register clock pin at 292 ps
+# against 150). Registers on a clock net wider than 200 um get a leaf buffer of their own,
+# one for each group within 60 um of each other, placed at the group's centre.
+set leaf_buffer [[ord::get_db] findMaster sg13g2_buf_8]
+set span_limit [expr {200 * [$block getDbUnitsPerMicron]}]
+set group_size [expr {60 * [$block getDbUnitsPerMicron]}]
+set leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set xs {}
+  set ys {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isInputSignal] && [$master isSequential]} {
+      lappend registers [list $x $y $iterm]
+    }
+  }
+  if {![llength $registers] || [llength $xs] < 2} continue
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$span <= $span_limit} continue
+  while {[llength $registers]} {
+    lassign [lindex $registers 0] first_x first_y
+    set group {}
+    set rest {}
+    foreach register $registers {
+      lassign $register x y
+      if {abs($x - $first_x) + abs($y - $first_y) <= $group_size && [llength $group] < 8} {
+        lappend group $register
+      } else {
+        lappend rest $register
+      }
+    }
+    set registers $rest
+    set name [$net getName]_leaf_$leaves
+    set buffer [odb::dbInst_create $block $leaf_buffer $name]
+    set leaf [odb::dbNet_create $block ${name}_net]
+    $leaf setSigType CLOCK
+    set sum_x 0
+    set sum_y 0
+    foreach register $group {
+      lassign $register x y iterm
+      $iterm disconnect
+      $iterm connect $leaf
+      incr sum_x $x
+      incr sum_y $y
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    incr leaves
+  }
+}
+puts "cts: $leaves leaf buffers added for registers on clock nets wider than 200 um"
 
 # legal placement
 detailed_placement

@@ -1,7 +1,7 @@
 source flow/setup.tcl
 source flow/repair.tcl
 read_db $flow_dir/10_cts.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 read_sdc constraints/current_fw_func.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
@@ -124,15 +124,22 @@ set ::clock_tree_built 1
 read_sdc constraints/current_fw_func.sdc
 estimate_parasitics -placement
 
+# clock gates
+# Run p4 left the statistics counters behind their gates 0.5 ns short of setup after global
+# route, the registers that feed them being clocked later.
+balance_clock_gates 0.25
+estimate_parasitics -placement
+
 # setup repair
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -verbose
+# The margin stands for the detours round the SRAMs, as at placement.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50 -verbose
 
 # rebuffer chains
 # Taking the chains out and sizing again took the trial layout after its tree from -1.26 ns
 # to +0.05 ns.
 remove_rebuffer_chains
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffering -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50 -skip_buffering -verbose
 
 # hold repair
 # Scan is left free, so that the shift paths get hold repair too.

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/7_scan_chains.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 read_sdc constraints/current_fw_func.sdc
 
 # Scan is left free, so that repair buffers scan_en and test_mode like other nets.
@@ -9,6 +9,40 @@ unset_case_analysis [get_ports test_mode]
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# sram outputs
+# A read-data register feeds the decision logic, so the placer pulls it towards that logic and
+# away from its SRAM pin, up to 440 um in run r2, where one output reached 64.9 fF against the
+# SRAM's 64 after routing, about 0.2 fF a micron. An output whose farthest load lies over
+# 120 um away (491 of 768 in r2) gets a buffer at the pin, on the channel side, since that path
+# has time to spare.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set farthest 0
+    foreach load [$net getITerms] {
+      if {$load eq $iterm} continue
+      lassign [$load getAvgXY] found x y
+      set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$farthest <= 120 * $dbu} continue
+    set side [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? -1 : 1}]
+    set y [expr {double($pin_y + $side * 8 * $dbu) / $dbu}]
+    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+      -buffer_name sram_output_$sram_buffers -net_name sram_output_net_$sram_buffers \
+      -location [list [expr {double($pin_x) / $dbu}] $y]
+    incr sram_buffers
+  }
+}
+puts "detail_place: $sram_buffers SRAM outputs buffered at the pin"
 
 # electrical repair
 estimate_parasitics -placement

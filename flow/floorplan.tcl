@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $results/1_synth.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 read_sdc constraints/current_fw_func.sdc
 
 set block [ord::get_db_block]
@@ -40,18 +40,15 @@ set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
 
 # die and core
-# The core holds the cells and the SRAMs at half density, 1.4 times as wide as high. Its
-# origin and size fall on the site and row grid (0.48 um by 3.78 um).
-set utilization 0.50
-set aspect 1.4
-set margin 17.5
+# Fixed at the RTL freeze (floorplan notes): the frozen netlist's 665,946 um2 of cells and
+# 1,118,166 um2 of SRAMs at 50.2 % of a 1.4:1 core of 4,657 sites by 421 rows, within a
+# margin of 17.5 um rounded up to the site and row grid.
 set site_width 0.48
 set row_height 3.78
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area * $aspect)}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-set core_x [snap_up $margin $site_width]
-set core_y [snap_up $margin $row_height]
+set core_width [expr {4657 * $site_width}]
+set core_height [expr {421 * $row_height}]
+set core_x [snap_up 17.5 $site_width]
+set core_y [snap_up 17.5 $row_height]
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
 initialize_floorplan -site CoreSite \

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/5_pdn.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 read_sdc constraints/current_fw_func.sdc
 
 # Scan is left free, so that repair buffers scan_en and test_mode like other nets.

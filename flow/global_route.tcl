@@ -1,6 +1,7 @@
 source flow/setup.tcl
+source flow/repair.tcl
 read_db $flow_dir/11_cts_repair.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 set ::clock_tree_built 1
 read_sdc constraints/current_fw_func.sdc
 
@@ -27,7 +28,22 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/12_conge
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -verbose
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50 -verbose
+
+# rebuffer chains
+# In run p4 this repair strung 45 rebuffer cells after one ingress register, and that path then
+# missed by 0.7 ns.
+remove_rebuffer_chains
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50 -skip_buffering -verbose
+
+# hold on routed lengths
+# Scan is left free, so that the shift paths keep their hold repair.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+repair_timing -hold -hold_margin 0.05 -verbose
+set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/12_congestion_repair.rpt
 

@@ -30,3 +30,70 @@ proc remove_rebuffer_chains {} {
     remove_buffers {*}$chained
   }
 }
+
+# clock gates behind the tree
+# The tree builder balances the branches behind clock gates against the free ones only
+# coarsely: the statistics counters behind their gates were clocked 0.9 ns before the registers
+# that feed them. A delay cell in front of each such gate's clock pin brings its registers to
+# within 0.25 ns of the mean arrival.
+proc clock_pin_arrival {iterm} {
+  set name [string map {[ \[ ] \]} [[$iterm getInst] getName]]
+  get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise
+}
+
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[string match sg13g2_buf_* [$master getName]]} {
+        lappend nets [[[$iterm getInst] findITerm X] getNet]
+      } elseif {[$master isSequential]} {
+        lappend registers $iterm
+      }
+    }
+  }
+  return $registers
+}
+
+proc mean_arrival {iterms} {
+  set sum 0.0
+  foreach iterm $iterms {
+    set sum [expr {$sum + [clock_pin_arrival $iterm]}]
+  }
+  expr {$sum / max(1, [llength $iterms])}
+}
+
+proc balance_clock_gates {tolerance} {
+  set block [ord::get_db_block]
+  set registers {}
+  set gates {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "sg13g2_slgcp_1"} {
+      lappend gates $inst
+    } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
+      lappend registers [$inst findITerm CLK]
+    }
+  }
+  set mean [mean_arrival $registers]
+  set inserted 0
+  foreach gate $gates {
+    for {set round 0} {$round < 4} {incr round} {
+      set behind [gated_registers $gate]
+      if {![llength $behind]} break
+      set lead [expr {$mean - [mean_arrival $behind]}]
+      if {$lead < $tolerance} break
+      set cell [expr {$lead > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+      set clock_pin [string map {[ \[ ] \]} [$gate getName]]/CLK
+      insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] \
+        -buffer_name gate_delay_$inserted -net_name gate_delay_net_$inserted
+      incr inserted
+    }
+  }
+  puts [format "balance_clock_gates: mean %.3f ns, %d delay cells" $mean $inserted]
+}

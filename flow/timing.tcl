@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set stage $::env(STAGE)
 read_db $flow_dir/$stage.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 set mode $::env(MODE)
 
 # Port budgets count from the mean clock arrival once the tree is built.
@@ -37,3 +37,21 @@ report_checks -corner slow -path_delay max -sort_by_slack -group_path_count 10 \
   -endpoint_path_count 1 -fields {slew cap input_pins fanout} -digits 3 >> $report
 report_checks -corner fast -path_delay min -sort_by_slack -group_path_count 10 \
   -endpoint_path_count 1 -format end -digits 3 >> $report
+
+# register clock pins
+# Sign-off holds them to 150 ps at the typical corner. The five slowest at the slow corner are
+# listed, with the count over 200 ps there.
+set slews {}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin direction] ne "input"} continue
+  lappend slews [list [get_property $pin slew_max] [get_full_name $pin]]
+}
+set slews [lsort -real -decreasing -index 0 $slews]
+set over [llength [lsearch -all -inline -regexp $slews {^(0\.[2-9]|[1-9])}]]
+set clock_pins [open $report a]
+foreach entry [lrange $slews 0 4] {
+  puts $clock_pins [format "clock_pin_slew %.3f %s" {*}$entry]
+}
+puts $clock_pins "clock_pins_over_200ps $over of [llength $slews]"
+close $clock_pins
+

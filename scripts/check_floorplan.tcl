@@ -11,12 +11,23 @@ proc microns {value} {
   expr {double($value) / $::dbu}
 }
 
-# utilization at the floorplan
-# Cells and SRAMs cover half the core before scan, repair and the tree add to them.
+# fixed outline
+# The die and core were fixed at the RTL freeze. The cells and SRAMs must still cover about half
+# of the core at the floorplan, before scan, repair and the tree add to them.
 set floorplan [odb::dbDatabase_create]
 odb::read_db $floorplan $flow_dir/2_floorplan.odb
 set block [[$floorplan getChip] getBlock]
 set dbu [$block getDbUnitsPerMicron]
+set outline [list [[$block getDieArea] xMin] [[$block getDieArea] yMin] [[$block getDieArea] xMax] \
+  [[$block getDieArea] yMax] [[$block getCoreArea] xMin] [[$block getCoreArea] yMin] \
+  [[$block getCoreArea] xMax] [[$block getCoreArea] yMax]]
+set fixed {0 0 2270.88 1629.18 17.76 18.90 2253.12 1610.28}
+foreach value $outline expected $fixed {
+  if {abs([microns $value] - $expected) > 0.001} {
+    fail [format "die and core are %s um, not the fixed %s" [lmap v $outline {format %.2f [microns $v]}] $fixed]
+    break
+  }
+}
 set area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
