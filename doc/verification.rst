@@ -184,7 +184,7 @@ The rules for a SYN of a live or blocked entry changed the expectations of these
    * - ``+test=sweep``
      - Seven of the eight responses after 130 ticks pass with ``SCREENED``, and seven of the eight lower session IDs are dropped with ``SESSION_ORDER``. The response of client 0x0488 and the request of client 0x0448 give the expected verdicts.
 
-The cases with changed expectations fail there as well, each SYN of a live or blocked entry being kept with ``SCREENED``. All thirteen runs pass on the RTL changed for the two rules.
+The cases with changed expectations fail there as well, each SYN of a live or blocked entry being kept with ``SCREENED``. All thirteen runs pass on the RTL of commit 3ec6673, which follows both rules.
 
 Mutants
 -------
