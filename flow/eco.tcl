@@ -1,4 +1,8 @@
+# The scenes that setup.tcl defines belong to the func mode, and mbist and shift get scenes of
+# their own below, so that one session times all three modes.
+set_mode func
 source flow/setup.tcl
+source flow/repair.tcl
 
 # rounds
 # Each round reads the routed database of the one before it, with sign-off's parasitics.
@@ -7,7 +11,6 @@ set stage [expr {13 + $round}]
 set previous [expr {$round == 1 ? "13_route_drc" : "[expr {$stage - 1}]_route_drc"}]
 set eco_input $flow_dir/eco_input_$round
 read_db $eco_input/final.odb
-source $platform/setRC.tcl
 
 # sign-off parasitics
 # They are read before the constraints, since the port budgets count from the clock arrivals
@@ -16,38 +19,94 @@ set parasitics $eco_input/signoff/parasitics
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
+# modes
+# The scenes of a corner share its extracted parasitics. The port-budget procedure refuses a
+# second input delay with a reference pin on a port, whatever its mode, so its record is cleared
+# before each test mode is read. Each mode keeps its own delays, and none is replaced.
 set ::clock_tree_built 1
 read_sdc constraints/current_fw_func.sdc
+set modes {func mbist shift}
+foreach mode {mbist shift} {
+  set_mode $mode
+  foreach corner {slow fast} {
+    set libraries [lmap lib [get_libs *_${corner}_*] {get_name $lib}]
+    define_scene ${mode}_$corner -mode $mode -liberty $libraries -spef $corner
+  }
+  set ::clock_arrival::referenced {}
+  read_sdc constraints/current_fw_$mode.sdc
+}
+set_mode func
+
+# wire parasitics
+# The estimator keeps them for each scene, so they are set once every scene exists. Each scene
+# writes its estimate of a changed net into the parasitics it shares with the other modes, so the
+# scenes of a corner must estimate alike. rc.tcl sets the scenes slow and fast, and each of its
+# settings for a corner is repeated for that corner's scenes in the test modes.
+proc every_mode {command args} {
+  set at [lsearch -exact $args -corner]
+  if {$at < 0} {
+    return [$command {*}$args]
+  }
+  foreach scene [get_scenes *[lindex $args $at+1]] {
+    $command {*}[lreplace $args $at+1 $at+1 $scene]
+  }
+}
+foreach command {set_layer_rc set_wire_rc} {
+  rename $command mode_$command
+  interp alias {} $command {} every_mode mode_$command
+}
+source flow/rc.tcl
+foreach command {set_layer_rc set_wire_rc} {
+  interp alias {} $command {}
+  rename mode_$command $command
+}
 
 set dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_dont_use $dont_use
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
+# figures
+# Worst slack of each mode and corner, total negative slack over all of them, and the pins over
+# their slew, capacitance and fanout limits. A pin can be listed once for each mode, and is
+# counted once. The worst setup slack of each mode is returned.
 proc report_figures {label} {
-  foreach corner {slow fast} {
-    foreach side {max min} {
-      set ends [sta::find_path_ends "NULL" {} "NULL" 0 [sta::find_scenes $corner] $side 1 1 1 0 \
-        [expr {-$sta::float_inf}] $sta::float_inf 0 {} [expr {$side eq "max"}] [expr {$side eq "min"}] \
-        [expr {$side eq "max"}] [expr {$side eq "min"}] 0 0]
-      set slack [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
-      puts "eco $label $corner $side slack_ns [format %.3f [expr {$slack * 1e9}]]"
+  set setup {}
+  foreach mode $::modes {
+    foreach scene [get_scenes -modes $mode] {
+      set corner [lindex [split $scene _] end]
+      foreach side {max min} {
+        with_output_to_variable summary [list report_checks -scenes $scene -path_delay $side \
+          -format slack_only -digits 3]
+        set worst ""
+        foreach {found slack} [regexp -all -inline -line {\s(-?\d+\.\d+)$} $summary] {
+          if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+          }
+        }
+        puts "eco $label $mode $corner $side slack_ns $worst"
+        if {$side eq "max" && $worst ne ""} {
+          dict lappend setup $mode $worst
+        }
+      }
     }
   }
-  puts "eco $label tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd max] * 1e9}]]\
-    hold_tns_ns [format %.3f [expr {[sta::total_negative_slack_cmd min] * 1e9}]]"
+  with_output_to_variable tns {report_tns -max -digits 3}
+  with_output_to_variable hold_tns {report_tns -min -digits 3}
+  puts "eco $label tns_ns [lindex $tns end] hold_tns_ns [lindex $hold_tns end]"
   set report $::reports/${::stage}_eco_checks_$label.rpt
   report_check_types -violators -max_slew -max_capacitance -max_fanout > $report
-  set counts {}
+  set over {}
   set in [open $report]
   while {[gets $in line] >= 0} {
     if {[regexp {^max (slew|capacitance|fanout)$} $line -> check]} {
-      dict set counts $check 0
+      dict set over $check {}
     } elseif {[string match *VIOLATED* $line]} {
-      dict incr counts $check
+      dict set over $check [lindex $line 0] 1
     }
   }
   close $in
-  puts "eco $label pins_over $counts"
+  puts "eco $label pins_over [dict map {check pins} $over {dict size $pins}]"
+  return [dict map {mode slacks} $setup {tcl::mathfunc::min {*}$slacks}]
 }
 
 proc overloaded_drivers {report} {
@@ -91,73 +150,6 @@ proc net_pins {} {
     }]]
   }
   return $pins
-}
-
-# clock gates behind the tree
-# The tree builder balances the branches behind clock gates against the free ones only
-# coarsely: the statistics counters behind their gates were clocked 0.9 ns before the registers
-# that feed them. A delay cell in front of each such gate's clock pin brings its registers to
-# within 0.25 ns of the mean arrival.
-proc clock_pin_arrival {iterm} {
-  set name [string map {[ \[ ] \]} [[$iterm getInst] getName]]
-  get_property [get_pins $name/[[$iterm getMTerm] getName]] arrival_max_rise
-}
-
-proc gated_registers {gate} {
-  set registers {}
-  set nets [list [[$gate findITerm GCLK] getNet]]
-  while {[llength $nets]} {
-    set nets [lassign $nets net]
-    if {$net eq "NULL"} continue
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
-      if {[string match sg13g2_buf_* [$master getName]]} {
-        lappend nets [[[$iterm getInst] findITerm X] getNet]
-      } elseif {[$master isSequential]} {
-        lappend registers $iterm
-      }
-    }
-  }
-  return $registers
-}
-
-proc mean_arrival {iterms} {
-  set sum 0.0
-  foreach iterm $iterms {
-    set sum [expr {$sum + [clock_pin_arrival $iterm]}]
-  }
-  expr {$sum / max(1, [llength $iterms])}
-}
-
-proc balance_clock_gates {tolerance} {
-  set block [ord::get_db_block]
-  set registers {}
-  set gates {}
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master getName] eq "sg13g2_slgcp_1"} {
-      lappend gates $inst
-    } elseif {[$master isSequential] && [$inst findITerm CLK] ne "NULL"} {
-      lappend registers [$inst findITerm CLK]
-    }
-  }
-  set mean [mean_arrival $registers]
-  set inserted 0
-  foreach gate $gates {
-    for {set round 0} {$round < 4} {incr round} {
-      set behind [gated_registers $gate]
-      if {![llength $behind]} break
-      set lead [expr {$mean - [mean_arrival $behind]}]
-      if {$lead < $tolerance} break
-      set cell [expr {$lead > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-      set clock_pin [string map {[ \[ ] \]} [$gate getName]]/CLK
-      insert_buffer -buffer_cell $cell -load_pins [get_pins $clock_pin] \
-        -buffer_name gate_delay_$inserted -net_name gate_delay_net_$inserted
-      incr inserted
-    }
-  }
-  puts [format "balance_clock_gates: mean %.3f ns, %d delay cells" $mean $inserted]
 }
 
 report_figures before
@@ -251,44 +243,18 @@ foreach net [$block getNets] {
 }
 
 # clock gates
+# The tree stage balances them. This round only catches a gate that routing moved off its mean.
 balance_clock_gates 0.25
 report_figures gates
 
-# port buffers
-# Every port that switches meets a buffer of its own. The flow's buffering skipped the ports
-# that scan added, those under case analysis and a few outputs.
-set core [$block getCoreArea]
-set core_left [expr {double([$core xMin]) / $dbu + 2}]
-set core_right [expr {double([$core xMax]) / $dbu - 2}]
-set core_bottom [expr {double([$core yMin]) / $dbu + 2}]
-set core_top [expr {double([$core yMax]) / $dbu - 2}]
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net isSpecial]} continue
-  set cells {}
-  foreach iterm [$net getITerms] {
-    lappend cells [[[$iterm getInst] getMaster] getName]
-  }
-  if {[llength $cells] == 1 && [string match sg13g2_buf_* [lindex $cells 0]]} continue
-  set box [$bterm getBBox]
-  set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
-  set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-  set location [list [expr {min(max($x, $core_left), $core_right)}] [expr {min(max($y, $core_bottom), $core_top)}]]
-  if {[$bterm getIoType] eq "OUTPUT"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} continue
-  }
-  insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [string map {[ \[ ] \]} [$net getName]]] \
-    -buffer_name eco_port_$port_buffers -net_name eco_port_net_$port_buffers -location $location
-  incr port_buffers
-}
-puts "eco port buffers $port_buffers"
+# unbuffered ports
+# Ports are buffered where the cells are placed, so none should be listed here. A port counts as
+# buffered when its net meets buffers and inverters only, antenna diodes aside.
+set unbuffered [lmap port [unbuffered_ports] {get_name $port}]
+set report [open $reports/${stage}_eco_ports.rpt w]
+puts $report [join $unbuffered \n]
+close $report
+puts "eco unbuffered ports [llength $unbuffered]"
 
 # latch clocks
 # A lockup latch hangs on whatever clock net was nearest when the chains were stitched, which
@@ -304,14 +270,14 @@ foreach inst [$block getInsts] {
   incr latch_buffers
 }
 puts "eco latch clock buffers $latch_buffers"
-report_figures ports
+report_figures latches
 
 # slew, capacitance and fanout
 # The margins cover the nets that the repair changes, whose wires are estimated.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 report_figures design
 
-# setup at the slow corner
+# setup
 # The margin leaves room for the nets that are routed again, whose extracted wires come out
 # slower than their estimate. Buffers are kept, since removing one merges two global routes,
 # which stops the router (GRT-0703) on routes restored from a routed database. No buffers are
@@ -319,17 +285,23 @@ report_figures design
 # which missed by 1.6 ns once routed.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffer_removal \
   -skip_buffering -verbose
-report_figures setup
+set setup_before [report_figures setup]
 
-# hold at both corners
-# Scan is left free, so that the shift paths get hold repair too. The margin covers the
-# typical corner, which this session does not load.
-unset_case_analysis [get_ports scan_en]
-unset_case_analysis [get_ports test_mode]
+# hold in every mode
+# The margin covers the typical corner, which this session does not load, and the port budgets,
+# which sign-off counts from a register chosen for each corner alone. The pass may take no
+# mode's worst setup slack below zero, or below its value before the pass where that is lower.
+# A pass cannot be taken back, so one that does stops the round.
+set setup_floor 0.0
 repair_timing -hold -hold_margin 0.05 -verbose
-set_case_analysis 0 [get_ports scan_en]
-set_case_analysis 0 [get_ports test_mode]
-report_figures hold
+set setup_after [report_figures hold]
+foreach mode $modes {
+  set bound [expr {min([dict get $setup_before $mode], $setup_floor)}]
+  if {[dict get $setup_after $mode] < $bound} {
+    error "eco: hold repair took the $mode setup slack to [dict get $setup_after $mode] ns,\
+      below $bound ns"
+  }
+}
 
 # changed cells
 # Unchanged cells are locked, so that legalisation moves only new and resized ones.

@@ -97,3 +97,23 @@ proc balance_clock_gates {tolerance} {
   }
   puts [format "balance_clock_gates: mean %.3f ns, %d delay cells" $mean $inserted]
 }
+
+# ports whose net meets a cell other than buffers and inverters, antenna diodes aside
+proc unbuffered_ports {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set net [[$block findBTerm [get_name $port]] getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$master getType] in {CORE_ANTENNACELL CORE_SPACER CORE_WELLTAP}} continue
+      set cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+      if {$cell eq "" || !([get_property $cell is_buffer] || [get_property $cell is_inverter])} {
+        lappend found $port
+        break
+      }
+    }
+  }
+  return $found
+}

@@ -1,6 +1,6 @@
 source flow/setup.tcl
 read_db $flow_dir/11_cts_repair.odb
-source $platform/setRC.tcl
+source flow/rc.tcl
 set mode $::env(MODE)
 
 # In shift mode tck clocks every register, so the TAP's own branch meets the trees behind the
