@@ -1,5 +1,4 @@
 source flow/setup.tcl
-source flow/repair.tcl
 read_db $flow_dir/11_cts_repair.odb
 source flow/rc.tcl
 set ::clock_tree_built 1
@@ -24,17 +23,12 @@ set_global_routing_layer_adjustment TopMetal1 0.5
 global_route -congestion_iterations 50 -congestion_report_file $reports/12_congestion.rpt -verbose
 
 # repair on routed lengths
-# Some nets pass around an SRAM, which the placement estimate does not see.
+# Some nets pass around an SRAM, which the placement estimate does not see. Buffering is left to
+# the earlier stages: here it strung 45 rebuffer cells after one ingress register in run p4,
+# which then missed by 0.7 ns, and removing such chains in the incremental route crashed it.
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design
-repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50 -verbose
-
-# rebuffer chains
-# In run p4 this repair strung 45 rebuffer cells after one ingress register, and that path then
-# missed by 0.7 ns.
-remove_rebuffer_chains
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -max_passes 50 -skip_buffering -verbose
 
 # hold on routed lengths
