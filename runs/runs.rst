@@ -147,6 +147,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 router markers
      - 59,081 placed, 12 SRAMs
      - 3,545,085
+   * - p4
+     - 6dfdfd6 (flow); RTL between fcbb86a and 3ec6673
+     - global route, fitted parasitics
+     - -0.696
+     - -27.5
+     - -0.058
+     - 0
+     - not run
+     - 59,872 at global route
+     - 3,558,866
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r2. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), whose verdict was SIGNOFF OPEN: 26 checks passed and slack, clocks and electrical failed only on the items in ``signoff/pending``.
 
@@ -162,3 +172,5 @@ Records
 * :doc:`e1_eco_trial`
 * :doc:`r1_first_signoff`
 * :doc:`r2_second_repair_round`
+* :doc:`c1_parasitic_correlation`
+* :doc:`p4_fitted_parasitics`
