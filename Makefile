@@ -32,8 +32,13 @@ define openroad
 	  | tee $(FLOW_DIR)/logs/$(or $(2),$(1)).log
 endef
 
+# The bench's entries of design.json are left out, so that a change of the bench alone does not
+# synthesize again.
 $(FLOW_DIR)/1_synth.digest: FORCE
-	$(call refresh,$(DESIGN_JSON) $(rtl_files) flow/config.mk $(func_sdc))
+	@mkdir -p $(FLOW_DIR)/logs
+	@{ python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); d.pop("bench"); print(json.dumps(d, sort_keys=True))'; \
+	  cat $(rtl_files) flow/config.mk $(func_sdc); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(FLOW_DIR)/2_floorplan.digest: $(FLOW_DIR)/1_synth.digest FORCE
 	$(call refresh,$< flow/setup.tcl flow/rc.tcl flow/floorplan.tcl $(func_sdc))

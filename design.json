@@ -84,7 +84,6 @@
       "+test=reset_all",
       "+test=tcp",
       "+test=session",
-      "+test=sweep",
       "+test=udp",
       "+test=mgmt",
       "+test=random +seed=1"

@@ -113,8 +113,8 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
    * - ``+test=session``
      - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. ``tcp_syn_blocked_until_expiry``: after a denied segment, a SYN at ``expected - 1``, a SYN with a new ISN and a segment must be dropped with ``TCP_BLOCKED``, and once the entry has expired, four ticks later, a SYN must open a new entry whose segment passes. Timeouts of 0 and 127 then act as one and 64 ticks. A SYN of a direction whose entry is still live is dropped there with ``TCP_SYN_LIVE``, and five ticks later a segment at that SYN's number with ``TCP_AHEAD``, which shows the entry still live. With the connection timeout at 64 ticks, three directions, one of them with its entry at index 107, are idle three times for 50 ticks, and the segments after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks a segment is dropped with ``TCP_UNKNOWN``. During these spans a SYN writes an entry at index 245 in the cycle in which the coarse entry ages step, and a segment of its direction half a tick before 128 ticks later must be dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and two connections, one at index 13, must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
      - Lookup, Session order, Pending table, Expiry, TCP, review cases R5, S5
-   * - ``+test=sweep``
-     - ``TICK`` of 1,024 cycles and pending and session timeouts of 6 ticks. One datagram carries requests of eight clients whose session slots lie 64 apart and whose pending sets lie 32 apart. Seventeen UDP datagrams of 3,912 16-byte notifications (7,830 beats each) follow back to back at one beat every clock, so that records take every even slot for 130 ticks. The response of each client must then be denied with ``UNMATCHED_RESPONSE``, and a request of each client with the session ID one below its last must be allowed. The sweep still advances by a few slots between datagrams, which is why the entries are spread over the tables. After three idle ticks a request of another client, its response and a repeat of its session ID must give ``SCREENED``, ``SCREENED`` and ``SESSION_ORDER``.
+   * - ``+test=udp``, sweep case (``+test=sweep`` alone)
+     - Runs at the end of ``+test=udp``, since a bench may have twelve runs at most, after eight ticks that let the earlier entries expire. ``TICK`` of 1,024 cycles and pending and session timeouts of 6 ticks. One datagram carries requests of eight clients whose session slots lie 64 apart and whose pending sets lie 32 apart. Seventeen UDP datagrams of 3,912 16-byte notifications (7,830 beats each) follow back to back at one beat every clock, so that records take every even slot for 130 ticks. The response of each client must then be denied with ``UNMATCHED_RESPONSE``, and a request of each client with the session ID one below its last must be allowed. The sweep still advances by a few slots between datagrams, which is why the entries are spread over the tables. After three idle ticks a request of another client, its response and a repeat of its session ID must give ``SCREENED``, ``SCREENED`` and ``SESSION_ORDER``.
      - Pending table (starved sweep passes), Session order, Expiry
    * - ``+test=udp``
      - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options (a SYN and a segment with a VLAN tag and TCP options on the connection blocked by the bad message, both dropped with ``TCP_BLOCKED``, then IPv4 and TCP options on a new connection), ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12.
@@ -181,10 +181,10 @@ The rules for a SYN of a live or blocked entry changed the expectations of these
      - The repeated SYN is kept with ``SCREENED``, and the SYN after data is kept and moves the entry, so the segments after it are dropped with ``TCP_AHEAD``, in all three trials.
    * - ``tcp_syn_blocked_until_expiry``
      - Both SYNs of the blocked entry and the segment behind them are kept with ``SCREENED``.
-   * - ``+test=sweep``
+   * - Sweep case (in ``+test=udp``)
      - Seven of the eight responses after 130 ticks pass with ``SCREENED``, and seven of the eight lower session IDs are dropped with ``SESSION_ORDER``. The response of client 0x0488 and the request of client 0x0448 give the expected verdicts.
 
-The cases with changed expectations fail there as well, each SYN of a live or blocked entry being kept with ``SCREENED``. All thirteen runs pass on the RTL of commit 3ec6673, which follows both rules.
+The cases with changed expectations fail there as well, each SYN of a live or blocked entry being kept with ``SCREENED``. All twelve runs pass on the RTL of commit 3ec6673, which follows both rules. The sweep case, moved to the end of ``+test=udp``, fails there on the RTL of fcbb86a in the same way.
 
 Mutants
 -------
@@ -223,7 +223,7 @@ With the bench before ``TCP_SYN_LIVE``, on the RTL of commit 268e122 and again a
 Running
 -------
 
-``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The thirteen runs take about ten seconds together, of which ``+test=session`` takes about five and ``+test=sweep`` about two.
+``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The twelve runs take about ten seconds together, of which ``+test=session`` takes about five and ``+test=udp`` with the sweep case about two.
 
 Not tested
 ----------
@@ -232,7 +232,7 @@ Not tested
 * A fail bit of the memory BIST, which needs a faulty SRAM.
 * Scan: ``test_mode`` and ``scan_en`` stay low.
 * Counters 2 to 5, among them counter 4, which counts ``TCP_SYN_LIVE`` with the other drops before lookup, since the default build has a ``STATS_PER_PORT`` of 2.
-* Screened frames longer than about 4,200 bytes, apart from the packed datagrams of 62,634 bytes in ``+test=sweep``, and counters near their wrap at 2^32.
+* Screened frames longer than about 4,200 bytes, apart from the packed datagrams of 62,634 bytes in the sweep case, and counters near their wrap at 2^32.
 * Expiry within a tick of its window, and a change of ``TICK`` while entries are live.
 * A SYN or RST with a bad TCP checksum, a SYN with payload on a live or blocked entry, a TCP frame shorter than its total length, RST with payload, IHL below 5 and TCP data offsets below 5.
 * Entries written during a starved sweep pass or before the sweep visits them after one, which count as expired however new. The model has no sweep.

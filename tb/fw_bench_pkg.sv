@@ -2363,7 +2363,8 @@ package fw_bench_pkg;
     // Back-to-back datagrams of 16-byte notifications take every even slot, and the sweep advances only
     // by a few slots between datagrams. The eight clients and their pending sets are spread over the
     // tables so that it can reach no more than one or two of them.
-    task test_sweep();
+    // The bench has twelve runs at most, so the udp run goes on with this case.
+    task test_sweep(bit after_udp);
       int tags[$];
       int reasons[$];
       bit [15:0] client[8];
@@ -2372,13 +2373,18 @@ package fw_bench_pkg;
       bytes_t requests;
       bytes_t filler;
       flow_t flow;
-      start_up();
+      if (!after_udp)
+        start_up();
       flow = client_flow(4, 16'd50900);
 
       // tick 1,024 cycles, pending and session timeouts 6 ticks
       configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0004_0606)});
       load_base_rules();
       drain();
+
+      // entries left by the udp cases expire under the new timeouts
+      if (after_udp)
+        wait_cycles(8 * 1024);
 
       // session slots 64 apart, pending sets 32 apart
       for (int i = 0; i < 8; i++) begin
@@ -3372,10 +3378,13 @@ package fw_bench_pkg;
         "reset_all": test_reset_all();
         "tcp": test_tcp();
         "session": test_session();
-        "udp": test_udp();
+        "udp": begin
+          test_udp();
+          test_sweep(1'b1);
+        end
         "mgmt": test_mgmt();
         "random": test_random();
-        "sweep": test_sweep();
+        "sweep": test_sweep(1'b0);
         default: fail($sformatf("unknown test %s", test_name));
       endcase
 
