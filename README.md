@@ -31,16 +31,20 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 
 ## State
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists (gatesim 24 of 24, `+test=mbist` among them); coverage and mutants; equivalence, RTL match, structure and crossings of the final netlist; the flow from synthesis to GDS with two repair rounds after routing; DRC, LVS, routing, antennas, grid, power and IR; the own sign-off checks (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views (`make handoff`): GDS, LEF, netlists, SPEF and Liberty for the slow, typical and fast corners, SDC for each mode, and the peak power.
+The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist (2,270.88 x 1,629.18 um, 3,699,634 um²). The targets table above is still that of run r2 (RTL 82ee3cb), the last layout with a complete sign-off report. Run r4 (commit 037b2e5 and later, `make signoff` in a clean clone) builds the frozen RTL with the changed flow. Its figures replace r2's once it ends.
 
-Open, each listed in `signoff/pending` or below:
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL; coverage and mutants on the frozen RTL (99.9/99.3 % and the same four survivors); equivalence, RTL match, structure and crossings of r2's final netlist; the flow from synthesis to GDS with two repair rounds after routing; DRC, LVS, routing, antennas, grid, power and IR of r2; the own sign-off checks (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views (`make handoff`).
 
-- Setup: 16 BIST compare registers miss by up to 0.33 ns; their expected-data nets cross the die from the BIST controller, and the repair after routing sizes but adds no buffer (run record r2).
-- Hold: one shift-mode path to the TAP's status synchronizer misses by 10 ps at the fast corner.
-- One register clock pin at 292 ps and one SRAM output at 64.87 fF.
-- Back-end stamp wrap: session and pending entries can look live again if records fill every even slot for 128 ticks and starve the sweep.
-- An out-of-window SYN replaces a connection's entry (second review, S3).
-- The repair's first round buffered 537 ports where 17 lacked a buffer (run record r2).
+Changed since r2, each with its reason in its commit and run record:
+
+- RTL: the BIST expected word is registered beside each SRAM (r2's 16 compare paths at -0.330 ns); a SYN never replaces a live connection entry (S3); a starved sweep pass makes the entries it has not reached count as expired, so a 7-bit stamp cannot wrap back to life. A new check, `make check-bist-compare` (in CI), holds the compare paths local and fails on r2's netlist.
+- Flow: wire and via parasitics fitted to sign-off's extraction (run record c1: the platform's values left the estimate after global route 1.8 ns optimistic); setup margins set from that comparison; clock gates balanced in the tree stage; a leaf buffer for registers on long clock branch nets (r2's 292 ps clock pin); a buffer at each SRAM output whose load is far (r2's 64.87 fF); ports buffered at placement with a rule that counts only logic cells (r2 buffered 537 where 17 needed it); hold repaired in func, mbist and shift after routing; the repair stage reads its figures with public report commands.
+
+Open:
+
+- The figures of r4, among them setup, hold, clock-pin slew and SRAM output load, and whether the repair after routing only cleans up.
+- Current density had 0.94 of its bar in r2 (Metal1 at a cell pin in a channel); the grid is not yet strengthened there.
+- A segment inside the block when its connection is blocked and dropped for another reason (``TCP_AHEAD``): the design gives that reason, the model ``TCP_BLOCKED``; the specification's TCP and Reasons sections read differently there, and no bench case meets it.
 
 ## Building and testing
 
