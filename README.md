@@ -33,7 +33,7 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 
 The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist (2,270.88 x 1,629.18 um, 3,699,634 um²). The targets table above is still that of run r2 (RTL 82ee3cb), the last layout with a complete sign-off report. Run r4 (commit 037b2e5 and later, `make signoff` in a clean clone) builds the frozen RTL with the changed flow. Its figures replace r2's once it ends.
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL; coverage and mutants on the frozen RTL (99.9/99.3 % and the same four survivors); equivalence, RTL match, structure and crossings of r2's final netlist; the flow from synthesis to GDS with two repair rounds after routing; DRC, LVS, routing, antennas, grid, power and IR of r2; the own sign-off checks (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views (`make handoff`).
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL; coverage and mutants on the frozen RTL with the thirteen-run bench before the sweep case moved into the udp run (lines 99.9 %, branches 99.4 %, mutants 27 of 30 and 19 of 20, the same four survivors as before); equivalence, RTL match, structure and crossings of r2's final netlist; the flow from synthesis to GDS with two repair rounds after routing; DRC, LVS, routing, antennas, grid, power and IR of r2; the own sign-off checks (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views (`make handoff`).
 
 Changed since r2, each with its reason in its commit and run record:
 
