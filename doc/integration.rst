@@ -25,7 +25,7 @@ The CPU computes a rule's set as ``service[7:0] XOR method[7:0]`` and chooses a 
 Traffic that the block does not screen
 --------------------------------------
 
-IPv6, non-IP EtherTypes, VLAN-tagged management frames and TCP or UDP outside ``PORT_RANGE`` pass unscreened with reason ``NOT_SCREENED``. Where SOME/IP over IPv6 is possible on a port, the switch must filter it elsewhere. A TCP frame with a wrong checksum is dropped only after its messages have been looked up, so their effect on the session order and the pending table stands. A SYN with an out-of-window initial sequence number replaces a connection's entry.
+IPv6, non-IP EtherTypes, VLAN-tagged management frames and TCP or UDP outside ``PORT_RANGE`` pass unscreened with reason ``NOT_SCREENED``. Where SOME/IP over IPv6 is possible on a port, the switch must filter it elsewhere. A TCP frame with a wrong checksum is dropped only after its messages have been looked up, so their effect on the session order and the pending table stands. A SYN of a live connection entry never replaces it. A client that restarts on the same addresses and ports must wait for its entry to expire (the connection timeout in ``TIMEOUT``) or free it with an RST, and a connection blocked after a denied message stays blocked until its entry expires.
 
 Clocks, resets and test
 -----------------------
