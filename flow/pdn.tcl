@@ -35,10 +35,14 @@ set topmetal1_width 6.0
 set topmetal1_parts 5
 set trunk_pitch [expr {0.2 * $die_width}]
 set topmetal1_pitch [on_grid [expr {$trunk_pitch / $topmetal1_parts}]]
+set row_strap_width 2.4
+set row_strap_rows 12
 
-# pdngen measures the offset from the core edge to the first strap's centre.
+# pdngen measures the offset from the core edge to the first strap's centre. The pattern starts
+# at its first place inside the core, which puts a VDD strap in the west strip and a VSS strap
+# at the west ends of the channels.
 set core_left [expr {double([$core xMin]) / $dbu}]
-set topmetal1_offset [on_grid [expr {0.05 * $die_width - $core_left}]]
+set topmetal1_offset [on_grid [expr {fmod(0.05 * $die_width - $core_left, $topmetal1_pitch)}]]
 set topmetal1_spacing [on_grid [expr {$topmetal1_pitch / 2 - $topmetal1_width - 0.0025}]]
 
 # core grid
@@ -66,12 +70,55 @@ set strip_offset [on_grid [expr {$west_strip - $core_left - ($topmetal1_width + 
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width \
   -pitch [on_grid [expr {$east_strip - $west_strip}]] -offset $strip_offset -spacing $strip_spacing \
   -starts_with POWER -extend_to_boundary
+
+# spine ends
+# The spine's rows end at the SRAM halos. Where a net's last strap stands more than half a pitch
+# short of that end, the rails beyond it hang on a single via stack, so that net gets a strap at
+# the row end.
+set middle [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
+set spine_left $middle
+set spine_right $middle
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set left [expr {double([$box xMin]) / $dbu}]
+  set right [expr {double([$box xMax]) / $dbu}]
+  if {$left > $sram_left && $left < $middle} {
+    set spine_left [expr {min($spine_left, $left)}]
+  }
+  if {$right < $sram_right && $right > $middle} {
+    set spine_right [expr {max($spine_right, $right)}]
+  }
+}
+foreach {row_end inward} [list $spine_left 1 $spine_right -1] {
+  foreach {net phase} {VDD 0.0 VSS 0.5} {
+    set first [expr {$core_left + $topmetal1_offset + $phase * $topmetal1_pitch}]
+    set steps [expr {($row_end - $first) / $topmetal1_pitch}]
+    set steps [expr {$inward > 0 ? ceil($steps) : floor($steps)}]
+    if {abs($first + $steps * $topmetal1_pitch - $row_end) <= $topmetal1_pitch / 2} continue
+    set center [expr {$row_end + $inward * (0.5 + $topmetal1_width / 2)}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -nets $net \
+      -offset [on_grid [expr {$center - $core_left}]] -pitch $topmetal1_pitch -number_of_straps 1 \
+      -extend_to_boundary
+  }
+}
+
+# row straps
+# Metal5 straps across the rows join the TopMetal1 straps. Without them only the rails carried
+# the current from the straps under the trunks to the others, which took Metal1 in the channels
+# to 0.94 of its derated current density limit on run r2. Each strap is centred in a row, so that
+# it clears the rails' via stacks.
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set row_strap_pitch [on_grid [expr {$row_strap_rows * $row_height}]]
+set row_strap_spacing [on_grid [expr {$row_strap_pitch / 2 - $row_strap_width}]]
+add_pdn_stripe -grid core -layer Metal5 -width $row_strap_width -pitch $row_strap_pitch \
+  -offset [on_grid [expr {$row_height / 2}]] -spacing $row_strap_spacing -starts_with POWER
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # sram grid
 # Metal5 straps cross the SRAMs' upright Metal4 supply pins and meet the TopMetal1 straps.
-# They stay over the SRAMs, since across the rows pdngen leaves the rails next to each Metal5
-# strap without a via to TopMetal1 (PDN-0178, PDN-0179).
+# They stay over the SRAMs, since they do not follow the rows, and across the rows pdngen leaves
+# the rails next to each of them without a via to TopMetal1 (PDN-0178, PDN-0179).
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
   -offset $metal5_offset -spacing $metal5_spacing
