@@ -144,23 +144,32 @@ The chip's TopMetal2 trunks cross the block from north to south, VDD at 0.05,
 and 0.95. Under each trunk a TopMetal1 strap along the full height of the die is
 the block's supply pin. Further TopMetal1 straps divide the trunk pitch into
 five, so that the VDD and VSS straps alternate at a tenth of the trunk pitch and
-every trunk has a strap of its own net below it. The bus strips lie outside
-that pattern, so each strip has a VDD and a VSS strap of its own, 4 um apart
-about its middle. Metal1 rails run in the rows and are joined to the TopMetal1
-straps by via stacks.
+every trunk has a strap of its own net below it. The pattern starts at its first
+place inside the core, so the west strip holds a VDD strap and the west ends of
+the channels a VSS strap. The bus strips lie outside that pattern, so each strip
+has a VDD and a VSS strap of its own, 4 um apart about its middle. Where the
+spine's rows end short of a net's next strap by more than half a pitch, a strap
+stands at the row end. Metal1 rails run in the rows and are joined to the
+TopMetal1 straps by via stacks.
 
-Only the pin straps are fed, so the other straps draw their current through the
-rails and, over the SRAM rows, through the Metal5 straps. On the first routed
-layout (run f1) the strips had no strap and their rails were fed along the rows
-from the channels. That gave the largest drop of the block at the peak workload,
-16.5 mV on VDD and 20.7 mV on VSS in the west strip, against at most 2.3 mV
-elsewhere, and the highest current in the Metal1 rails.
+Only the pin straps are fed, so the other straps draw their current through
+Metal5 straps across the rows and over the SRAMs, and through the rails. On the
+first routed layout (run f1) the strips had no strap and their rails were fed
+along the rows from the channels. That gave the largest drop of the block at the
+peak workload, 16.5 mV on VDD and 20.7 mV on VSS in the west strip, against at
+most 2.3 mV elsewhere. In run r2 the rails alone carried the current between the
+TopMetal1 straps across the channels, and Metal1 reached 0.94 of its current
+density bar at a read-data register 30 um from the nearest via stack. The Metal5
+straps across the rows took that to 0.62 on r2's placement (run record g2).
 
-Metal5 straps run east to west over each SRAM. They cross the SRAMs' upright
-Metal4 supply pins (``VDD!``, ``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on
-VDD) and meet the TopMetal1 straps. Over the rows the Metal5 straps are left
-out, since pdngen then leaves the rails beside each of them without a via stack
-to TopMetal1 and stops (PDN-0178, PDN-0179).
+Across the rows, one VDD and one VSS Metal5 strap stand every 12 rows, each
+centred in a row so that it clears the Metal5 pads of the rails' via stacks
+(0.38 um against a spacing of 0.24 um), and they meet only TopMetal1. Over each
+SRAM, Metal5 straps cross the SRAM's upright Metal4 supply pins (``VDD!``,
+``VDDARRAY!`` and ``VSS!``, with ``VDDARRAY!`` on VDD) and meet the TopMetal1
+straps. The SRAM straps stay over the SRAMs, since they do not follow the rows,
+and across the rows pdngen leaves the rails next to each of them without a via
+stack to TopMetal1 (PDN-0178, PDN-0179).
 
 .. list-table:: Grid layers
    :header-rows: 1
@@ -177,6 +186,10 @@ to TopMetal1 and stops (PDN-0178, PDN-0179).
      - east to west
      - 2.0 um
      - 20.0 um for each net
+   * - Metal5 (across the rows)
+     - east to west
+     - 2.4 um
+     - 12 rows (45.36 um) for each net
    * - Metal1 (rails)
      - east to west
      - 0.44 um

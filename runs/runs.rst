@@ -174,3 +174,4 @@ Records
 * :doc:`r2_second_repair_round`
 * :doc:`c1_parasitic_correlation`
 * :doc:`p4_fitted_parasitics`
+* :doc:`g2_grid_current_density`
