@@ -138,6 +138,12 @@ foreach {net_name first} [list VDD 0.05 VSS 0.15] {
   }
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT
+
+  # pdngen leaves pin shapes where every strap meets the die's edge. The chip feeds only the
+  # straps under its trunks, so those shapes are taken out and the drop is judged from these.
+  foreach bpin [$bterm getBPins] {
+    odb::dbBPin_destroy $bpin
+  }
   set pins 0
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
