@@ -58,23 +58,95 @@ if {[llength [$master getMTerms]] != [llength [$block getBTerms]]} {
   lappend failures "[llength [$master getMTerms]] pins for [llength [$block getBTerms]] ports"
 }
 
-# supply straps
-# VDD and VSS each have five straps on TopMetal1 over the full height of the die.
-foreach net_name {VDD VSS} {
-  set mterm [$master findMTerm $net_name]
-  set straps 0
-  if {$mterm ne "NULL"} {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[[$box getTechLayer] getName] eq "TopMetal1" && [$box yMin] == 0 && [$box yMax] == [$die dy]} {
-          incr straps
-        }
+# pin edges
+# Each signal pin lies on its edge of the die, north and south on Metal2, west and east on Metal3.
+set edges {
+  north {Metal2 {clk_fw rst_fw_n s_axis_*}}
+  south {Metal2 {m_axis_* verdict_* tck trst_n tms tdi tdo tdo_en test_mode scan_en scan_in* scan_out*}}
+  west {Metal3 {clk_bus rst_bus_n bus_in*}}
+  east {Metal3 {bus_out*}}
+}
+set on_edge {north 0 south 0 west 0 east 0}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set name [$mterm getName]
+  set edge ""
+  dict for {side rule} $edges {
+    foreach pattern [lindex $rule 1] {
+      if {[string match $pattern $name]} {
+        set edge $side
+        set layer [lindex $rule 0]
       }
     }
   }
-  if {$straps != 5} {
-    lappend failures "$net_name has $straps straps on TopMetal1 instead of 5"
+  if {$edge eq ""} {
+    lappend failures "$name has no edge"
+    continue
   }
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      switch $edge {
+        north { set touches [expr {[$box yMax] == [$die dy]}] }
+        south { set touches [expr {[$box yMin] == 0}] }
+        west { set touches [expr {[$box xMin] == 0}] }
+        east { set touches [expr {[$box xMax] == [$die dx]}] }
+      }
+      if {[[$box getTechLayer] getName] ne $layer || !$touches} {
+        lappend failures "$name has a shape on [[$box getTechLayer] getName] off the $edge edge"
+      }
+    }
+  }
+  dict incr on_edge $edge
+}
+
+# supply straps
+# VDD and VSS each have five straps on TopMetal1 over the full height of the die, centred under
+# the chip's TopMetal2 trunks: VDD at 0.05, 0.25, 0.45, 0.65 and 0.85 of the die width, VSS 0.1
+# further east. Strap offset and pitch are rounded to the 5 nm grid, so a centre can lie some
+# tens of nm off its trunk, and 0.1 um is allowed.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set tolerance [expr {$dbu / 10}]
+foreach {net_name first} {VDD 0.05 VSS 0.15} {
+  set trunks {}
+  for {set index 0} {$index < 5} {incr index} {
+    lappend trunks [expr {($first + 0.2 * $index) * [$die dx]}]
+  }
+  set mterm [$master findMTerm $net_name]
+  set mpins [expr {$mterm eq "NULL" ? {} : [$mterm getMPins]}]
+  set centres {}
+  set others 0
+  foreach mpin $mpins {
+    foreach box [$mpin getGeometry] {
+      if {[[$box getTechLayer] getName] ne "TopMetal1"} {
+        lappend failures "$net_name has a shape on [[$box getTechLayer] getName]"
+        continue
+      }
+      if {[$box yMin] != 0 || [$box yMax] != [$die dy]} {
+        incr others
+        continue
+      }
+      set centre [expr {([$box xMin] + [$box xMax]) / 2.0}]
+      set nearest ""
+      foreach trunk $trunks {
+        if {$nearest eq "" || abs($trunk - $centre) < abs($nearest - $centre)} {
+          set nearest $trunk
+        }
+      }
+      if {$nearest eq "" || abs($nearest - $centre) > $tolerance} {
+        lappend failures [format "%s strap at %.3f um is under no trunk" $net_name [expr {$centre / $dbu}]]
+        continue
+      }
+      set trunks [lsearch -all -inline -exact -not $trunks $nearest]
+      lappend centres [format %.3f [expr {$centre / $dbu}]]
+    }
+  }
+  foreach trunk $trunks {
+    lappend failures [format "no %s strap under the trunk at %.3f um" $net_name [expr {$trunk / $dbu}]]
+  }
+  if {[llength $centres] != 5} {
+    lappend failures "$net_name has [llength $centres] straps under trunks instead of 5"
+  }
+  puts "check_lef: $net_name straps at [lsort -real $centres] um, $others shorter shapes on TopMetal1"
 }
 
 # obstructions
@@ -96,6 +168,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
 
 puts [format "check_lef: %d signal pins, %d supply pins, obstructions on %s" $signal_pins \
   [expr {[llength [$master getMTerms]] - $signal_pins}] [lsort -unique $obstructed]]
+puts "check_lef: signal pins by edge $on_edge"
 if {[llength $failures]} {
   error "check_lef: FAIL $checked: [join $failures {; }]"
 }
