@@ -32,6 +32,6 @@ r2's worst Metal1 element, 0.939 of the bar (0.171 mA over 0.26 um at (83.06, 44
 
 Global routing of the same placement had no overflow on either grid, and the wire grew 1.9 %. Denser TopMetal1 patterns (a ninth or an eleventh of the trunk pitch) were tried and left the worst element at 0.76 to 0.96, at a row of four abutting ``sg13g2_buf_16`` clock buffers in the south band, with more routing lost.
 
-The worst element on the new grid is that buffer row (0.621, a rail piece at (1554.94, 234.36)). Its figure follows where the nearest via stack falls, so another placement can move it either way. Fed only at the five straps under each trunk, rather than at every pin shape as sign-off feeds them, r2's grid read 1.131 and 4.36 mV, and the new grid 0.679 and 2.19 mV.
+The worst element on the new grid is that buffer row (0.621, a rail piece at (1554.94, 234.36)). Its figure follows where the nearest via stack falls, so another placement can move it either way. The figures above feed every pin shape, as sign-off did in r2. Those included a shape of 6 x 1.64 um where each strap meets the die's edge, which pdngen had left as pins, while the chip feeds only the five straps under its trunks. Fed at those straps alone, r2's grid read 1.131 and 4.36 mV, and the new grid 0.679 and 2.19 mV. The edge shapes were then taken out of the pins, so that sign-off and the abstract see only the straps under the trunks.
 
 Not run on the new grid here: detailed routing, DRC, LVS and timing. Those come with the next run of the whole flow.
