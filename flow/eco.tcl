@@ -243,8 +243,10 @@ foreach net [$block getNets] {
 }
 
 # clock gates
-# The tree stage balances them. This round only catches a gate that routing moved off its mean.
-balance_clock_gates 0.25
+# The tree stage balances them to within 0.25 ns. In run r6 that left the statistics counters
+# 0.29 ns before the mean arrival and 0.47 ns before the register that feeds their adders, and
+# 1.0 ns short of setup after the tree, so this round brings them to within 0.1 ns.
+balance_clock_gates 0.1
 report_figures gates
 
 # unbuffered ports
