@@ -31,7 +31,7 @@ Structure
 
 SRAMs, clock gates, clock muxes and synchronizers are instantiated only through the wrappers ``fw_sram``, ``fw_icg`` (sg13g2_slgcp_1), ``fw_clk_mux``, ``fw_sync`` and ``fw_rst_sync``. ``fw_sram`` holds the macro (instance ``u_macro``, ``A_DLY`` tied high, ``A_CLK`` and ``A_BIST_CLK`` on one clock), the read-data register at ``A_DOUT`` and the BIST compare of that SRAM. ``STATS_PER_PORT`` is a parameter of ``current_fw`` (2 to 6). The first synthesis at 4 gave 35,346 cells without buffers (45,180 with them), about 14% over the planned 31,000, and each step of two counters per port moves the count by about 1,400 cells. The build therefore uses 2, which comes nearest, and the throughput does not depend on it.
 
-The RTL is frozen at commit 3ec6673, and the floorplan's die and core are fixed from its synthesized netlist. A later RTL change needs a reason from a timing or sign-off report, a review case or a failing test, named in its commit.
+The RTL is frozen at commit 3ec6673, and the floorplan's die and core are fixed from its synthesized netlist. A later RTL change needs a reason from a timing or sign-off report, a review case or a failing test, named in its commit. Since the freeze, the connection context registers the last count of its tick, because run r6's report after global route had 361 endpoints of its age and expiry flags short by more than 0.5 ns on a path from the ``TICK`` register through the tick's subtract and compare to the 512 flags.
 
 Clocks, resets and modes
 ------------------------

@@ -126,8 +126,9 @@ estimate_parasitics -placement
 
 # clock gates
 # Run p4 left the statistics counters behind their gates 0.5 ns short of setup after global
-# route, the registers that feed them being clocked later.
-balance_clock_gates 0.25
+# route, the registers that feed them being clocked later. Within 0.25 ns, run r6 still had them
+# 0.29 ns before the mean and 1.2 ns short after global route, so the bound is 0.1 ns.
+balance_clock_gates 0.1
 estimate_parasitics -placement
 
 # setup repair

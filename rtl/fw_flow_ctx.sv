@@ -70,13 +70,21 @@ module fw_flow_ctx
 
   // tick and timeout
   logic [23:0] tick_count;
-  logic [23:0] tick_period;
+  logic [23:0] tick_last;
   logic [6:0]  now;
   logic [6:0]  timeout;
   logic        tick_done;
   logic        age_step;
 
-  assign tick_period = (settings.tick_cycles < 24'd1024) ? 24'd1024 : settings.tick_cycles;
+  // The last count of a tick is registered, so that the tick's compare starts from registers.
+  // A new TICK value takes effect a cycle later.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_last <= 24'd1023;
+    end else begin
+      tick_last <= (settings.tick_cycles < 24'd1024) ? 24'd1023 : settings.tick_cycles - 24'd1;
+    end
+  end
 
   always_comb begin
     if (settings.flow_timeout == '0) begin
@@ -88,7 +96,7 @@ module fw_flow_ctx
     end
   end
 
-  assign tick_done = tick_count >= tick_period - 24'd1;
+  assign tick_done = tick_count >= tick_last;
   assign age_step = tick_done & (now[5:0] == 6'd63);
 
   always_ff @(posedge clk or negedge rst_n) begin
