@@ -54,7 +54,10 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 |---|---|
 | `bash .ci/run` | The test command: installs what the checks use, then runs `make ci` |
 | `make signoff` | The whole flow in `build/signoff_flow`, then `signoff run`, power and drop on `+test=msgrate`, and the own checks (current density, utilization, both workloads' power and drop, scan flush); `FLOW_DIR=build/NAME` signs off another flow folder |
-| `make handoff FLOW_DIR=build/NAME` | Hand-off views of a routed flow folder: GDS, LEF, netlists, SPEF and Liberty for each corner, SDC for each mode, peak power |
+| `make handoff FLOW_DIR=build/NAME` | Hand-off views of a signed-off flow folder: GDS, LEF, netlists, SPEF and Liberty for each corner, SDC for each mode, the power figures behind the grid, each read back by a check |
+| `make handoff-fails FLOW_DIR=build/NAME` | Each hand-off check on a damaged copy, passing only when every check fails |
+| `make integration-figures FLOW_DIR=build/NAME RUN=NAME` | Writes `doc/integration_figures.rst`, the layout figures of the integration notes, from one run's views and sign-off |
+| `make check-bist-compare` | No BIST fail flag is reached from the controller within one clock (in CI) |
 | `make ci` | `signoff run` on the lock, the design description and the bench, then the flow through placement with its checks and `signoff run --early` |
 | `make place` | Synthesis through detailed placement in `build/flow` |
 | `make xcheck` | Four-state reset check in Icarus |
