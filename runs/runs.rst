@@ -157,6 +157,26 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - 59,872 at global route
      - 3,558,866
+   * - r6
+     - 0726e5a, repair after routing 70ebac2; RTL 3ec6673
+     - GDS and full sign-off, fitted parasitics, fixed outline
+     - -0.701
+     - -169.8
+     - +0.047
+     - 0
+     - 0 DRC, 0 router markers
+     - 60,296 placed, 12 SRAMs
+     - 3,557,307
+   * - p6
+     - 6182310
+     - global route (then the rest of the flow, under way)
+     - -0.842
+     - -12.3
+     - +0.053
+     - 0
+     - not run
+     - not counted
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r2. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), whose verdict was SIGNOFF OPEN: 26 checks passed and slack, clocks and electrical failed only on the items in ``signoff/pending``.
 
@@ -175,3 +195,4 @@ Records
 * :doc:`c1_parasitic_correlation`
 * :doc:`p4_fitted_parasitics`
 * :doc:`g2_grid_current_density`
+* :doc:`r6_frozen_rtl_signoff`

@@ -2,49 +2,50 @@
 
 Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ethernet switch. It screens every frame of the switch's eight 1 Gb/s automotive ports before the shared packet buffer commits it, and gives a keep or drop verdict for each frame within 16 clocks of its last beat. Frames pass through on a 64-bit AXI4-Stream. The block tracks TCP connections, parses SOME/IP headers across segments, and checks each message against a policy table, per-client session order and a table of pending requests. It is one flat block, `current_fw`, on IHP SG13G2 at 133 MHz, with twelve 256x64 SRAMs, full scan and a memory BIST reached through its own TAP. The packet buffer's 160-bit write bus crosses it on its own clock.
 
-![Routed block, run r2](runs/layout.png)
+![Routed block, run r6](runs/layout.png)
 
-The picture shows run r2, coloured by cell density, with the clock wiring: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands.
+The picture shows run r6, coloured by cell density, with the clock wiring: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands.
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and the commit it was made from. The layout is at GDS and has a complete sign-off report in all three modes (func, mbist, shift) at the slow, typical and fast corners. It is not signed off: `signoff run` ends OPEN, with every miss below listed in `signoff/pending`.
+Each figure names its run (records in `runs/`) and the commit it was made from. Run r6 is `make signoff` in a fresh clone of commit 0726e5a (RTL 3ec6673, frozen), with the repair after routing of commit 70ebac2; its layout is at GDS and has a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off: `signoff run` on r6 ended FAIL on setup, on pending rows of r2 that r6 no longer needs (clock-pin transition, shift hold), and on its record, whose figures had moved from r2's. The pending list now holds r6's two misses, setup and one buffer output's load.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | -0.330 ns, 16 BIST compare endpoints, TNS -1.11 ns | r2, RTL 82ee3cb, flow 956134d |
-| Hold, every mode and corner | 0 | -0.010 ns, one endpoint in shift at the fast corner; func +0.067 ns | r2 |
-| Clock pin slew, typical | 150 ps | 291.6 ps at one register, the other 6,704 pins within | r2 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | one SRAM output at 64.87 fF against 64 | r2 |
-| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r2 |
-| Standard cells | about 31,000, at most 62,000 | 42,458 logic cells (54,650 synthesized with buffers, 59,081 placed with tree, repair and port buffers) | r2 |
-| Die | 1.4:1 at 50% utilization | 2,263.20 x 1,629.18 um (3.69 mm2), 50.0% at the floorplan, 58.6% routed | r2 |
-| Power at the peak workload | | 104.0 mW (slow corner); msgrate 96.9 mW | r2 |
-| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.30% (3.27 mV); msgrate scaled to the peak's power 0.33% | r2 |
-| Current density | 70% of DC limits at 1.25 times peak | 0.94 of that bar, Metal1 at a cell pin in a channel; every other layer under 0.1 | r2 |
-| Verdict latency | 16 clocks | 15 in every bench run | bench, e283d55 |
-| Message rate | 2 clocks a message | 2.000 | bench msgrate, e283d55 |
-| Beat rate | 1 clock a beat | 1.000 | bench msgrate, e283d55 |
-| Connections admitted of 256 | at least 224 | 242 | bench tcp, e283d55 |
-| Coverage | 90% of lines and branches | 99.9% and 99.3% | r2 |
-| Mutants | 85% general, 70% control | 90% (27 of 30), 95% (19 of 20) | r2 |
+| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | -0.701 ns, 517 of 15,453 endpoints, TNS -169.8 ns (the flow context's age and expiry flags, the statistics adders) | r6, 0726e5a / 70ebac2 |
+| Hold, every mode and corner | 0 | +0.047 ns (shift, typical) | r6 |
+| Clock pin slew, typical | 150 ps | 67.8 ps | r6 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | one buffer output at 300.2 fF against 300; every SRAM output within 64 fF | r6 |
+| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r6 |
+| Standard cells | about 31,000, at most 62,000 | 43,073 logic cells, 60,296 placed with tree, repair and port buffers | r6 |
+| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 50.2% at the floorplan, 59.4% routed | r6 |
+| Power at the peak workload | | 105.2 mW (slow corner); msgrate 97.9 mW | r6 |
+| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.31% (3.40 mV), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.33% | r6 |
+| Current density | 70% of DC limits at 1.25 times peak | 0.974 of that bar, Metal1, a 0.26 um element in the east column's span; every other layer under 0.18 | r6 |
+| Verdict latency | 16 clocks | 15 in every bench run | r6 (bench 037b2e5) |
+| Message rate | 2 clocks a message | 2.000 | r6, bench msgrate |
+| Beat rate | 1 clock a beat | 1.000 | r6, bench msgrate |
+| Connections admitted of 256 | at least 224 | 242 | r6, bench tcp |
+| Coverage | 90% of lines and branches | 99.9% and 99.4% | r6 |
+| Mutants | 85% general, 70% control | 90% (27 of 30), 95% (19 of 20) | r6 |
 
 ## State
 
-The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist (2,270.88 x 1,629.18 um, 3,699,634 um²). The targets table above is still that of run r2 (RTL 82ee3cb), the last layout with a complete sign-off report. Run r4 (commit 037b2e5 and later, `make signoff` in a clean clone) builds the frozen RTL with the changed flow. Its figures replace r2's once it ends.
+The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from r6's report: commit 6182310 registers the connection context's tick count limit. Run p6 builds that commit in `build/p6` and had reached the repair after routing when this was written; after global route it had -0.84 ns and a TNS of -12 ns, against r6's -1.17 ns and -345 ns.
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL; coverage and mutants on the frozen RTL with the thirteen-run bench before the sweep case moved into the udp run (lines 99.9 %, branches 99.4 %, mutants 27 of 30 and 19 of 20, the same four survivors as before); equivalence, RTL match, structure and crossings of r2's final netlist; the flow from synthesis to GDS with two repair rounds after routing; DRC, LVS, routing, antennas, grid, power and IR of r2; the own sign-off checks (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views (`make handoff`).
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r6's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r6's netlists; the flow from synthesis to GDS with the fitted parasitics, hold repaired in every mode, the clock-pin transition and SRAM output loads met; DRC, LVS, routing, antennas, grid, power and IR of r6; the own sign-off checks of r6 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), built for r2.
 
-Changed since r2, each with its reason in its commit and run record:
-
-- RTL: the BIST expected word is registered beside each SRAM (r2's 16 compare paths at -0.330 ns); a SYN never replaces a live connection entry (S3); a starved sweep pass makes the entries it has not reached count as expired, so a 7-bit stamp cannot wrap back to life. A new check, `make check-bist-compare` (in CI), holds the compare paths local and fails on r2's netlist.
-- Flow: wire and via parasitics fitted to sign-off's extraction (run record c1: the platform's values left the estimate after global route 1.8 ns optimistic); setup margins set from that comparison; clock gates balanced in the tree stage; a leaf buffer for registers on long clock branch nets (r2's 292 ps clock pin); a buffer at each SRAM output whose load is far (r2's 64.87 fF); ports buffered at placement with a rule that counts only logic cells (r2 buffered 537 where 17 needed it); hold repaired in func, mbist and shift after routing; the repair stage reads its figures with public report commands.
+Changed since r2, each with its reason in its commit and run record: the BIST expected word registered beside each SRAM (`make check-bist-compare`), the SYN rule (S3), the starved-sweep rule, the fixed outline, parasitics fitted to sign-off's extraction (c1), the grid's Metal5 straps across the rows and the trunk straps as the only supply pins (g2), leaf buffers for registers on long clock branches, buffers at far SRAM outputs, ports buffered at placement with a rule that counts only logic cells, clock gates balanced in the tree stage, hold repaired in func, mbist and shift after routing, and the repair stage's figures from public report commands.
 
 Open:
 
-- The figures of r4, among them setup, hold, clock-pin slew and SRAM output load, and whether the repair after routing only cleans up.
-- Current density had 0.94 of its bar in r2 (Metal1 at a cell pin in a channel); the grid is not yet strengthened there.
+- Setup: -0.701 ns on 517 endpoints in r6. The failing paths are gate chains (the tick's compare and its broadcast to the 512 age flags, the statistics adders, 32-bit sums in the flow context), which the repair after routing, sizing only, moved by 0.1 ns. Commit 6182310 and run p6 address the first; the sums remain (run record r6).
+- Electrical: one buffer output at 300.2 fF against 300.
+- Current density: 0.974 of its bar in r6 at a 0.26 um Metal1 element, so without margin, though the channel spots of r2 fell to 0.54 on r2's placement (g2).
+- The record of r6 (`make signoff-record`, with the pending list of r6) was started after this was written; `runs/signoff.csv` still holds r2's figures.
+- The flow's estimate after global route is now 0.38 ns pessimistic on the worst endpoint, against 1.8 ns optimistic in r2 (c1, r6).
 - A segment inside the block when its connection is blocked and dropped for another reason (``TCP_AHEAD``): the design gives that reason, the model ``TCP_BLOCKED``; the specification's TCP and Reasons sections read differently there, and no bench case meets it.
+- The hand-off views and the integration figures are those of r2; r6's have not been built.
 
 ## Building and testing
 
