@@ -69,13 +69,13 @@ First review
      - serious
      - The TAP branch and the trees behind the test clock muxes are built to the same insertion delay.
      - signoff ``clocks`` in mode shift at both corners
-     - passes in runs f1, r1 and r2 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2)
+     - passes in runs f1, r1, r2 and r6 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed)
    * - R10
      - Packed minimum messages use the SRAMs about three times as often as the defined peak.
      - minor
      - The grid meets both supply limits at 1.25 times the larger of the two measured powers.
      - Power and IR run on the msgrate activity beside the peak's
-     - passes in run r2: peak 104.0 mW, msgrate 96.9 mW over its window of packed messages; drop 0.24 and 0.30 % at the peak, 0.26 and 0.33 % for msgrate scaled to 104.0 mW, against 1.6 %; current density 0.94 of its bar
+     - passes in run r6: peak 105.2 mW, msgrate 97.9 mW over its window of packed messages; drop 0.225 and 0.315 % at the peak, 0.242 and 0.327 % for msgrate scaled to 105.2 mW, against 1.6 %, fed from the trunk straps alone; current density 0.974 of its bar (r2: 0.94)
    * - R11
      - The floorplan's stack of bands and SRAM rows was 2.7 um taller than its die before any margin.
      - minor
