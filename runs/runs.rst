@@ -178,7 +178,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not counted
      - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of run r2. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), whose verdict was SIGNOFF OPEN: 26 checks passed and slack, clocks and electrical failed only on the items in ``signoff/pending``.
+``runs/signoff.csv`` holds the main sign-off figures of run r6. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r6's clone with the pending list of commit 7066ba7, whose verdict was SIGNOFF OPEN: 27 checks passed, and slack and electrical failed only on the items in ``signoff/pending``.
 
 Records
 -------

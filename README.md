@@ -8,7 +8,7 @@ The picture shows run r6, coloured by cell density, with the clock wiring: the t
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and the commit it was made from. Run r6 is `make signoff` in a fresh clone of commit 0726e5a (RTL 3ec6673, frozen), with the repair after routing of commit 70ebac2; its layout is at GDS and has a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off: `signoff run` on r6 ended FAIL on setup, on pending rows of r2 that r6 no longer needs (clock-pin transition, shift hold), and on its record, whose figures had moved from r2's. The pending list now holds r6's two misses, setup and one buffer output's load.
+Each figure names its run (records in `runs/`) and the commit it was made from. Run r6 is `make signoff` in a fresh clone of commit 0726e5a (RTL 3ec6673, frozen), with the repair after routing of commit 70ebac2; its layout is at GDS and has a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off. `make signoff` on r6 ended FAIL on setup, on pending rows of r2 that r6 no longer needed (clock-pin transition, shift hold) and on its record, whose figures had moved from r2's. With the pending list rewritten for r6, `make signoff-record` ended SIGNOFF OPEN (27 checks pass; setup and one buffer output's load open) and wrote `runs/signoff.csv`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -42,7 +42,6 @@ Open:
 - Setup: -0.701 ns on 517 endpoints in r6. The failing paths are gate chains (the tick's compare and its broadcast to the 512 age flags, the statistics adders, 32-bit sums in the flow context), which the repair after routing, sizing only, moved by 0.1 ns. Commit 6182310 and run p6 address the first; the sums remain (run record r6).
 - Electrical: one buffer output at 300.2 fF against 300.
 - Current density: 0.974 of its bar in r6 at a 0.26 um Metal1 element, so without margin, though the channel spots of r2 fell to 0.54 on r2's placement (g2).
-- The record of r6 (`make signoff-record`, with the pending list of r6) was started after this was written; `runs/signoff.csv` still holds r2's figures.
 - The flow's estimate after global route is now 0.38 ns pessimistic on the worst endpoint, against 1.8 ns optimistic in r2 (c1, r6).
 - A segment inside the block when its connection is blocked and dropped for another reason (``TCP_AHEAD``): the design gives that reason, the model ``TCP_BLOCKED``; the specification's TCP and Reasons sections read differently there, and no bench case meets it.
 - The hand-off views and the integration figures are those of r2; r6's have not been built.
