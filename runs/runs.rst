@@ -169,10 +169,10 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 3,557,307
    * - p6
      - 6182310
-     - global route (then the rest of the flow, under way)
-     - -0.842
-     - -12.3
-     - +0.053
+     - two repair rounds after routing, sign-off under way (global route: -0.842, TNS -12.3)
+     - -0.419 (extracted after round 1)
+     - -1.51
+     - +0.042 (shift, fast, before round 2)
      - 0
      - not run
      - not counted
@@ -196,3 +196,4 @@ Records
 * :doc:`p4_fitted_parasitics`
 * :doc:`g2_grid_current_density`
 * :doc:`r6_frozen_rtl_signoff`
+* :doc:`p6_tick_register`

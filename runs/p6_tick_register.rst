@@ -1,0 +1,42 @@
+p6: the tick's last count registered, gates balanced to 0.1 ns
+===============================================================
+
+``make global_route`` and then ``make signoff FLOW_DIR=build/p6``, six threads, in the working tree at commit 6182310: the RTL frozen at 3ec6673 with the connection context's tick count limit registered, and the tree stage balancing clock gates to within 0.1 ns. Everything else is r6's flow. It ran beside r6, in the working tree rather than a fresh clone.
+
+.. list-table:: Slow corner, func, against r6
+   :header-rows: 1
+
+   * - Stage
+     - p6 worst (ns)
+     - p6 TNS (ns)
+     - r6 worst (ns)
+     - r6 TNS (ns)
+   * - Placement repair (ideal clocks)
+     - -0.334
+     - -25.4
+     - -0.574
+     - -27.0
+   * - Tree and its repair
+     - -0.445
+     - -32.7
+     - -0.992
+     - -40.2
+   * - Global route and its repair
+     - -0.842
+     - -12.3
+     - -1.174
+     - -344.8
+   * - Detailed route, sign-off's extraction
+     - -0.382
+     - -1.64
+     - -0.797
+     - -196.9
+   * - After repair round 1, extracted
+     - -0.419
+     - -1.51
+     - -0.703
+     - -170.3
+
+The 361 age and expiry flags of the flow context and the statistics counters no longer fail. After detailed routing seven endpoints missed: ``u_back.u_pending.request_enable[0]`` and ``[1]``, ``u_back.u_pending.request_entry[63]``, ``u_front.u_flow_ctx.start_remaining[29:31]`` and one read-data register of a flow-context SRAM. The worst path runs from ``u_back.u_session.request_entry[25]``, whose output carries 238 fF, through an ``sg13g2_nand4_1`` that drives 123 fF with a 2.19 ns transition (1.81 ns of delay); the kit has no larger ``nand4``. Each repair round sized or added a few cells and gained 0.04 to 0.1 ns in its session, and the next extraction took part of that back. Hold met every mode and corner after round 1 (+0.050 ns in shift at the fast corner).
+
+A trial on round 1's input, in a separate session, sized the weak drivers of the failing paths one step or put a buffer after those with no larger size. Sizing left the worst slack at -0.382 ns. A buffer inserted on a net that keeps its extracted parasitics made the estimate worse (-0.489 ns), so that was not taken into the repair stage.
