@@ -169,13 +169,13 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 3,557,307
    * - p6
      - 6182310
-     - two repair rounds after routing, sign-off under way (global route: -0.842, TNS -12.3)
-     - -0.419 (extracted after round 1)
-     - -1.51
-     - +0.042 (shift, fast, before round 2)
+     - GDS and full sign-off (global route: -0.842, TNS -12.3)
+     - -0.365
+     - -1.23
+     - +0.043
      - 0
-     - not run
-     - not counted
+     - 0 DRC, 0 router markers
+     - 60,049 placed, 12 SRAMs
      - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r6. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r6's clone with the pending list of commit 7066ba7, whose verdict was SIGNOFF OPEN: 27 checks passed, and slack and electrical failed only on the items in ``signoff/pending``.

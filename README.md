@@ -31,7 +31,7 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 
 ## State
 
-The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from r6's report: commit 6182310 registers the connection context's tick count limit. Run p6 built that commit in the working tree: after detailed routing sign-off's extraction gave -0.382 ns on seven endpoints (TNS -1.64 ns) against r6's -0.797 ns on hundreds (TNS -197 ns), and -0.419 ns after its first repair round (run record p6).
+The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from r6's report: commit 6182310 registers the connection context's tick count limit. Run p6 built that commit in the working tree through sign-off: setup -0.365 ns on six endpoints (TNS -1.23 ns) against r6's -0.701 ns on 517, hold +0.043 ns, clock pins 60.4 ps, power 104.7 mW, drop 0.37 %, DRC, LVS and routing clean, 27 checks passed; one SRAM data input's transition failed (0.715 ns against 0.595). The pending list holds p6's misses, the design's at the head of the repository (run record p6).
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r6's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r6's netlists; the flow from synthesis to GDS with the fitted parasitics, hold repaired in every mode, the clock-pin transition and SRAM output loads met; DRC, LVS, routing, antennas, grid, power and IR of r6; the own sign-off checks of r6 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), built and read back for r6, and the integration notes' layout figures from r6.
 
@@ -40,7 +40,7 @@ Changed since r2, each with its reason in its commit and run record: the BIST ex
 Open:
 
 - Setup: -0.701 ns on 517 endpoints in r6. The failing paths are gate chains (the tick's compare and its broadcast to the 512 age flags, the statistics adders, 32-bit sums in the flow context), which the repair after routing, sizing only, moved by 0.1 ns. Commit 6182310 removes the first two in run p6, which leaves seven endpoints at -0.42 ns: pending-table write enables and flow-context sums behind weak gates that the kit cannot size up (run records r6, p6).
-- Electrical: one buffer output at 300.2 fF against 300.
+- Electrical: one buffer output at 300.2 fF against 300 in r6; in p6 every load is met, and one SRAM data input misses its transition (0.715 ns against 0.595), since the SRAM inputs get no buffer at the pin.
 - Current density: 0.974 of its bar in r6 at a 0.26 um Metal1 element, so without margin, though the channel spots of r2 fell to 0.54 on r2's placement (g2).
 - The flow's estimate after global route is now 0.38 ns pessimistic on the worst endpoint, against 1.8 ns optimistic in r2 (c1, r6).
 - A segment inside the block when its connection is blocked and dropped for another reason (``TCP_AHEAD``): the design gives that reason, the model ``TCP_BLOCKED``; the specification's TCP and Reasons sections read differently there, and no bench case meets it.
