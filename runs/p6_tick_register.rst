@@ -42,3 +42,5 @@ The 361 age and expiry flags of the flow context and the statistics counters no 
 A trial on round 1's input, in a separate session, sized the weak drivers of the failing paths one step or put a buffer after those with no larger size. Sizing left the worst slack at -0.382 ns. A buffer inserted on a net that keeps its extracted parasitics made the estimate worse (-0.489 ns), so that was not taken into the repair stage.
 
 Sign-off (``signoff run`` on p6's ``final.odb`` and ``final.gds``, in ``build/signoff/p6``) passed 27 checks: DRC 0, LVS, routing 0 markers, antennas, clocks (slowest register clock pin 60.4 ps), hold (+0.043 ns), power 104.7 mW, drop 0.37 % (3.96 mV), gatesim 24 of 24, equivalence, RTL match, coverage (99.9 % and 99.2 %) and mutants (87 %, 26 of 30, one more survivor than on 3ec6673; 95 % control). Setup missed by -0.365 ns on six endpoints, TNS -1.23 ns, from ``u_back.u_session.request_entry[25]`` to ``u_back.u_pending.request_enable[0]``. Electrical failed on one SRAM data input, ``u_back.u_policy.u_way_1.u_macro/A_DIN[2]``, at 0.715 ns against 0.595 at the slow corner, and on r6's capacitance rows, which p6 no longer needs. The record failed, since p6's figures differ from r6's in ``runs/signoff.csv``. The pending list was then rewritten for p6.
+
+The own checks of ``make signoff`` passed on p6: current density within the bar (Metal1 0.728 of it, 0.133 mA over 0.26 um at (836.42, 721.98) on VSS at the peak), utilization 58.97 %, peak and msgrate power with their drop at 104.7 mW, and the scan flush through all eight chains.

@@ -31,7 +31,7 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 
 ## State
 
-The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from r6's report: commit 6182310 registers the connection context's tick count limit. Run p6 built that commit in the working tree through sign-off: setup -0.365 ns on six endpoints (TNS -1.23 ns) against r6's -0.701 ns on 517, hold +0.043 ns, clock pins 60.4 ps, power 104.7 mW, drop 0.37 %, DRC, LVS and routing clean, 27 checks passed; one SRAM data input's transition failed (0.715 ns against 0.595). The pending list holds p6's misses, the design's at the head of the repository (run record p6).
+The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from r6's report: commit 6182310 registers the connection context's tick count limit. Run p6 built that commit in the working tree through sign-off: setup -0.365 ns on six endpoints (TNS -1.23 ns) against r6's -0.701 ns on 517, hold +0.043 ns, clock pins 60.4 ps, power 104.7 mW, drop 0.37 %, DRC, LVS and routing clean, 27 checks passed; one SRAM data input's transition failed (0.715 ns against 0.595). Its own checks passed, current density at 0.728 of its bar. The pending list holds p6's misses, the design's at the head of the repository (run record p6).
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r6's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r6's netlists; the flow from synthesis to GDS with the fitted parasitics, hold repaired in every mode, the clock-pin transition and SRAM output loads met; DRC, LVS, routing, antennas, grid, power and IR of r6; the own sign-off checks of r6 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), built and read back for r6, and the integration notes' layout figures from r6.
 
