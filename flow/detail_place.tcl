@@ -44,6 +44,42 @@ foreach inst [$block getInsts] {
 }
 puts "detail_place: $sram_buffers SRAM outputs buffered at the pin"
 
+# sram inputs
+# An SRAM input allows 0.595 ns of transition at the slow corner, where a logic input allows
+# several times more. In run p6 a buffer 1,180 um away drove u_back.u_policy.u_way_1's
+# A_DIN[2] to 0.715 ns after extraction, and the register that writes the pending table
+# drove its two SRAMs and the table's compare on one 235 fF net, 0.87 ns from clock to output.
+# A data, address or control input whose driver stands over 400 um away gets a buffer at the
+# pin, on the channel side, which also takes the long wire off the driver's other loads. Clock
+# pins and tie cells are left alone.
+set input_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[string match *CLK [[$iterm getMTerm] getName]]} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    lassign [$driver getAvgXY] found x y
+    if {abs($x - $pin_x) + abs($y - $pin_y) <= 400 * $dbu} continue
+    set side [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? -1 : 1}]
+    set y [expr {double($pin_y + $side * 8 * $dbu) / $dbu}]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]] \
+      -buffer_name sram_input_$input_buffers -net_name sram_input_net_$input_buffers \
+      -location [list [expr {double($pin_x) / $dbu}] $y]
+    incr input_buffers
+  }
+}
+puts "detail_place: $input_buffers SRAM inputs buffered at the pin"
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
