@@ -117,3 +117,39 @@ proc unbuffered_ports {} {
   }
   return $found
 }
+
+# useful skew
+# A register that stays short of setup after repair, while the paths from its own output have
+# time to spare, gets a later clock from buffers of its own in front of its clock pin, one a
+# round. A buffer takes 0.1 to 0.15 ns here, so the output side keeps about 0.15 ns.
+proc delay_late_registers {rounds} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set added 0
+  set registers {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    set late {}
+    foreach cell [all_registers -edge_triggered] {
+      set input [get_pins -of_objects $cell -filter "name==D"]
+      set output [get_pins -of_objects $cell -filter "name==Q"]
+      if {![llength $input] || ![llength $output]} continue
+      if {[get_property $input slack_max] >= 0 || [get_property $output slack_max] < 0.3} continue
+      lappend late $cell
+    }
+    if {![llength $late]} break
+    foreach cell $late {
+      set clock_pin [get_pins -of_objects $cell -filter "name==CLK"]
+      lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
+      insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
+        -buffer_name skew_buffer_$added -net_name skew_net_$added \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      dict incr registers [get_full_name $cell]
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  puts "delay_late_registers: $added buffers at [dict size $registers] registers"
+  dict for {name count} $registers {
+    puts "delay_late_registers: $name $count"
+  }
+}
