@@ -146,7 +146,7 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50 -skip_buff
 # In run p6 the flow context's start offsets, a 32-bit subtraction that synthesis maps as a
 # ripple chain, stayed 0.3 to 0.45 ns short after every repair, while the paths from them had
 # 0.34 to 0.59 ns to spare. On p6's tree this took the worst slack from -0.449 to -0.311 ns.
-delay_late_registers 3
+delay_late_registers 3 0
 estimate_parasitics -placement
 
 # hold repair

@@ -287,6 +287,13 @@ report_figures design
 # which missed by 1.6 ns once routed.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffer_removal \
   -skip_buffering -verbose
+
+# useful skew
+# As in the tree stage, here on the extracted parasitics, where a buffer delays a clock pin by
+# about 0.1 ns, up to 0.05 ns of slack. On run p6's second round the registers still short of
+# setup had 0.55 to 3.0 ns to spare at their outputs, and 21 buffers at 7 registers took the
+# worst slack from -0.419 to +0.005 ns.
+delay_late_registers 6 0.05 0
 set setup_before [report_figures setup]
 
 # hold in every mode

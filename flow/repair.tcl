@@ -121,8 +121,10 @@ proc unbuffered_ports {} {
 # useful skew
 # A register that stays short of setup after repair, while the paths from its own output have
 # time to spare, gets a later clock from buffers of its own in front of its clock pin, one a
-# round. A buffer takes 0.1 to 0.15 ns here, so the output side keeps about 0.15 ns.
-proc delay_late_registers {rounds} {
+# round, until its input has the slack given. A buffer takes 0.1 to 0.15 ns here, so the output
+# side keeps about 0.15 ns. On a routed database the extracted parasitics stay, and the new nets
+# are estimated as they change.
+proc delay_late_registers {rounds target {estimate 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
@@ -133,7 +135,7 @@ proc delay_late_registers {rounds} {
       set input [get_pins -of_objects $cell -filter "name==D"]
       set output [get_pins -of_objects $cell -filter "name==Q"]
       if {![llength $input] || ![llength $output]} continue
-      if {[get_property $input slack_max] >= 0 || [get_property $output slack_max] < 0.3} continue
+      if {[get_property $input slack_max] >= $target || [get_property $output slack_max] < 0.3} continue
       lappend late $cell
     }
     if {![llength $late]} break
@@ -146,7 +148,9 @@ proc delay_late_registers {rounds} {
       dict incr registers [get_full_name $cell]
       incr added
     }
-    estimate_parasitics -placement
+    if {$estimate} {
+      estimate_parasitics -placement
+    }
   }
   puts "delay_late_registers: $added buffers at [dict size $registers] registers"
   dict for {name count} $registers {
