@@ -118,6 +118,19 @@ proc unbuffered_ports {} {
   return $found
 }
 
+# registers at ports
+# Their clock arrivals are part of the port budgets, so they keep the tree's clock.
+proc port_register {input output} {
+  set clocks [get_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]]
+  set ends [concat [get_fanin -to $input -startpoints_only] [get_fanout -from $output -endpoints_only]]
+  foreach end $ends {
+    if {![string match */* [get_full_name $end]] && [get_full_name $end] ni [lmap port $clocks {get_full_name $port}]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # useful skew
 # A register that stays short of setup after repair, while the paths from its own output have
 # time to spare, gets a later clock from buffers of its own in front of its clock pin, one a
@@ -136,6 +149,7 @@ proc delay_late_registers {rounds target {estimate 1}} {
       set output [get_pins -of_objects $cell -filter "name==Q"]
       if {![llength $input] || ![llength $output]} continue
       if {[get_property $input slack_max] >= $target || [get_property $output slack_max] < 0.3} continue
+      if {[port_register $input $output]} continue
       lappend late $cell
     }
     if {![llength $late]} break
