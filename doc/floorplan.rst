@@ -221,6 +221,14 @@ each, and global routing overflowed at their mouths (run record g1).
 Timing repair
 -------------
 
+Before detailed placement, an SRAM output whose farthest load lies over 120 um
+away gets an ``sg13g2_buf_4`` at the pin, 8 um into the channel, so that every
+output keeps within its 64 fF. An SRAM data, address or control input whose
+driver stands over 400 um away gets one too, since its transition limit is
+0.595 ns at the slow corner, against several nanoseconds at a logic input, and
+the long wire then leaves the driver's other loads. Clock pins and tie cells
+are left out.
+
 After detailed placement the nets are repaired for slew, capacitance and
 fanout, and setup is repaired at the slow corner under the functional
 constraints, with ``scan_en`` and ``test_mode`` held by their case analysis.
@@ -258,6 +266,12 @@ repaired too. Hold is then repaired again under the shift constraints and the
 memory BIST constraints, each in a session of its own, since in shift mode
 ``tck`` clocks every register and the TAP's branch meets the trees behind the
 clock muxes.
+
+A register whose input still misses setup after this repair, while the paths
+from its output have 0.3 ns or more to spare, gets a later clock from up to
+three ``sg13g2_buf_1`` cells in series in front of its clock pin, about 0.1 ns
+each (useful skew). Registers with a port in their fan-in or fan-out keep the
+tree's clock, since their arrivals set the port budgets.
 
 A builder can hang more than eight leaf buffers on the root of a small tree,
 which it did on ``tck``. Any clock net with more than eight loads is therefore
@@ -305,10 +319,12 @@ the sign-off extract it. It then reads the slow and fast parasitics and the
 functional constraints, and in turn sizes up the drivers of nets over their
 slew or capacitance limit (or buffers one that has no larger size), puts a
 delay cell in front of each clock gate whose registers are clocked more than
-0.25 ns before the mean, buffers every port that meets logic directly, puts a
+0.1 ns before the mean, lists any port that meets logic directly, puts a
 buffer beside any lockup latch whose clock slew exceeds 0.2 ns, repairs slew,
-capacitance and fanout, repairs setup by sizing only, and repairs hold at both
-corners. Unchanged cells are locked while the new ones are legalized, and the
+capacitance and fanout, and repairs setup by sizing only. Registers still
+short of setup then get later clocks as after the tree, up to six buffers
+each, until their input has 0.05 ns. Hold is repaired last, in func, mbist and
+shift at both corners. Unchanged cells are locked while the new ones are legalized, and the
 changed nets, with every net named in the last route's markers, are routed
 again with the global-route stage's shares, followed by antenna repair and
 fill. Setup repair adds no buffer, because buffers added on estimated wires
