@@ -390,7 +390,10 @@ foreach name [dict keys $changed] {
 }
 puts "eco nets routed again $destroyed"
 
-global_route -end_incremental -congestion_report_file $reports/${stage}_congestion.rpt
+# A round changes a few hundred nets, and an overflow that they leave is handed to the detailed
+# router rather than stopping the round, which would leave the routed database without its
+# repair. Run r7 stopped so at the incremental route after the global-route stage's repair.
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/${stage}_congestion.rpt
 
 # detailed route
 # Each route stops after 8 iterations. Changed nets that cross an SRAM leave about 200 markers
