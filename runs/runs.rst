@@ -177,6 +177,26 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 router markers
      - 60,049 placed, 12 SRAMs
      - 3,557,307
+   * - s1
+     - 70ef08b
+     - synthesis trials only, netlists timed without wires
+     - 6.55 ns arrival, flow as in p6
+     - not read
+     - not run
+     - not run
+     - not run
+     - 55,488 to 97,509 synthesized
+     - not placed
+   * - r7
+     - 70ef08b
+     - global route, stopped with overflow after its repair
+     - -0.907 at global route
+     - -15.4
+     - +0.052 (repair's own figure)
+     - not cleared after repair
+     - not run
+     - not counted
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r6. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r6's clone with the pending list of commit 7066ba7, whose verdict was SIGNOFF OPEN: 27 checks passed, and slack and electrical failed only on the items in ``signoff/pending``.
 
@@ -197,3 +217,5 @@ Records
 * :doc:`g2_grid_current_density`
 * :doc:`r6_frozen_rtl_signoff`
 * :doc:`p6_tick_register`
+* :doc:`s1_synthesis_mapping`
+* :doc:`r7_stopped_in_global_route`
