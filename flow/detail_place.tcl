@@ -81,8 +81,10 @@ foreach inst [$block getInsts] {
 puts "detail_place: $input_buffers SRAM inputs buffered at the pin"
 
 # electrical repair
+# The margin stands for the difference to sign-off's extraction: run r8 ended with one
+# sg13g2_buf_1 output at 300.01 fF against its 300, on a net that no later repair changed.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 5
 
 # legal placement
 # The bus registers, held through global placement, now move to legal sites with the rest.

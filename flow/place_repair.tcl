@@ -11,8 +11,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
 # electrical repair
+# With the same margin as before detailed placement.
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin 5
 
 # port buffers
 # A port is buffered when its net meets any cell other than buffers and inverters. buffer_ports
