@@ -197,8 +197,18 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not counted
      - 3,557,307
+   * - r8
+     - 4ed908e, repair after routing 031f0e8; RTL 6182310
+     - GDS and full sign-off, useful skew after the tree and after routing
+     - +0.056
+     - 0
+     - +0.049
+     - 0
+     - 0 DRC, 0 router markers
+     - 60,391 placed, 12 SRAMs
+     - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of run r6. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r6's clone with the pending list of commit 7066ba7, whose verdict was SIGNOFF OPEN: 27 checks passed, and slack and electrical failed only on the items in ``signoff/pending``.
+``runs/signoff.csv`` holds the main sign-off figures of run r8. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r8's clone with the pending list of that run, whose verdict was SIGNOFF OPEN: 28 checks passed, and only one buffer output's capacitance, listed in ``signoff/pending``, failed.
 
 Records
 -------
@@ -219,3 +229,4 @@ Records
 * :doc:`p6_tick_register`
 * :doc:`s1_synthesis_mapping`
 * :doc:`r7_stopped_in_global_route`
+* :doc:`r8_useful_skew`

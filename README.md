@@ -2,47 +2,48 @@
 
 Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ethernet switch. It screens every frame of the switch's eight 1 Gb/s automotive ports before the shared packet buffer commits it, and gives a keep or drop verdict for each frame within 16 clocks of its last beat. Frames pass through on a 64-bit AXI4-Stream. The block tracks TCP connections, parses SOME/IP headers across segments, and checks each message against a policy table, per-client session order and a table of pending requests. It is one flat block, `current_fw`, on IHP SG13G2 at 133 MHz, with twelve 256x64 SRAMs, full scan and a memory BIST reached through its own TAP. The packet buffer's 160-bit write bus crosses it on its own clock.
 
-![Routed block, run r6](runs/layout.png)
+![Routed block, run r8](runs/layout.png)
 
-The picture shows run r6, coloured by cell density, with the clock wiring: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands.
+The picture shows run r8, coloured by cell density, with the clock wiring: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands.
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and the commit it was made from. Run r6 is `make signoff` in a fresh clone of commit 0726e5a (RTL 3ec6673, frozen), with the repair after routing of commit 70ebac2; its layout is at GDS and has a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off. `make signoff` on r6 ended FAIL on setup, on pending rows of r2 that r6 no longer needed (clock-pin transition, shift hold) and on its record, whose figures had moved from r2's. With the pending list rewritten for r6, `make signoff-record` ended SIGNOFF OPEN (27 checks pass; setup and one buffer output's load open) and wrote `runs/signoff.csv`.
+Each figure names its run (records in `runs/`) and the commit it was made from. Run r8 is `make signoff THREADS=7` in a fresh clone of commit 4ed908e (RTL 6182310: the RTL frozen at 3ec6673 with the tick's last count registered), with the repair after routing of commit 031f0e8 taken in before that stage. Its layout is at GDS with a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off: `make signoff-record` with r8's pending list ended SIGNOFF OPEN, 28 checks passed and one buffer output's capacitance open, and wrote `runs/signoff.csv`.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | -0.701 ns, 517 of 15,453 endpoints, TNS -169.8 ns (the flow context's age and expiry flags, the statistics adders) | r6, 0726e5a / 70ebac2 |
-| Hold, every mode and corner | 0 | +0.047 ns (shift, typical) | r6 |
-| Clock pin slew, typical | 150 ps | 67.8 ps | r6 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | one buffer output at 300.2 fF against 300; every SRAM output within 64 fF | r6 |
-| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r6 |
-| Standard cells | about 31,000, at most 62,000 | 43,073 logic cells, 60,296 placed with tree, repair and port buffers | r6 |
-| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 50.2% at the floorplan, 59.4% routed | r6 |
-| Power at the peak workload | | 105.2 mW (slow corner); msgrate 97.9 mW | r6 |
-| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.31% (3.40 mV), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.33% | r6 |
-| Current density | 70% of DC limits at 1.25 times peak | 0.974 of that bar, Metal1, a 0.26 um element in the east column's span; every other layer under 0.18 | r6 |
-| Verdict latency | 16 clocks | 15 in every bench run | r6 (bench 037b2e5) |
-| Message rate | 2 clocks a message | 2.000 | r6, bench msgrate |
-| Beat rate | 1 clock a beat | 1.000 | r6, bench msgrate |
-| Connections admitted of 256 | at least 224 | 242 | r6, bench tcp |
-| Coverage | 90% of lines and branches | 99.9% and 99.4% | r6 |
-| Mutants | 85% general, 70% control | 90% (27 of 30), 95% (19 of 20) | r6 |
+| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | +0.056 ns (func and mbist), TNS 0 | r8, 4ed908e / 031f0e8 |
+| Hold, every mode and corner | 0 | +0.049 ns (shift, fast) | r8 |
+| Clock pin slew, typical | 150 ps | 59.9 ps | r8 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | one `sg13g2_buf_1` output at 300.01 fF against 300 (slow corner); every SRAM input and output within its limits | r8 |
+| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r8 |
+| Standard cells | about 31,000, at most 62,000 | 43,079 logic cells, 60,391 placed with tree, repair and port buffers | r8 |
+| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 50.2% at the floorplan, 59.1% routed | r8 |
+| Power at the peak workload | | 104.8 mW (slow corner); msgrate 97.6 mW | r8 |
+| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.37% (3.96 mV), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.40% | r8 |
+| Current density | 70% of DC limits at 1.25 times peak | 0.743 of that bar, Metal1, a 0.26 um element; every other layer under 0.17 | r8 |
+| Verdict latency | 16 clocks | 15 in every bench run | r8 |
+| Message rate | 2 clocks a message | 2.000 | r8, bench msgrate |
+| Beat rate | 1 clock a beat | 1.000 | r8, bench msgrate |
+| Connections admitted of 256 | at least 224 | 242 | r8, bench tcp |
+| Coverage | 90% of lines and branches | 99.9% and 99.2% | r8 |
+| Mutants | 85% general, 70% control | 87% (26 of 30), 95% (19 of 20) | r8 |
 
 ## State
 
-The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from r6's report: commit 6182310 registers the connection context's tick count limit. Run p6 built that commit in the working tree through sign-off: setup -0.365 ns on six endpoints (TNS -1.23 ns) against r6's -0.701 ns on 517, hold +0.043 ns, clock pins 60.4 ps, power 104.7 mW, drop 0.37 %, DRC, LVS and routing clean, 27 checks passed; one SRAM data input's transition failed (0.715 ns against 0.595). Its own checks passed, current density at 0.728 of its bar. The pending list holds p6's misses, the design's at the head of the repository (run record p6).
+The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from run r6's report: commit 6182310 registers the connection context's tick count limit. Since then only the flow has changed. Run r8 meets setup and hold in every mode and corner, with registers that stay short of setup after the tree and after routing given later clocks (useful skew, run record r8). Its one miss is a buffer output at 300.01 fF against 300. Commit 828546b keeps 5 % below the capacitance limits in the repair at placement, and has not yet been run through sign-off. The pending list holds r8's miss.
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r6's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r6's netlists; the flow from synthesis to GDS with the fitted parasitics, hold repaired in every mode, the clock-pin transition and SRAM output loads met; DRC, LVS, routing, antennas, grid, power and IR of r6; the own sign-off checks of r6 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), built and read back for r6, and the integration notes' layout figures from r6.
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r8's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r8's netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, the clock-pin transition and every SRAM pin's limits (r8); DRC, LVS, routing, antennas, grid, power and IR of r8; the own sign-off checks of r8 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), and the integration notes' layout figures.
 
-Changed since r2, each with its reason in its commit and run record: the BIST expected word registered beside each SRAM (`make check-bist-compare`), the SYN rule (S3), the starved-sweep rule, the fixed outline, parasitics fitted to sign-off's extraction (c1), the grid's Metal5 straps across the rows and the trunk straps as the only supply pins (g2), leaf buffers for registers on long clock branches, buffers at far SRAM outputs, ports buffered at placement with a rule that counts only logic cells, clock gates balanced in the tree stage, hold repaired in func, mbist and shift after routing, and the repair stage's figures from public report commands.
+Changed since r6, each with its reason in its commit and run record: the tick's last count registered (p6), clock gates balanced to 0.1 ns in the tree stage, buffers at SRAM inputs whose driver stands over 400 um away, later clocks for registers short of setup after the tree and in each repair round after routing, registers at ports left on the tree's clock, and an overflow of a repair round's incremental route handed to the detailed router (r7). Synthesis settings that would keep the flow context's subtraction a prefix adder were tried and not taken, since each costs 12 to 24 % of cell area (s1).
 
 Open:
 
-- Setup: -0.701 ns on 517 endpoints in r6. The failing paths are gate chains (the tick's compare and its broadcast to the 512 age flags, the statistics adders, 32-bit sums in the flow context), which the repair after routing, sizing only, moved by 0.1 ns. Commit 6182310 removes the first two in run p6, which leaves seven endpoints at -0.42 ns: pending-table write enables and flow-context sums behind weak gates that the kit cannot size up (run records r6, p6).
-- Electrical: one buffer output at 300.2 fF against 300 in r6; in p6 every load is met, and one SRAM data input misses its transition (0.715 ns against 0.595), since the SRAM inputs get no buffer at the pin.
-- Current density: 0.974 of its bar in r6 at a 0.26 um Metal1 element, so without margin, though the channel spots of r2 fell to 0.54 on r2's placement (g2).
-- The flow's estimate after global route is now 0.38 ns pessimistic on the worst endpoint, against 1.8 ns optimistic in r2 (c1, r6).
+- Electrical: `place31233/X`, an `sg13g2_buf_1`, drives 300.01 fF against its 300 in r8, on a net that no repair after routing changed because the flow's own figure for it stayed within the limit. Run r6 had one buffer output at 300.2 fF. The repair at placement keeps a 5 % margin since commit 828546b, not yet run through sign-off.
+- Mutants: the general draw catches 26 of 30 in r8 (26 needed). Besides the four survivors that verification.rst explains, an entry written in the cycle in which the coarse ages step now keeps its age flag clear unseen (``fw_flow_ctx``, ``age_step`` stuck at 0 in the write of ``aging``), since the tick's last count became a register and the case aimed at that cycle no longer meets it.
+- Release 1.0 waits on a run that signs off.
+- Run r7 stopped at global route, where the incremental route after that stage's repair overflowed; r8 passed the same step. The stage still stops on overflow, so the routing capacity at the SRAM column edges has little margin.
+- The flow context's start offset (a 32-bit subtraction) is mapped as a ripple chain, since yosys's own ABC pass rewrites its prefix adder without regard to levels (s1). r8 meets it by a later clock of 0.1 to 0.3 ns at its registers.
 - A segment inside the block when its connection is blocked and dropped for another reason (``TCP_AHEAD``): the design gives that reason, the model ``TCP_BLOCKED``; the specification's TCP and Reasons sections read differently there, and no bench case meets it.
 
 ## Building and testing
