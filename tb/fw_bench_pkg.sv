@@ -2213,11 +2213,13 @@ package fw_bench_pkg;
       reasons.push_back(REASON_SCREENED);
       check_all(tags, reasons, "64-tick timeout, syn");
 
-      // The flow context restarts its tick count 8 cycles after the last beat of the TICK write, and
-      // its coarse ages step in the last cycle of every 64th tick. The entry of e is written in such a
-      // cycle, 8 cycles after its syn, and its segment comes half a tick before 128 ticks have passed,
-      // when its stamp matches again and only the coarse age shows it expired.
-      step = tick_written + 8 + 63 * 1024;
+      // The flow context ends its running tick 9 cycles after the last beat of the TICK write and
+      // every 1024 cycles from then on, and its coarse ages step in the last cycle of every 64th
+      // tick. The entry of e is written in such a cycle, 8 cycles after its syn, and its segment
+      // comes half a tick before 128 ticks have passed, when its stamp matches again and only the
+      // coarse age shows it expired. These delays are the RTL's, and no port shows whether the
+      // write met the step.
+      step = tick_written + 9 + 63 * 1024;
       while (step < cycle + 1024)
         step += 64 * 1024;
       e = direction(flow_at(245), 7, 32'h0000_B000);
