@@ -27,7 +27,7 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 | Beat rate | 1 clock a beat | 1.000 | r8, bench msgrate |
 | Connections admitted of 256 | at least 224 | 242 | r8, bench tcp |
 | Coverage | 90% of lines and branches | 99.9% and 99.2% | r8 |
-| Mutants | 85% general, 70% control | 87% (26 of 30), 95% (19 of 20) | r8 |
+| Mutants | 85% general, 70% control | 90% (27 of 30), 95% (19 of 20); r8 had 87% (26 of 30) before the bench's age-step case was aimed again | `signoff run --only mutants` at 5fe5d6d's bench and cd48e49's RTL |
 
 ## State
 
@@ -35,12 +35,11 @@ The RTL is frozen at commit 3ec6673, and the die and core are fixed from its net
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r8's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r8's netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, the clock-pin transition and every SRAM pin's limits (r8); DRC, LVS, routing, antennas, grid, power and IR of r8; the own sign-off checks of r8 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), and the integration notes' layout figures.
 
-Changed since r6, each with its reason in its commit and run record: the tick's last count registered (p6), clock gates balanced to 0.1 ns in the tree stage, buffers at SRAM inputs whose driver stands over 400 um away, later clocks for registers short of setup after the tree and in each repair round after routing, registers at ports left on the tree's clock, and an overflow of a repair round's incremental route handed to the detailed router (r7). Synthesis settings that would keep the flow context's subtraction a prefix adder were tried and not taken, since each costs 12 to 24 % of cell area (s1).
+Changed since r6, each with its reason in its commit and run record: the tick's last count registered (p6), clock gates balanced to 0.1 ns in the tree stage, buffers at SRAM inputs whose driver stands over 400 um away, later clocks for registers short of setup after the tree and in each repair round after routing, registers at ports left on the tree's clock, an overflow of a repair round's incremental route handed to the detailed router (r7), and the bench's age-step case aimed at the tick's new end, which r8's mutant check had shown by a survivor. Synthesis settings that would keep the flow context's subtraction a prefix adder were tried and not taken, since each costs 12 to 24 % of cell area (s1).
 
 Open:
 
 - Electrical: `place31233/X`, an `sg13g2_buf_1`, drives 300.01 fF against its 300 in r8, on a net that no repair after routing changed because the flow's own figure for it stayed within the limit. Run r6 had one buffer output at 300.2 fF. The repair at placement keeps a 5 % margin since commit 828546b, not yet run through sign-off.
-- Mutants: the general draw catches 26 of 30 in r8 (26 needed). Besides the four survivors that verification.rst explains, an entry written in the cycle in which the coarse ages step now keeps its age flag clear unseen (``fw_flow_ctx``, ``age_step`` stuck at 0 in the write of ``aging``), since the tick's last count became a register and the case aimed at that cycle no longer meets it.
 - Release 1.0 waits on a run that signs off.
 - Run r7 stopped at global route, where the incremental route after that stage's repair overflowed; r8 passed the same step. The stage still stops on overflow, so the routing capacity at the SRAM column edges has little margin.
 - The flow context's start offset (a 32-bit subtraction) is mapped as a ripple chain, since yosys's own ABC pass rewrites its prefix adder without regard to levels (s1). r8 meets it by a later clock of 0.1 to 0.3 ns at its registers.
