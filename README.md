@@ -33,7 +33,7 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 
 The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from run r6's report: commit 6182310 registers the connection context's tick count limit. Since then only the flow has changed. Run r8 meets setup and hold in every mode and corner, with registers that stay short of setup after the tree and after routing given later clocks (useful skew, run record r8). Its one miss is a buffer output at 300.01 fF against 300. Commit 828546b keeps 5 % below the capacitance limits in the repair at placement, and has not yet been run through sign-off. The pending list holds r8's miss.
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r8's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r8's netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, the clock-pin transition and every SRAM pin's limits (r8); DRC, LVS, routing, antennas, grid, power and IR of r8; the own sign-off checks of r8 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), and the integration notes' layout figures.
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r8's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r8's netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, the clock-pin transition and every SRAM pin's limits (r8); DRC, LVS, routing, antennas, grid, power and IR of r8; the own sign-off checks of r8 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), built and read back for r8, and the integration notes' layout figures from r8.
 
 Changed since r6, each with its reason in its commit and run record: the tick's last count registered (p6), clock gates balanced to 0.1 ns in the tree stage, buffers at SRAM inputs whose driver stands over 400 um away, later clocks for registers short of setup after the tree and in each repair round after routing, registers at ports left on the tree's clock, an overflow of a repair round's incremental route handed to the detailed router (r7), and the bench's age-step case aimed at the tick's new end, which r8's mutant check had shown by a survivor. Synthesis settings that would keep the flow context's subtraction a prefix adder were tried and not taken, since each costs 12 to 24 % of cell area (s1).
 
