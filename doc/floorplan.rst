@@ -229,9 +229,11 @@ driver stands over 400 um away gets one too, since its transition limit is
 the long wire then leaves the driver's other loads. Clock pins and tie cells
 are left out.
 
-After detailed placement the nets are repaired for slew, capacitance and
-fanout, and setup is repaired at the slow corner under the functional
-constraints, with ``scan_en`` and ``test_mode`` held by their case analysis.
+The nets are repaired for slew, capacitance and fanout before detailed
+placement and again after it, each time 5 % below the capacitance limits,
+since sign-off's extraction read a buffer output of run r8 at 300.01 fF
+against its 300. After detailed placement setup is repaired at the slow
+corner under the functional constraints, with ``scan_en`` and ``test_mode`` held by their case analysis.
 Left free, their test budgets would count as crossings into ``clk_fw`` that no
 mode has. The repair can string small ``rebuffer`` cells in series on a side
 path and then fail on it, so every such cell in series with another is taken
