@@ -207,6 +207,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 router markers
      - 60,391 placed, 12 SRAMs
      - 3,557,307
+   * - r10
+     - 828546b
+     - GDS and full sign-off, capacitance margin at placement
+     - +0.026
+     - 0
+     - +0.053
+     - 0
+     - 2 Metal5 spacing (M5.b)
+     - not read
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r8. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r8's clone with the pending list of that run, whose verdict was SIGNOFF OPEN: 28 checks passed, and only one buffer output's capacitance, listed in ``signoff/pending``, failed.
 
@@ -230,3 +240,4 @@ Records
 * :doc:`s1_synthesis_mapping`
 * :doc:`r7_stopped_in_global_route`
 * :doc:`r8_useful_skew`
+* :doc:`r10_capacitance_margin`
