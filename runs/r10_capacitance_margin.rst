@@ -19,6 +19,6 @@ Placement repair (-0.334 ns), the tree's repair (-0.445 ns, then 17 buffers of u
 
 Every load and transition is met, and setup (+0.026 ns) and hold (+0.053 ns) are met in every mode and corner. Power was 104.95 mW. The two Metal5 spacing markers lie between signal nets and the SRAM supply straps, where the detailed route of a repair round is known to leave wrong-way Metal5 jogs. The repair rounds route again every net named in the previous route's markers, but no round follows the last one.
 
-The own checks did not complete: a ``make signoff-record`` started in the clone while ``make signoff`` was still running its own checks emptied the sign-off folder, which the current density check reads, and it was stopped. Not run on r10: the record with r10's figures, current density, utilization, the workloads' drop and the scan flush.
+A ``make signoff-record`` started in the clone while ``make signoff`` was still in its own checks emptied the sign-off folder, so the current density and power checks of that make failed on the missing report. The record was then run again alone, with the pending list of commit f1a6e0d (the two markers): SIGNOFF OPEN, 27 checks passed, routing and DRC open, and ``runs/signoff.csv`` now holds r10's figures. The current density and power checks run after it passed: current density 0.757 of its bar (Metal1, the same 0.26 um element as r8), peak 105.0 mW and msgrate 97.7 mW within the drop limit (0.369 and 0.401 % at most). Utilization (59.11 %) and the scan flush passed in the first make.
 
 r8 stays the reference run. The next step is a last detailed route or a third round after the second, when the second leaves markers.

@@ -218,7 +218,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not read
      - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of run r8. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r8's clone with the pending list of that run, whose verdict was SIGNOFF OPEN: 28 checks passed, and only one buffer output's capacitance, listed in ``signoff/pending``, failed.
+``runs/signoff.csv`` holds the main sign-off figures of run r10, the flow at the head. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r10's clone with the pending list of commit f1a6e0d, whose verdict was SIGNOFF OPEN: 27 checks passed, and only routing and DRC failed, on the two Metal5 markers listed in ``signoff/pending``. Run r8's record (SIGNOFF OPEN, 28 checks passed, one capacitance item open) was written the same way and replaced.
 
 Records
 -------

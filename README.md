@@ -8,7 +8,7 @@ The picture shows run r8, coloured by cell density, with the clock wiring: the t
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`) and the commit it was made from. Run r8 is `make signoff THREADS=7` in a fresh clone of commit 4ed908e (RTL 6182310: the RTL frozen at 3ec6673 with the tick's last count registered), with the repair after routing of commit 031f0e8 taken in before that stage. Its layout is at GDS with a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off: `make signoff-record` with r8's pending list ended SIGNOFF OPEN, 28 checks passed and one buffer output's capacitance open, and wrote `runs/signoff.csv`.
+Each figure names its run (records in `runs/`) and the commit it was made from. Run r8 is `make signoff THREADS=7` in a fresh clone of commit 4ed908e (RTL 6182310: the RTL frozen at 3ec6673 with the tick's last count registered), with the repair after routing of commit 031f0e8 taken in before that stage. Its layout is at GDS with a complete sign-off report in func, mbist and shift at the slow, typical and fast corners. It is not signed off: `make signoff-record` with r8's pending list ended SIGNOFF OPEN, 28 checks passed and one buffer output's capacitance open.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
@@ -31,7 +31,7 @@ Each figure names its run (records in `runs/`) and the commit it was made from. 
 
 ## State
 
-The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from run r6's report: commit 6182310 registers the connection context's tick count limit. Since then only the flow has changed. Run r8 meets setup and hold in every mode and corner, with registers that stay short of setup after the tree and after routing given later clocks (useful skew, run record r8). Its one miss is a buffer output at 300.01 fF against 300. Commit 828546b keeps 5 % below the capacitance limits in the repair at placement, and run r10 built it through sign-off: every load and transition met, setup +0.026 ns and hold +0.053 ns in every mode and corner, but two Metal5 spacing markers (M5.b) beside SRAM supply straps, left by the last repair round's detailed route, and its own checks not completed (run record r10). The head of the repository builds r10's flow, so the pending list holds r10's two markers, while `runs/signoff.csv` holds r8's figures; a `make signoff` of the head therefore also fails its record check until it is recorded again.
+The RTL is frozen at commit 3ec6673, and the die and core are fixed from its netlist. One RTL change has followed, with its reason from run r6's report: commit 6182310 registers the connection context's tick count limit. Since then only the flow has changed. Run r8 meets setup and hold in every mode and corner, with registers that stay short of setup after the tree and after routing given later clocks (useful skew, run record r8). Its one miss is a buffer output at 300.01 fF against 300. Commit 828546b keeps 5 % below the capacitance limits in the repair at placement, and run r10 built it through sign-off: every load and transition met, setup +0.026 ns and hold +0.053 ns in every mode and corner, but two Metal5 spacing markers (M5.b) beside SRAM supply straps, left by the last repair round's detailed route, (run record r10). Its own checks passed (current density 0.757 of its bar, utilization 59.11 %, both workloads' drop, scan flush). The head of the repository builds r10's flow, so the pending list holds r10's two markers and `runs/signoff.csv` holds r10's figures (`make signoff-record`, SIGNOFF OPEN, 27 checks passed).
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding, the out-of-window SYN (S3) included; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on r8's synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of r8's netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, the clock-pin transition and every SRAM pin's limits (r8); DRC, LVS, routing, antennas, grid, power and IR of r8; the own sign-off checks of r8 (current density, utilization, both workloads' power and drop, scan flush through all eight chains), each shown failing on a bad input; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`), built and read back for r8, and the integration notes' layout figures from r8.
 
@@ -41,7 +41,6 @@ Open:
 
 - Electrical: `place31233/X`, an `sg13g2_buf_1`, drives 300.01 fF against its 300 in r8, on a net that no repair after routing changed because the flow's own figure for it stayed within the limit. Run r6 had one buffer output at 300.2 fF. With the 5 % margin at placement of commit 828546b, r10 met every load.
 - Routing and DRC: r10's last repair round left two Metal5 spacing markers between signal nets and SRAM supply straps (M5.b). The rounds route again the nets named in the previous route's markers, but nothing follows the last round. r8 routed clean.
-- r10's own checks (current density, utilization, the workloads' drop, scan flush) and its record did not complete.
 - Release 1.0 waits on a run that signs off.
 - Run r7 stopped at global route, where the incremental route after that stage's repair overflowed; r8 passed the same step. The stage still stops on overflow, so the routing capacity at the SRAM column edges has little margin.
 - The flow context's start offset (a 32-bit subtraction) is mapped as a ripple chain, since yosys's own ABC pass rewrites its prefix adder without regard to levels (s1). r8 meets it by a later clock of 0.1 to 0.3 ns at its registers.
