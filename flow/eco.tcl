@@ -367,28 +367,38 @@ dict for {name pins} [net_pins] {
 # nets with router markers
 # The router can leave a net that crosses an SRAM with a wrong-way Metal5 jog across the
 # SRAM's supply straps. Every signal net named in its markers is routed again.
-set markers [open $reports/$previous.rpt]
-while {[gets $markers line] >= 0} {
-  foreach {found name} [regexp -all -inline {net:(\S+)} $line] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed $name 1
+proc marker_nets {report} {
+  set names {}
+  set markers [open $report]
+  while {[gets $markers line] >= 0} {
+    foreach {found name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set names $name 1
+      }
     }
   }
+  close $markers
+  return [dict keys $names]
 }
-close $markers
+foreach name [marker_nets $reports/$previous.rpt] {
+  dict set changed $name 1
+}
 
-set destroyed 0
-foreach name [dict keys $changed] {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} continue
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+proc destroy_wires {names} {
+  set destroyed 0
+  foreach name $names {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+  return $destroyed
 }
-puts "eco nets routed again $destroyed"
+puts "eco nets routed again [destroy_wires [dict keys $changed]]"
 
 # A round changes a few hundred nets, and an overflow that they leave is handed to the detailed
 # router rather than stopping the round, which would leave the routed database without its
@@ -410,6 +420,21 @@ while {[set antenna_nets [check_antennas]] && $rounds < 2} {
   detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
   incr rounds
 }
+
+# markers left by the last route
+# Run r10's second round ended with two Metal5 spacing markers (M5.b) between signal nets and
+# SRAM supply straps, where 8 iterations had held 4 markers from the sixth on. With the wires of
+# the two nets taken out, a route of up to 20 iterations on r10's database left none (6 minutes
+# at 7 threads). The nets named in the last route's markers are so routed again, up to three
+# times, and markers that remain are left for the sign-off's routing and DRC checks.
+set tries 0
+while {[llength [set names [marker_nets $reports/${stage}_route_drc.rpt]]] && $tries < 3} {
+  puts "eco marker nets try $tries: $names"
+  destroy_wires $names
+  detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 20 -verbose 1
+  incr tries
+}
+puts "eco marker nets left [llength [marker_nets $reports/${stage}_route_drc.rpt]]"
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
 # fill
