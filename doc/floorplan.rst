@@ -328,8 +328,13 @@ short of setup then get later clocks as after the tree, up to six buffers
 each, until their input has 0.05 ns. Hold is repaired last, in func, mbist and
 shift at both corners. Unchanged cells are locked while the new ones are legalized, and the
 changed nets, with every net named in the last route's markers, are routed
-again with the global-route stage's shares, followed by antenna repair and
-fill. Setup repair adds no buffer, because buffers added on estimated wires
+again with the global-route stage's shares, followed by antenna repair. The
+nets named in the markers that the last route leaves are then routed again with
+their wires taken out and up to 20 router iterations, up to three times, and
+fill follows. For these routes each gap between a signal net and a supply strap
+named in a marker gets a routing obstruction 50 um each way along the strap,
+since the router otherwise put the net back in the same gap (run record r10b).
+The obstructions are taken out before the database is written. Setup repair adds no buffer, because buffers added on estimated wires
 formed a chain of 30 cells that missed by 1.6 ns once routed (run record e1).
 
 Flow

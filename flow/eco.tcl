@@ -423,16 +423,55 @@ while {[set antenna_nets [check_antennas]] && $rounds < 2} {
 
 # markers left by the last route
 # Run r10's second round ended with two Metal5 spacing markers (M5.b) between signal nets and
-# SRAM supply straps, where 8 iterations had held 4 markers from the sixth on. With the wires of
-# the two nets taken out, a route of up to 20 iterations on r10's database left none (6 minutes
-# at 7 threads). The nets named in the last route's markers are so routed again, up to three
-# times, and markers that remain are left for the sign-off's routing and DRC checks.
+# Metal5 supply straps at the pin edges of SRAMs, where 8 iterations had held 4 markers from the
+# sixth on. The nets named in the last route's markers are routed again with their wires taken
+# out, up to three times, with up to 20 iterations. The router puts a net back in the same place
+# when nothing else changes (run r10b's first round, three times), so each gap between a signal
+# and a supply shape in the markers gets an obstruction for these routes, 50 um each way along the
+# strap, which leaves that track to no net. The obstructions are taken out again before the
+# database is written. Markers that remain are left for the sign-off's routing and DRC checks.
+proc strap_gap_obstructions {report reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set tech [[ord::get_db] getTech]
+  set made {}
+  set supply 0
+  set markers [open $report]
+  while {[gets $markers line] >= 0} {
+    if {[string match *srcs:* $line]} {
+      set supply 0
+      foreach {found name} [regexp -all -inline {net:(\S+)} $line] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net isSpecial]} {
+          set supply 1
+        }
+      }
+    } elseif {$supply && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
+        $line -> x0 y0 x1 y1 layer]} {
+      lassign [lmap value [list $x0 $y0 $x1 $y1 $reach] {expr {round($value * $dbu)}}] x0 y0 x1 y1 r
+      # The gap is thin across the strap and runs along it.
+      if {$x1 - $x0 < $y1 - $y0} {
+        set box [list $x0 [expr {$y0 - $r}] $x1 [expr {$y1 + $r}]]
+      } else {
+        set box [list [expr {$x0 - $r}] $y0 [expr {$x1 + $r}] $y1]
+      }
+      lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
+    }
+  }
+  close $markers
+  return $made
+}
+set obstructions {}
 set tries 0
 while {[llength [set names [marker_nets $reports/${stage}_route_drc.rpt]]] && $tries < 3} {
-  puts "eco marker nets try $tries: $names"
+  lappend obstructions {*}[strap_gap_obstructions $reports/${stage}_route_drc.rpt 50]
+  puts "eco marker nets try $tries: $names, [llength $obstructions] obstructions"
   destroy_wires $names
   detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 20 -verbose 1
   incr tries
+}
+foreach obstruction $obstructions {
+  odb::dbObstruction_destroy $obstruction
 }
 puts "eco marker nets left [llength [marker_nets $reports/${stage}_route_drc.rpt]]"
 check_antennas -report_file $reports/${stage}_antennas.rpt
