@@ -217,6 +217,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 2 Metal5 spacing (M5.b)
      - not read
      - 3,557,307
+   * - r10b
+     - 828546b / 1b36ce5
+     - r10's databases to detailed routing, repair rounds routing the marker nets again; stopped in the second round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4 router markers (Metal5 spacing, one net)
+     - not read
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r10, the flow at the head. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r10's clone with the pending list of commit f1a6e0d, whose verdict was SIGNOFF OPEN: 27 checks passed, and only routing and DRC failed, on the two Metal5 markers listed in ``signoff/pending``. Run r8's record (SIGNOFF OPEN, 28 checks passed, one capacitance item open) was written the same way and replaced.
 
@@ -241,3 +251,4 @@ Records
 * :doc:`r7_stopped_in_global_route`
 * :doc:`r8_useful_skew`
 * :doc:`r10_capacitance_margin`
+* :doc:`r10b_marker_reroute`
