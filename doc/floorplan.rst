@@ -330,11 +330,12 @@ shift at both corners. Unchanged cells are locked while the new ones are legaliz
 changed nets, with every net named in the last route's markers, are routed
 again with the global-route stage's shares, followed by antenna repair. The
 nets named in the markers that the last route leaves are then routed again with
-their wires taken out and up to 20 router iterations, up to three times, and
-fill follows. For these routes each gap between a signal net and a supply strap
+their wires taken out and up to 20 router iterations, and fill follows. For this route each gap between a signal net and a supply strap
 named in a marker gets a routing obstruction 50 um each way along the strap,
 since the router otherwise put the net back in the same gap (run record r10b).
-The obstructions are taken out before the database is written. Setup repair adds no buffer, because buffers added on estimated wires
+The router reads obstructions only in the first route of a session, so this
+step is a session of its own (``flow/eco_markers.tcl``), and the obstructions
+are taken out before the database is written. Setup repair adds no buffer, because buffers added on estimated wires
 formed a chain of 30 cells that missed by 1.6 ns once routed (run record e1).
 
 Flow
@@ -389,7 +390,7 @@ in ``flow/`` that reads the database of the stage before it.
      - ``flow/detail_route.tcl``
      - ``13_detail_route.odb``
    * - ``eco``
-     - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``mk/eco.mk``
+     - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``flow/eco_markers.tcl``, ``mk/eco.mk``
      - ``14_eco.odb``, ``15_eco.odb``
    * - ``final``
      - ``flow/final.tcl``

@@ -3,6 +3,7 @@
 set_mode func
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/route_markers.tcl
 
 # rounds
 # Each round reads the routed database of the one before it, with sign-off's parasitics.
@@ -367,36 +368,8 @@ dict for {name pins} [net_pins] {
 # nets with router markers
 # The router can leave a net that crosses an SRAM with a wrong-way Metal5 jog across the
 # SRAM's supply straps. Every signal net named in its markers is routed again.
-proc marker_nets {report} {
-  set names {}
-  set markers [open $report]
-  while {[gets $markers line] >= 0} {
-    foreach {found name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set names $name 1
-      }
-    }
-  }
-  close $markers
-  return [dict keys $names]
-}
 foreach name [marker_nets $reports/$previous.rpt] {
   dict set changed $name 1
-}
-
-proc destroy_wires {names} {
-  set destroyed 0
-  foreach name $names {
-    set net [[ord::get_db_block] findNet $name]
-    if {$net eq "NULL"} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
-    }
-  }
-  return $destroyed
 }
 puts "eco nets routed again [destroy_wires [dict keys $changed]]"
 
@@ -410,7 +383,6 @@ global_route -end_incremental -allow_congestion -congestion_report_file $reports
 # there (shorts with its Metal4 pins and Metal5 straps), which later iterations, at 3 minutes
 # each, did not lower.
 detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 8 -verbose 1
-write_db $flow_dir/${stage}_eco_routed.odb
 
 # antennas left by routing
 set rounds 0
@@ -421,64 +393,8 @@ while {[set antenna_nets [check_antennas]] && $rounds < 2} {
   incr rounds
 }
 
-# markers left by the last route
-# Run r10's second round ended with two Metal5 spacing markers (M5.b) between signal nets and
-# Metal5 supply straps at the pin edges of SRAMs, where 8 iterations had held 4 markers from the
-# sixth on. The nets named in the last route's markers are routed again with their wires taken
-# out, up to three times, with up to 20 iterations. The router puts a net back in the same place
-# when nothing else changes (run r10b's first round, three times), so each gap between a signal
-# and a supply shape in the markers gets an obstruction for these routes, 50 um each way along the
-# strap, which leaves that track to no net. The obstructions are taken out again before the
-# database is written. Markers that remain are left for the sign-off's routing and DRC checks.
-proc strap_gap_obstructions {report reach} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set tech [[ord::get_db] getTech]
-  set made {}
-  set supply 0
-  set markers [open $report]
-  while {[gets $markers line] >= 0} {
-    if {[string match *srcs:* $line]} {
-      set supply 0
-      foreach {found name} [regexp -all -inline {net:(\S+)} $line] {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net isSpecial]} {
-          set supply 1
-        }
-      }
-    } elseif {$supply && [regexp {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} \
-        $line -> x0 y0 x1 y1 layer]} {
-      lassign [lmap value [list $x0 $y0 $x1 $y1 $reach] {expr {round($value * $dbu)}}] x0 y0 x1 y1 r
-      # The gap is thin across the strap and runs along it.
-      if {$x1 - $x0 < $y1 - $y0} {
-        set box [list $x0 [expr {$y0 - $r}] $x1 [expr {$y1 + $r}]]
-      } else {
-        set box [list [expr {$x0 - $r}] $y0 [expr {$x1 + $r}] $y1]
-      }
-      lappend made [odb::dbObstruction_create $block [$tech findLayer $layer] {*}$box]
-    }
-  }
-  close $markers
-  return $made
-}
-set obstructions {}
-set tries 0
-while {[llength [set names [marker_nets $reports/${stage}_route_drc.rpt]]] && $tries < 3} {
-  lappend obstructions {*}[strap_gap_obstructions $reports/${stage}_route_drc.rpt 50]
-  puts "eco marker nets try $tries: $names, [llength $obstructions] obstructions"
-  destroy_wires $names
-  detailed_route -output_drc $reports/${stage}_route_drc.rpt -droute_end_iter 20 -verbose 1
-  incr tries
-}
-foreach obstruction $obstructions {
-  odb::dbObstruction_destroy $obstruction
-}
-puts "eco marker nets left [llength [marker_nets $reports/${stage}_route_drc.rpt]]"
 check_antennas -report_file $reports/${stage}_antennas.rpt
 
-# fill
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-check_placement -verbose
-global_connect
-
-write_db $flow_dir/${stage}_eco.odb
+# Markers that this route leaves and the fill are taken on by eco_markers.tcl, in a session of
+# its own.
+write_db $flow_dir/${stage}_eco_routed.odb

@@ -8,7 +8,7 @@ eco_check = $(FLOW_DIR)/eco_repaired
 eco_corners = slow_1p08V_125C fast_1p32V_m40C
 
 $(FLOW_DIR)/14_eco.digest: $(FLOW_DIR)/13_detail_route.digest FORCE
-	$(call refresh,$< flow/eco_prepare.tcl flow/eco.tcl $(mode_sdc))
+	$(call refresh,$< flow/eco_prepare.tcl flow/eco.tcl flow/route_markers.tcl flow/eco_markers.tcl $(mode_sdc))
 
 $(FLOW_DIR)/15_eco.digest: $(FLOW_DIR)/14_eco.digest FORCE
 	$(call refresh,$<)
@@ -25,6 +25,7 @@ $(FLOW_DIR)/eco_input_$(1)/signoff/parasitics/slow_1p08V_125C.spef: $(2) $(FLOW_
 
 $(FLOW_DIR)/$(shell echo $$((13 + $(1))))_eco.odb: $(FLOW_DIR)/eco_input_$(1)/signoff/parasitics/slow_1p08V_125C.spef
 	ECO_ROUND=$(1) $$(call openroad,eco,eco_$(1))
+	ECO_ROUND=$(1) $$(call openroad,eco_markers,eco_markers_$(1))
 endef
 
 $(eval $(call eco_round,1,$(FLOW_DIR)/13_detail_route.odb))
