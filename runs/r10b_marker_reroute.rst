@@ -1,5 +1,5 @@
-r10b: routing again the nets of the last markers
-================================================
+r10b and r10c: routing again the nets of the last markers
+=========================================================
 
 Run r10 ended with two Metal5 spacing markers (M5.b, 0.21 um) after the second repair round. Run r10b repeated r10's repair rounds and sign-off in a copy of r10's clone, on r10's databases up to detailed routing, with the repair rounds of commit 1b36ce5 at 7 threads. That commit routes the nets named in the last route's markers again, with their wires taken out and up to 20 router iterations, up to three times.
 
@@ -18,6 +18,8 @@ On r10's final database, routing the two nets again this way left no marker (ite
 
 The second round began the same way on the same net, and the run was stopped there, so r10b has no sign-off.
 
-On the first round's routed database, an obstruction over each marker's gap, 50 um each way along the strap, and one route of the net took the markers to none (105, 87, 87, 6, 6, 0 violations). The script for this trial was the procedure that commit 104f73b adds to the repair rounds, run on its own. That commit makes the obstructions part of each try and takes them out before the database is written.
+On the first round's routed database, an obstruction over each marker's gap, 50 um each way along the strap, and one route of the net took the markers to none (105, 87, 87, 6, 6, 0 violations). The script for this trial was the procedure that commit 104f73b adds to each try of the repair rounds, run on its own.
+
+Run r10c repeated r10b with commit 104f73b. Its first round's first try made the four obstructions and still left the same four markers, at the same places, and so did the second try with eight. The router reads obstructions only in the first route of a session, and the round's own routes had come before them. Commit b34f274 therefore ends each round in a session of its own (``flow/eco_markers.tcl``), which obstructs the gaps named in the round's markers before its only route, routes the marker nets again with up to 20 iterations, repairs antennas and places the fill. On r10c's first-round database, before its antenna repair, that session left no marker after iteration 5 and then repaired three antenna nets. r10c was stopped in its second round and has no sign-off.
 
 Not done: the cause lies in the grid, whose Metal5 row straps are placed by row and not kept clear of the SRAM pin edges. Moving them would change the grid's drop and current density figures, and was left for a later floorplan change.

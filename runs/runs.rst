@@ -227,6 +227,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4 router markers (Metal5 spacing, one net)
      - not read
      - 3,557,307
+   * - r10c
+     - 828546b / 104f73b
+     - as r10b, the gaps obstructed in the same session; stopped in the second round
+     - not read
+     - not read
+     - not read
+     - 0
+     - 4 router markers (Metal5 spacing, one net)
+     - not read
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r10, the flow at the head. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r10's clone with the pending list of commit f1a6e0d, whose verdict was SIGNOFF OPEN: 27 checks passed, and only routing and DRC failed, on the two Metal5 markers listed in ``signoff/pending``. Run r8's record (SIGNOFF OPEN, 28 checks passed, one capacitance item open) was written the same way and replaced.
 
