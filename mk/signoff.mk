@@ -11,7 +11,7 @@ signoff_stages := gds
 # checks, each run to the end whatever the others gave
 signoff_checks := signoff-run signoff-msgrate current-density utilization power-modes signoff-scan-flush
 
-.PHONY: signoff signoff-build signoff-record $(signoff_checks) \
+.PHONY: signoff signoff-build signoff-record signoff-release $(signoff_checks) \
 	current-density-fails utilization-fails power-modes-fails signoff-scan-flush-fails
 
 signoff: signoff-build
@@ -30,6 +30,10 @@ signoff-run:
 
 signoff-record:
 	signoff run signoff/current_fw.toml -D flow=$(signoff_flow) --out $(signoff_out) -j $(THREADS) --record
+
+# The release bars, in a folder of their own so that the sign-off's reports stay.
+signoff-release:
+	signoff run signoff/current_fw.toml -D flow=$(signoff_flow) --out $(signoff_out)-release -j $(THREADS) --release
 
 # power and drop on the msgrate run
 # The locked limits fix the workload at the peak run and its window. This run reads a copy of them

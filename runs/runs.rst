@@ -237,8 +237,18 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 4 router markers (Metal5 spacing, one net)
      - not read
      - 3,557,307
+   * - r12
+     - 104f73b / 0778611
+     - GDS and full sign-off, SIGNOFF PASS; the marker nets routed again in each repair round
+     - +0.026
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, 0 router markers
+     - 60,405 placed, 12 SRAMs
+     - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of run r10, the flow at the head. It is written by ``make signoff-record FLOW_DIR=build/signoff_flow`` (``signoff run --record``), run in r10's clone with the pending list of commit f1a6e0d, whose verdict was SIGNOFF OPEN: 27 checks passed, and only routing and DRC failed, on the two Metal5 markers listed in ``signoff/pending``. Run r8's record (SIGNOFF OPEN, 28 checks passed, one capacitance item open) was written the same way and replaced.
+``runs/signoff.csv`` holds the main sign-off figures of run r12, the release. It is written by ``make signoff-record`` (``signoff run --record``), run in r12's clone with an empty pending list after its ``make signoff`` (SIGNOFF PASS, 30 checks passed). The record itself ended SIGNOFF PASS with 29 checks passed, its own comparison left out. Run r10's record (SIGNOFF OPEN, 27 checks passed, two Metal5 markers open) was written the same way and replaced.
 
 Records
 -------
@@ -262,3 +272,4 @@ Records
 * :doc:`r8_useful_skew`
 * :doc:`r10_capacitance_margin`
 * :doc:`r10b_marker_reroute`
+* :doc:`r12_signoff_pass`

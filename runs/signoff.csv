@@ -12,11 +12,11 @@ current_fw,core_area_um2,3.55731e+06
 current_fw,die_area_um2,3.69967e+06
 current_fw,excepted_endpoints,14004
 current_fw,exceptions,36
-current_fw,hold_slack_ns,0.053411
+current_fw,hold_slack_ns,0.053412
 current_fw,max_delays_ns,7.5
 current_fw,period_ns,7.5
-current_fw,power_mw,104.954
+current_fw,power_mw,104.955
 current_fw,setup_slack_ns,0.025611
 current_fw,synth_cells,55476
 current_fw,timed_endpoints,74376
-current_fw,wire_length_um,5.38514e+06
+current_fw,wire_length_um,5.38517e+06
