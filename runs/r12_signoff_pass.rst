@@ -1,7 +1,7 @@
 r12: signed off
 ===============
 
-Run r12 is ``make signoff THREADS=7`` in a fresh clone of commit 104f73b with an empty pending list. Its make was stopped once detailed routing had finished, as the first repair round began, and commit 0778611 was pulled into the clone, which changes only the repair rounds' scripts (``flow/eco.tcl``, ``flow/eco_markers.tcl``, ``flow/route_markers.tcl``, ``mk/eco.mk``) and records. ``make signoff THREADS=7`` then ran again and redid the stages from the first repair round on, since their inputs' digests had changed and those of the earlier stages had not. Run r13 is the same make in a fresh clone of commit 0778611, from an empty build folder.
+Run r12 is ``make signoff THREADS=7`` in a fresh clone of commit 104f73b with an empty pending list. Its make was stopped once detailed routing had finished, as the first repair round began, and commit 0778611 was pulled into the clone, which changes only the repair rounds' scripts (``flow/eco.tcl``, ``flow/eco_markers.tcl``, ``flow/route_markers.tcl``, ``mk/eco.mk``) and records. ``make signoff THREADS=7`` then ran again and redid the stages from the first repair round on, since their inputs' digests had changed and those of the earlier stages had not. Run r13 is the same make in a fresh clone of commit 0778611, from an empty build folder, and gave the same routed DEF (run record r13). ``signoff run --release`` passed on r12 as well.
 
 Up to detailed routing r12 repeated r10 (placement repair -0.334 ns, 209 nets routed again in the first round, the same four markers of ``net27783`` after that round's route). The round's own session then obstructed the strap gaps of the markers and routed the net again:
 

@@ -247,6 +247,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 router markers
      - 60,405 placed, 12 SRAMs
      - 3,557,307
+   * - r13
+     - 0778611
+     - release 1.0: a fresh clone, GDS and full sign-off, SIGNOFF PASS, release bars passed
+     - +0.026
+     - 0
+     - +0.053
+     - 0
+     - 0 DRC, 0 router markers
+     - 60,405 placed, 12 SRAMs
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of run r12, the release. It is written by ``make signoff-record`` (``signoff run --record``), run in r12's clone with an empty pending list after its ``make signoff`` (SIGNOFF PASS, 30 checks passed). The record itself ended SIGNOFF PASS with 29 checks passed, its own comparison left out. Run r10's record (SIGNOFF OPEN, 27 checks passed, two Metal5 markers open) was written the same way and replaced.
 
@@ -273,3 +283,4 @@ Records
 * :doc:`r10_capacitance_margin`
 * :doc:`r10b_marker_reroute`
 * :doc:`r12_signoff_pass`
+* :doc:`r13_release`
