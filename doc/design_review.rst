@@ -69,13 +69,13 @@ First review
      - serious
      - The TAP branch and the trees behind the test clock muxes are built to the same insertion delay.
      - signoff ``clocks`` in mode shift at both corners
-     - passes in runs f1, r1, r2, r6, r8 and r12 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed; in r8 and r12 it passed outright)
+     - passes in runs f1, r1, r2, r6, r8, r12 and r13 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed; in r8, r12 and r13 it passed outright)
    * - R10
      - Packed minimum messages use the SRAMs about three times as often as the defined peak.
      - minor
      - The grid meets both supply limits at 1.25 times the larger of the two measured powers.
      - Power and IR run on the msgrate activity beside the peak's
-     - passes in run r12: peak 105.0 mW, msgrate 97.7 mW over its window of packed messages; drop 0.195 and 0.369 % at the peak, 0.207 and 0.401 % for msgrate scaled to 105.0 mW, against 1.6 %, fed from the trunk straps alone; current density 0.757 of its bar (r8: 0.743, r6: 0.974, r2: 0.94)
+     - passes in runs r12 and r13 (the release), with equal figures: peak 105.0 mW, msgrate 97.7 mW over its window of packed messages; drop 0.195 and 0.369 % at the peak, 0.207 and 0.401 % for msgrate scaled to 105.0 mW, against 1.6 %, fed from the trunk straps alone; current density 0.757 of its bar (r8: 0.743, r6: 0.974, r2: 0.94)
    * - R11
      - The floorplan's stack of bands and SRAM rows was 2.7 um taller than its die before any margin.
      - minor
