@@ -50,7 +50,7 @@ $(FLOW_DIR)/4_scan.digest: $(FLOW_DIR)/3_pins.digest FORCE
 	$(call refresh,$< flow/scan.tcl)
 
 $(FLOW_DIR)/5_pdn.digest: $(FLOW_DIR)/4_scan.digest FORCE
-	$(call refresh,$< flow/pdn.tcl)
+	$(call refresh,$< flow/pdn.tcl flow/pdn_mouths.tcl)
 
 $(FLOW_DIR)/6_global_place.digest: $(FLOW_DIR)/5_pdn.digest FORCE
 	$(call refresh,$< flow/global_place.tcl)

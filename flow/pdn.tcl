@@ -182,14 +182,27 @@ add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 # from the wires that run along the pin edge at a channel's mouth.
 # They stay over the SRAMs, since they do not follow the rows, and across the rows pdngen leaves
 # the rails next to each of them without a via to TopMetal1 (PDN-0178, PDN-0179).
+# pdngen counts the pattern from the SRAM's lower edge in both orientations. Six pairs reached
+# 0.22 um past the upper edge, which is the pin edge of a mirrored SRAM (r18), so the pattern
+# stops at five pairs: 7 um to 99 um from the lower edge, 19.78 um clear of the upper one.
+set metal5_pairs 5
 define_pdn_grid -name sram -macro -cells $sram -grid_over_boundary
 add_pdn_stripe -grid sram -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -offset $metal5_offset -spacing $metal5_spacing
+  -offset $metal5_offset -spacing $metal5_spacing -number_of_straps $metal5_pairs
 add_pdn_connect -grid sram -layers {Metal4 Metal5}
 add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# channel mouths
+# Where a channel between two SRAMs of a column opens to the spine or a strip, a TopMetal1 strap
+# over the column edge dropped a via stack to every rail of the channel. Each stack's Metal2 to
+# Metal5 pads took tracks from the wires that enter the channel there, and the global-route probe
+# overflowed at that edge on every grid tried (r16 to r19). Within 10 um of the column edge
+# inside a channel's height, the rails' via stacks are taken out (trial p8); the rails there are
+# fed along the row from the next stacks.
+source flow/pdn_mouths.tcl
+clear_channel_mouths $block $sram
 # supply pins
 # The straps under the trunks are the block's supply pins, along the full height.
 set topmetal1 [[$block getTech] findLayer TopMetal1]
