@@ -24,22 +24,7 @@ fi
 make check-floorplan check-floorplan-fails check-bist-compare check-bist-compare-fails
 
 # supply straps at the sram pin edges, on the placed layout
-# The check fails on this grid at the six mirrored SRAMs, a listed miss. CI passes only while it
-# fails on exactly the listed lines, so both a fix and a new failure stop it.
-mkdir -p build/ci
-status=0
-CHECKED_DB=$flow/8_detail_place.odb openroad -no_init -exit -threads 1 scripts/strap_gaps.tcl \
-  > build/ci/strap_gaps.log 2>&1 || status=$?
-grep '^strap_gaps:' build/ci/strap_gaps.log
-if [ $status -eq 0 ]; then
-  echo "flow_ci: strap_gaps passed, so its listed miss tests/misses/strap_gaps.txt must be removed"
-  exit 1
-fi
-if ! diff <(grep '^strap_gaps: FAIL' build/ci/strap_gaps.log) <(grep -v '^#' tests/misses/strap_gaps.txt); then
-  echo "flow_ci: strap_gaps failed otherwise than its listed miss"
-  exit 1
-fi
-echo "flow_ci: strap_gaps fails as listed in tests/misses/strap_gaps.txt"
+CHECKED_DB=$flow/8_detail_place.odb openroad -no_init -exit -threads 1 scripts/strap_gaps.tcl
 CHECKED_DB=$flow/8_detail_place.odb CASE_DIR=build/ci/cases openroad -no_init -exit -threads 1 \
   tests/cases/strap_gaps_fails.tcl
 

@@ -45,10 +45,7 @@ set mixes {
 }
 set mix [dict get $mixes full]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
+source [file join [file dirname [info script]] spare_places.tcl]
 
 # islands and registers
 set registers {}
@@ -142,14 +139,7 @@ foreach island [lsort -dictionary [array names members]] {
       fail "$island_kind island $island holds a $kind"
     }
   }
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $members($island) {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-  }
-  set count [llength $members($island)]
-  lappend islands [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $island]
+  lappend islands [list {*}[centroid $members($island)] $island]
   if {$island_kind eq "full"} {
     lappend full_islands [lindex $islands end]
   }

@@ -2,10 +2,7 @@ read_db $::env(CHECKED_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc centre {inst} {
-  set box [$inst getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
-}
+source scripts/spare_places.tcl
 
 # islands and registers
 set registers {}
@@ -23,14 +20,7 @@ if {[array size members] < 2 || ![llength $registers]} {
 }
 set islands {}
 foreach island [array names members] {
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach point $members($island) {
-    set sum_x [expr {$sum_x + [lindex $point 0]}]
-    set sum_y [expr {$sum_y + [lindex $point 1]}]
-  }
-  set count [llength $members($island)]
-  lappend islands [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $island]
+  lappend islands [list {*}[centroid $members($island)] $island]
 }
 
 # worst distance without each island
