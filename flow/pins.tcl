@@ -83,9 +83,49 @@ foreach bterm [$block getBTerms] {
 # bus registers
 # The register on each bus pin stands in the strip, in the row of its pin, and keeps that place
 # through placement. Left to the placer, both bus stages settle in the spine.
+# A register beside a channel took its bus bit through both columns' channels, whose mouths
+# carry the SRAMs' own wires, and the global-route probe overflowed there (r20). Those registers
+# stand in a second slot of the strip, over the height of the nearer SRAM, so that every bit
+# crosses the columns over the SRAMs on Metal5.
 set core [$block getCoreArea]
 set margin [expr {4 * [[[lindex [$block getRows] 0] getSite] getWidth]}]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+set channels {}
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  }
+}
+foreach upper $macros {
+  if {[$upper getOrient] ne "R0"} continue
+  set top [$upper getBBox]
+  foreach lower $macros {
+    set bottom [$lower getBBox]
+    if {[$bottom xMin] != [$top xMin] || [$bottom yMax] > [$top yMin]} continue
+    if {[$top yMin] - [$bottom yMax] >= 150 * $dbu} continue
+    lappend channels [list [$bottom yMax] [$top yMin]]
+  }
+}
+set channels [lsort -unique $channels]
+
+proc place_in_row {inst x y} {
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus FIRM
+      return
+    }
+  }
+  error "pins: no row for [$inst getName] at $x $y"
+}
+
+set moved 0
 foreach {pattern direction} {bus_in* INPUT bus_out* OUTPUT} {
+  set beside {}
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} continue
     set flops {}
@@ -98,25 +138,59 @@ foreach {pattern direction} {bus_in* INPUT bus_out* OUTPUT} {
       error "pins: [$bterm getName] has [llength $flops] registers"
     }
     set inst [lindex $flops 0]
+    set width [[$inst getMaster] getWidth]
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
     if {$direction eq "INPUT"} {
       set x [expr {[$core xMin] + $margin}]
+      set second [expr {$x + $width + $margin}]
     } else {
-      set x [expr {[$core xMax] - $margin - [[$inst getMaster] getWidth]}]
+      set x [expr {[$core xMax] - $margin - $width}]
+      set second [expr {$x - $width - $margin}]
     }
-    foreach row [$block getRows] {
-      set box [$row getBBox]
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $inst setOrient [$row getOrient]
-        $inst setLocation $x [$box yMin]
-        $inst setPlacementStatus FIRM
+    set channel ""
+    foreach range $channels {
+      lassign $range low high
+      if {$y > $low && $y < $high} {
+        set channel $range
       }
     }
-    if {![$inst isPlaced]} {
-      error "pins: no row beside [$bterm getName]"
+    if {$channel eq ""} {
+      place_in_row $inst $x $y
+    } else {
+      dict lappend beside $channel [list $y $inst $second]
+    }
+  }
+
+  # each half of a channel's registers in order, a row apiece, outward from the channel's edge
+  dict for {channel registers} $beside {
+    lassign $channel low high
+    set middle [expr {($low + $high) / 2}]
+    set below {}
+    set above {}
+    foreach register $registers {
+      if {[lindex $register 0] < $middle} {
+        lappend below $register
+      } else {
+        lappend above $register
+      }
+    }
+    set index 0
+    foreach register [lsort -integer -decreasing -index 0 $below] {
+      lassign $register - inst second
+      place_in_row $inst $second [expr {round($low - ($index + 0.5) * $row_height)}]
+      incr index
+      incr moved
+    }
+    set index 0
+    foreach register [lsort -integer -increasing -index 0 $above] {
+      lassign $register - inst second
+      place_in_row $inst $second [expr {round($high + ($index + 0.5) * $row_height)}]
+      incr index
+      incr moved
     }
   }
 }
+puts "pins: [llength $channels] channels, $moved bus registers moved over an SRAM's height"
 
 write_db $flow_dir/3_pins.odb
