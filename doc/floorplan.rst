@@ -106,9 +106,20 @@ Write bus
 ---------
 
 The 160 registers fed by ``bus_in`` stand in the west strip and the 160 that
-drive ``bus_out`` in the east strip, each in the row of its pin. They keep these
-places through global placement and are legalized with the other cells. The
-bus is to cross the SRAMs and the spine on Metal5, which the SRAMs leave free.
+drive ``bus_out`` in the east strip. They keep these places through global
+placement and are legalized with the other cells. The bus is to cross the SRAMs
+and the spine on Metal5, which the SRAMs leave free.
+
+A register whose pin lies in the row of an SRAM or a gap stands in that row. The
+pins of 49 bits lie beside a channel, and a register there took its bit through
+the channels of both columns, whose mouths also carry the wires of the SRAM
+pins. At the mouths of run r20's channels 11 to 37 bus nets crossed on Metal3
+and Metal5, and the global-route probe overflowed at one of them (Routing,
+below). Those registers therefore stand in a second slot of the strip, 15 um
+further in, one a row, from the channel's edge outward over the nearer SRAM: the
+lower half of the channel's bits over the SRAM below it and the upper half over
+the SRAM above, each half in the order of its pins. The wire from a pin to its
+register runs along the strip, at most 50.2 um (``bus_in[84]``).
 
 Pins
 ----
@@ -189,15 +200,19 @@ fit inside the core.
 
 Over each SRAM the strap pattern starts 8 um above the SRAM's bottom edge,
 which pdngen takes as the pattern's origin in both orientations, and its straps
-stand every 10 um, VSS and VDD in turn. On an upright SRAM, whose pins are on
-its bottom edge, the nearest strap stands 7 um from the pin edge. On a mirrored
-SRAM the last VDD strap, from 117 to 119 um, covers the pin edge at 118.78 um by
-0.22 um, and the strap gap check fails there (run record r18). Release 1.1
+stand every 10 um, VSS and VDD in turn, five of each, from 7 to 99 um above the
+bottom edge. On an upright SRAM, whose pins are on its bottom edge, the nearest
+strap stands 7 um from the pin edge, and on a mirrored one, whose pins are on
+its top edge at 118.78 um, 19.78 um. Release 1.2's first layout (run r18) had
+six of each, and the last VDD strap, from 117 to 119 um, covered a mirrored
+SRAM's pin edge by 0.22 um, where the strap gap check failed. Release 1.1
 started the pattern at 4 um, which put a strap 3 um from the pin edge of an
 upright SRAM, in the GCells along the pin edge where run r16 overflowed, and
-3.78 um from that of a mirrored one. A pattern that keeps 7 um from both edges
-must end short of the far edge, for example a strap every 40 um for each net as
-in trial r19.
+3.78 um from that of a mirrored one. Trial r19 kept both edges clear with a
+strap every 40 um for each net; five pairs at 20 um keep more of the SRAM's
+supply pins crossed. On r18's layout, five pairs and the cleared channel
+mouths below took the drop from 0.245 % to 0.248 % and the worst current
+density from 0.884 to 0.880 of the bar (run record m1).
 
 The strap gap check (``make strap-gaps``) lists, for each SRAM, the narrowest
 gap between its pin edge and a Metal5 supply shape over the pins' span, on
@@ -210,6 +225,16 @@ SRAM, Metal5 straps cross the SRAM's upright Metal4 supply pins (``VDD!``,
 straps. The SRAM straps stay over the SRAMs, since they do not follow the rows,
 and across the rows pdngen leaves the rails next to each of them without a via
 stack to TopMetal1 (PDN-0178, PDN-0179).
+
+At the channel mouths, where a channel between the two SRAMs of a pair opens
+to the spine or a strip, the grid stage takes out every supply via and every
+via pad of the rails' stacks whose centre lies within 10 um of the SRAM column
+edge (``flow/pdn_mouths.tcl``). A TopMetal1 strap that runs over a column edge
+otherwise drops a stack to every rail of the channel, and the pads of those
+stacks take Metal2 to Metal5 tracks from the nets that enter the channel there
+(Routing, below). On run r18's placement the stage took out 1,314 shapes at the twelve
+mouths. The rails at a mouth are fed along their row from the channel's next
+stack.
 
 .. list-table:: Grid layers
    :header-rows: 1
@@ -225,7 +250,7 @@ stack to TopMetal1 (PDN-0178, PDN-0179).
    * - Metal5 (over the SRAMs)
      - east to west
      - 2.0 um
-     - 20.0 um for each net
+     - 20.0 um for each net, five straps each
    * - Metal5 (across the rows)
      - east to west
      - 2.4 um

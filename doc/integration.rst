@@ -176,10 +176,10 @@ The packet buffer's 160-bit write bus enters on the west edge as ``bus_in`` and 
      - Place
    * - First
      - ``u_bus.west_stage[159:0]``, fed by ``bus_in``
-     - West strip, each register in the row of its pin
+     - West strip, in the row of its pin, or over the nearer SRAM's height where the pin lies beside a channel
    * - Second
      - ``u_bus.bus_out[159:0]``, driving ``bus_out``
-     - East strip, each register in the row of its pin
+     - East strip, placed as the first stage
 
 The write bus has no path to or from ``clk_fw`` in functional operation, and the two clock trees meet only where a scan chain passes from one to the other.
 

@@ -370,6 +370,26 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 router markers
      - 61,619 placed, 12 SRAMs
      - 3,557,307
+   * - m1
+     - f6c28ed, on r18's layout
+     - the new grid's drop and current density on r18's routed layout, sign-off power and ir only
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - r18's
+     - 3,557,307
+   * - r20
+     - f6c28ed
+     - release 1.2 candidate, five SRAM strap pairs and clear channel mouths; lost in detailed routing with its machine
+     - not read
+     - not read
+     - not read
+     - 0 after 11 iterations; raised probe 1
+     - not run
+     - not counted
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.2. ``signoff run --record`` wrote it in run r18's clone after that run's ``make signoff``, which passed 31 checks and failed only the record check on release 1.1's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. It ran into ``build/signoff/signoff_flow-record`` rather than the folder of ``make signoff-record``, so that the own checks of the running ``make signoff`` kept their reports. Release 1.1's figures were written the same way in run r14's clone, and release 1.0's in run r12's.
 
@@ -406,3 +426,5 @@ Records
 * :doc:`p7_wider_channels`
 * :doc:`p8_mouth_via_stacks`
 * :doc:`r18_release_1_2`
+* :doc:`m1_grid_on_r18`
+* :doc:`r20_bus_at_channel_mouths`
