@@ -64,13 +64,14 @@ Closed: the specification, plan and integration notes; the review table with a t
 
 Open, none of them a sign-off check:
 
-- The strap gap check fails on release 1.2 at the six mirrored SRAMs, where the last VDD strap of each SRAM's own grid covers the pin edge by 0.22 um (see Release 1.2). Keeping every strap of that grid 7 um from both edges needs a pattern that ends short of the SRAM's far edge, which the trial r19 had (a strap every 40 um); that layout was not taken to sign-off. CI runs the check on the placed layout as a listed miss: it passes only while the check fails on exactly the six lines of `tests/misses/strap_gaps.txt`, so a fix or any other failure stops it.
-- The global-route probe with raised adjustments overflows by one GCell (r18; r19: four). Every overflow of runs r16 to r19 lies between x = 1,425.6 and 1,461.6 um, most in the GCell column from 1,425.6 to 1,432.8 um at the east SRAM column's west edge, beside the flow context rows. A TopMetal1 VSS strap of the grid (x = 1,427.65 to 1,433.65 um, not a pin strap) runs there, and its via stacks down to every rail of the channel take Metal3 and Metal5 tracks in the GCells that carry the nets between the spine and the east flow context channel. Widening the channels by two rows (trial p7, pins not kept) did not clear the overflow on the tree's database. Taking the rails' via stacks out within 10 um of the column edges in the channels did (trial p8: no overflow after 19 extra iterations), but that grid was taken only to the tree's repair, and its drop and the current density of the channels' rails (0.884 of the bar in r18) were not measured.
+- Release 1.2's signed-off layout (r18) predates the grid and pin changes below, and no layout with them has been signed off yet. `make signoff` on this commit builds the new layout.
+- The strap gap check failed on r18 at the six mirrored SRAMs, where the last VDD strap of each SRAM's own grid covered the pin edge by 0.22 um. Commit f6c28ed ends each SRAM's Metal5 pattern at five pairs of straps, from 7 to 99 um above its bottom edge; on its grid, built on r18's placement, the check passes with 7.00 um at the upright SRAMs and 7.25 um at the mirrored ones, and the drop on r18's layout with that grid is 0.248 % and the worst current density 0.880 of the bar (m1). CI runs the check as a plain check that must pass.
+- The global-route probe with raised adjustments overflowed by one GCell on r18. Commit f6c28ed also takes the rails' via stacks out of the channel mouths (as trial p8, whose probe ended clean); on its own placement (r20) the probe still ended one Metal5 GCell over at the west mouth of the east flow-context channel, where between 11 and 37 write-bus nets crossed each mouth. Commit ffddb0b moves the 98 bus registers whose pins lie beside a channel over the nearer SRAM's height; the probe on that layout has not yet been run.
 - The spare gates come to 1.29 % of the logic cells against about 1 %, since covering the registers of the strips, channels and bands within 150 um takes about 80 small islands. A register lies at most 765.9 um from a full island, the kind with a multiplexer, an XOR and a strong buffer.
 - How the next metal-only ECO will keep other nets' wiring is planned (floorplan notes, Metal-only fixes) but not tried: the ECO of release 1.1 changed the wiring of 19 nets it was not given (r14), and holding nets as special wires in the `.odb` session left false markers (e2, e3).
 - The setup margin is +0.050 ns at the slow corner, on the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic that is mapped as ripple chains (s1).
 - Release 1.2 was built once from a clean checkout (r18), and a second build that would show its routed DEF repeating at 7 threads was not run.
-- Weakness: the failure case of the spare distance check repeats the check's eight lines that place an island at the mean of its cells, and the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy (`duplicates`).
+- Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy (`duplicates`).
 
 ## Building and testing
 
