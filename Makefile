@@ -79,7 +79,7 @@ $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
 $(FLOW_DIR)/13_detail_route.digest: $(FLOW_DIR)/12_global_route.digest FORCE
 	$(call refresh,$< flow/detail_route.tcl)
 
-$(FLOW_DIR)/final.digest: $(FLOW_DIR)/16_eco.digest FORCE
+$(FLOW_DIR)/final.digest: $(FLOW_DIR)/17_eco.digest FORCE
 	$(call refresh,$< flow/final.tcl)
 
 $(FLOW_DIR)/timing.digest: FORCE
@@ -132,7 +132,7 @@ $(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/12_global_route.digest $(FLOW_DIR)/
 $(FLOW_DIR)/13_detail_route.odb: $(FLOW_DIR)/13_detail_route.digest $(FLOW_DIR)/12_global_route.odb
 	$(call openroad,detail_route)
 
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest $(FLOW_DIR)/16_eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest $(FLOW_DIR)/17_eco.odb
 	$(call openroad,final)
 
 # layout stream

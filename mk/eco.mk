@@ -1,8 +1,9 @@
 .PHONY: eco eco-check
 
 # repair after detailed routing
-# Three rounds, each on the routed database of the one before it. After two, the route of the
-# second round's repair had left one SRAM input 0.058 ns short of setup (r18). Sign-off extracts
+# Four rounds, each on the routed database of the one before it. After two, the route of the
+# second round's repair had left one SRAM input 0.058 ns short of setup (r18), and after three,
+# the route of the third round's pin swap left another 0.041 ns short (r22). Sign-off extracts
 # that database for the round; it reads final.odb of the flow folder it is given, so a folder
 # holds a copy of the database, with nets that share an instance's name renamed.
 eco_check = $(FLOW_DIR)/eco_repaired
@@ -15,6 +16,9 @@ $(FLOW_DIR)/15_eco.digest: $(FLOW_DIR)/14_eco.digest FORCE
 	$(call refresh,$<)
 
 $(FLOW_DIR)/16_eco.digest: $(FLOW_DIR)/15_eco.digest FORCE
+	$(call refresh,$<)
+
+$(FLOW_DIR)/17_eco.digest: $(FLOW_DIR)/16_eco.digest FORCE
 	$(call refresh,$<)
 
 # $(1) round, $(2) routed database of the round before
@@ -35,11 +39,12 @@ endef
 $(eval $(call eco_round,1,$(FLOW_DIR)/13_detail_route.odb))
 $(eval $(call eco_round,2,$(FLOW_DIR)/14_eco.odb))
 $(eval $(call eco_round,3,$(FLOW_DIR)/15_eco.odb))
+$(eval $(call eco_round,4,$(FLOW_DIR)/16_eco.odb))
 
-eco: $(FLOW_DIR)/16_eco.odb
+eco: $(FLOW_DIR)/17_eco.odb
 
 # timing, routing and antennas of the repaired database
-eco-check: $(FLOW_DIR)/16_eco.odb
+eco-check: $(FLOW_DIR)/17_eco.odb
 	mkdir -p $(eco_check)
 	ln -sfn $(abspath $<) $(eco_check)/final.odb
 	ln -sfn $(abspath $(FLOW_DIR)/1_synth.v) $(eco_check)/1_synth.v
