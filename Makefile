@@ -68,7 +68,7 @@ $(FLOW_DIR)/9_place_repair.digest: $(FLOW_DIR)/8_detail_place.digest FORCE
 	$(call refresh,$< flow/repair.tcl flow/place_repair.tcl $(func_sdc))
 
 $(FLOW_DIR)/10_cts.digest: $(FLOW_DIR)/9_place_repair.digest FORCE
-	$(call refresh,$< flow/cts.tcl $(mode_sdc))
+	$(call refresh,$< flow/repair.tcl flow/cts.tcl $(mode_sdc))
 
 $(FLOW_DIR)/11_cts_repair.digest: $(FLOW_DIR)/10_cts.digest FORCE
 	$(call refresh,$< flow/repair.tcl flow/cts_repair.tcl flow/test_hold.tcl $(mode_sdc))

@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/repair.tcl
 read_db $flow_dir/9_place_repair.odb
 source flow/rc.tcl
 
@@ -127,6 +128,84 @@ foreach net [$block getNets] {
   }
 }
 puts "cts: $leaves leaf buffers added for registers on clock nets wider than 200 um"
+
+# bus branch in shift mode
+# In shift mode tck reaches the write bus registers through the bus clock mux, behind a tree
+# built for their 320 registers, and the other registers through the clk_fw mux and the TAP's
+# branch, behind trees built for about 15,000. The builder balances the two only coarsely: in
+# run r22 the bus registers were clocked 1.52 ns before the mean of tck's port registers at the
+# slow corner, against sign-off's window of 1.2 ns (3 % of tck's period with macros). Delay cells
+# go between tck's branch and the mux's tck input, one at a time, until the bus registers' mean
+# arrival at the slow corner comes within 0.15 ns of the other registers' mean. In functional
+# and mbist mode the mux passes clk_bus, whose tree they leave as it is.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc shift_arrivals {muxes} {
+  set bus {}
+  set others {}
+  set nets [lmap mux $muxes {[$mux findITerm X] getNet}]
+  set behind {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isSequential]} {
+        dict set behind [$inst getName] 1
+      } elseif {[$inst findITerm X] ne "NULL"} {
+        lappend nets [[$inst findITerm X] getNet]
+      }
+    }
+  }
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match spare_* [$inst getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set arrival [clock_pin_arrival $clock]
+    if {![string is double -strict $arrival]} continue
+    if {[dict exists $behind [$inst getName]]} {
+      lappend bus $arrival
+    } else {
+      lappend others $arrival
+    }
+  }
+  list [expr {[tcl::mathop::+ {*}$bus] / max(1, [llength $bus])}] [llength $bus] \
+    [expr {[tcl::mathop::+ {*}$others] / max(1, [llength $others])}] [llength $others]
+}
+# The builder clones the mux, one copy for each half of the bus.
+set bus_muxes {}
+foreach inst [$block getInsts] {
+  if {[string match *u_clk_bus_mux.u_cell [$inst getName]]} {
+    lappend bus_muxes $inst
+  }
+}
+if {![llength $bus_muxes]} {
+  error "cts: no bus clock mux u_clk_bus_mux.u_cell"
+}
+set bus_delays 0
+foreach mux $bus_muxes {
+  set inserted 0
+  while 1 {
+    lassign [shift_arrivals [list $mux]] bus_mean bus_count other_mean other_count
+    if {!$bus_count || !$other_count} {
+      error "cts: no registers found behind [$mux getName] or elsewhere"
+    }
+    set lead [expr {$other_mean - $bus_mean}]
+    puts [format "cts: shift, slow corner: %d registers behind %s at %.3f ns, %d others at %.3f ns, lead %.3f ns" \
+      $bus_count [$mux getName] $bus_mean $other_count $other_mean $lead]
+    if {$lead < 0.15 || $inserted >= 6} break
+    set cell [expr {$lead > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+    insert_buffer -buffer_cell $cell -load_pins [get_pins [$mux getName]/A1] \
+      -buffer_name bus_shift_delay_$bus_delays -net_name bus_shift_delay_net_$bus_delays
+    [[$mux findITerm A1] getNet] setSigType CLOCK
+    estimate_parasitics -placement
+    incr inserted
+    incr bus_delays
+  }
+}
+puts "cts: $bus_delays delay cells in front of the tck inputs of [llength $bus_muxes] bus clock muxes"
 
 # legal placement
 detailed_placement

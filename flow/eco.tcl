@@ -285,9 +285,12 @@ report_figures design
 # slower than their estimate. Buffers are kept, since removing one merges two global routes,
 # which stops the router (GRT-0703) on routes restored from a routed database. No buffers are
 # added either: on estimated wires the repair strung 30 small rebuffer cells into one path,
-# which missed by 1.6 ns once routed.
+# which missed by 1.6 ns once routed. Nor are the inputs of a gate swapped: the gain of a swap is
+# judged on the old wires, and in run r22 the second, third and fourth rounds each swapped one
+# gate on the same SRAM address path, whose routes took it from +0.067 ns on the estimate to
+# -0.006, -0.041 and -0.006 ns.
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buffer_removal \
-  -skip_buffering -verbose
+  -skip_buffering -skip_pin_swap -verbose
 
 # useful skew
 # As in the tree stage, here on the extracted parasitics, where a buffer delays a clock pin by
