@@ -69,7 +69,7 @@ First review
      - serious
      - The TAP branch and the trees behind the test clock muxes are built to the same insertion delay.
      - signoff ``clocks`` in mode shift at both corners
-     - passes in runs f1, r1, r2, r6, r8, r12, r13, r14, r15 and r18 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed; from r8 on it passed outright)
+     - passes in runs f1, r1, r2, r6, r8, r12, r13, r14, r15 and r18 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed; from r8 on it passed outright); fails in run r22, whose write-bus registers were clocked 1.52 ns before the mean of ``tck``'s port registers in shift mode against 1.2 ns, and the tree stage now balances the bus clock muxes' ``tck`` inputs (commit 20f7864, not yet signed off)
    * - R10
      - Packed minimum messages use the SRAMs about three times as often as the defined peak.
      - minor

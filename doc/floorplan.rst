@@ -391,6 +391,9 @@ In run r18 the stage placed 94 islands, 5 proportional, 12 in the channels and
 77 small ones, with 555 spare gates, 1.29 % of 43,107 logic cells, and 299 tie
 cells. In the routed layout the worst register lies 137.6 um from an island and
 765.9 um from a full island.
+In run r22 it placed 90 islands, 9 proportional, 12 in the channels and 69
+small ones, with the same 555 gates and 291 tie cells; the worst register lay
+147.2 um from an island and 765.7 um from a full island.
 
 Timing repair
 -------------
@@ -454,6 +457,25 @@ which it did on ``tck``. Any clock net with more than eight loads is therefore
 split after the tree is built, its loads grouped by place into eights behind a
 buffer each.
 
+The builder matches the trees behind the muxes only coarsely. In shift mode
+the 320 write-bus registers hang behind the bus clock mux, which the builder
+cloned, one copy for each half of the bus, on a tree built for 320 sinks, and
+the other registers behind the ``clk_fw`` mux and the TAP's branch, on trees
+built for about 15,000. In run r22 the bus registers were clocked 1.52 ns
+before the mean of ``tck``'s port registers at the slow corner, against the
+sign-off's window of 1.2 ns (3 % of ``tck``'s period, with macros), so the
+clocks check failed; release 1.2's first layout (r18) passed it. The tree stage
+therefore puts delay cells (``sg13g2_dlygate4sd3_1`` while the lead exceeds
+0.6 ns, else ``sg13g2_dlygate4sd1_1``) between ``tck``'s branch and the
+``tck`` input of each bus clock mux, one at a time, until the registers behind
+that mux come within 0.15 ns of the other registers' mean arrival at the slow
+corner on the placement estimate, at most six a mux. In functional and mbist
+mode the muxes pass ``clk_bus``, whose tree is unchanged. On r22's placement
+(trial r24) the stage put four cells in front of one mux and three in front of
+the other, which took the two halves from 1.467 and 1.181 ns early to 0.062 ns
+early and 0.036 ns late. The stage's estimate read 1.467 ns where sign-off read
+1.52 ns on the routed layout.
+
 Routing
 -------
 
@@ -497,8 +519,18 @@ via stacks to every rail of the channel take Metal3 and Metal5 tracks where
 the nets between the spine and the east flow context channel cross the
 column edge. With the rails' via stacks taken out within 10 um of the column
 edges in the channels, the raised route ended without overflow after 19 extra
-iterations (trial p8), but that grid's drop and current density were not
-measured, and the flow keeps the stacks.
+iterations (trial p8), and the grid stage now takes them out (Power grid,
+above). On its own placement that grid still left one Metal5 GCell over, at
+(1418.4, 1144.8) um, the west mouth of the east flow context channel (run record
+r20). The flow context's SRAMs drive or read 281 nets each, against 217 for a
+policy way and 184 for a session half, and between 11 and 37 nets of the write
+bus also crossed each mouth, on their way from a pin beside a channel to a
+register in the channel's row. With those registers over the nearer SRAM's
+height (Write bus, above), the raised route on the tree's database of run r22
+ended without overflow after 121 extra iterations, the router freeing two clock
+nets of their non-default rule on the way. Its slow convergence shows that the
+margin at the east column's west edge stays small: 1,496 layer GCells there
+were full, against 801 at the west column's east edge.
 
 The final database and its DEF are streamed to GDS by KLayout with the
 platform's layer map, the standard cell GDS and the SRAM's GDS.
@@ -506,9 +538,12 @@ platform's layer map, the standard cell GDS and the SRAM's GDS.
 Repair after routing
 --------------------
 
-Three repair rounds follow detailed routing, each on the routed database of the
+Four repair rounds follow detailed routing, each on the routed database of the
 step before it. Run r18 needed the third: the second round's repair met an SRAM
-input on its own estimate, and its route left that input 0.058 ns short. A round copies that database with any net that shares an
+input on its own estimate, and its route left that input 0.058 ns short. Run
+r22 needed the fourth: the third round swapped the inputs of one
+``sg13g2_a22oi_1`` on a flow context path, and its route left an SRAM address
+input 0.041 ns short. A round copies that database with any net that shares an
 instance's name renamed, since the SPEF would map both to one string, and has
 the sign-off extract it. It then reads the slow and fast parasitics and the
 functional constraints, and in turn sizes up the drivers of nets over their
@@ -516,7 +551,8 @@ slew or capacitance limit (or buffers one that has no larger size), puts a
 delay cell in front of each clock gate whose registers are clocked more than
 0.1 ns before the mean, lists any port that meets logic directly, puts a
 buffer beside any lockup latch whose clock slew exceeds 0.2 ns, repairs slew,
-capacitance and fanout, and repairs setup by sizing only. Registers still
+capacitance and fanout, and repairs setup without new buffers, by sizing, by
+swapping the inputs of a gate and by cloning a gate. Registers still
 short of setup then get later clocks as after the tree, up to six buffers
 each, until their input has 0.05 ns. Hold is repaired last, in func, mbist and
 shift at both corners. Unchanged cells are locked while the new ones are legalized, and the
@@ -530,6 +566,13 @@ The router reads obstructions only in the first route of a session, so this
 step is a session of its own (``flow/eco_markers.tcl``), and the obstructions
 are taken out before the database is written. Setup repair adds no buffer, because buffers added on estimated wires
 formed a chain of 30 cells that missed by 1.6 ns once routed (run record e1).
+
+A round prints the number of nets whose wires it takes out itself. That count
+misses nets whose wires the repair has already taken out: in the second and
+third rounds of run r22 it was 0, although the nets of the resized inverter and
+of the swapped gate were routed again, as their wiring in the databases before
+and after the round shows. The count is therefore a lower bound, and the
+router's markers and sign-off's routing and LVS checks judge the result.
 
 Metal-only fixes
 ----------------
@@ -618,7 +661,7 @@ in ``flow/`` that reads the database of the stage before it.
      - ``13_detail_route.odb``
    * - ``eco``
      - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``flow/eco_markers.tcl``, ``mk/eco.mk``
-     - ``14_eco.odb``, ``15_eco.odb``, ``16_eco.odb``
+     - ``14_eco.odb``, ``15_eco.odb``, ``16_eco.odb``, ``17_eco.odb``
    * - ``final``
      - ``flow/final.tcl``
      - ``final.odb``, ``final.def``

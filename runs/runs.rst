@@ -390,6 +390,36 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not counted
      - 3,557,307
+   * - r22
+     - ffddb0b / b509b57
+     - release 1.2 candidate, bus registers off the channel rows, four repair rounds; SIGNOFF FAIL on setup and the shift-mode port skew
+     - -0.006
+     - -0.006
+     - +0.051
+     - 0 after 6 iterations; raised probe 0 after 121
+     - 0 DRC, 0 router markers
+     - 62,258 placed, 12 SRAMs
+     - 3,557,307
+   * - r23
+     - ffddb0b / b509b57
+     - repeat of r22 from a clean clone at 7 threads, to its GDS; its sign-off was stopped
+     - as r22
+     - as r22
+     - as r22
+     - as r22
+     - not run
+     - same ``final.def`` as r22
+     - 3,557,307
+   * - r24
+     - 20f7864, scratch
+     - r22's placement through the new tree stage and its repair
+     - see record r22
+     - not read
+     - not read
+     - not run
+     - not run
+     - not counted
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.2. ``signoff run --record`` wrote it in run r18's clone after that run's ``make signoff``, which passed 31 checks and failed only the record check on release 1.1's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. It ran into ``build/signoff/signoff_flow-record`` rather than the folder of ``make signoff-record``, so that the own checks of the running ``make signoff`` kept their reports. Release 1.1's figures were written the same way in run r14's clone, and release 1.0's in run r12's.
 
@@ -428,3 +458,4 @@ Records
 * :doc:`r18_release_1_2`
 * :doc:`m1_grid_on_r18`
 * :doc:`r20_bus_at_channel_mouths`
+* :doc:`r22_release_1_2_candidate`

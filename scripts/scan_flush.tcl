@@ -50,6 +50,15 @@ proc clock_tree {net} {
     set step [through $cell]
     if {$step eq ""} {
       set root [$cell getName]
+      # The tree builder copies a clock mux as clone_N_NAME, one copy for each part of its tree
+      # (the bus clock mux in run r22). A copy passes the same clocks as NAME in every mode, so
+      # its registers share NAME's root.
+      if {[regexp {^clone_\d+_(.+)$} $root -> original]} {
+        set source [[ord::get_db_block] findInst $original]
+        if {$source ne "NULL" && [$source getMaster] eq [$cell getMaster]} {
+          set root $original
+        }
+      }
       break
     }
     lassign $step net inversion

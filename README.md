@@ -19,7 +19,7 @@ Release 1.2 is the design and flow of commit 59fb029. Run r18 is `make signoff T
 
 The sign-off's `[frozen]` check compares the ports, pins, pin order and outline with release 1.1's, from `signoff/frozen/release_1_1_pins.def`, a DEF of release 1.1's die, rows, pins and SRAMs written from run r15's routed database by `make pins-def` (`scripts/write_pins_def.tcl`). That check refuses a start that holds no cell, so the DEF keeps the SRAMs, and it leaves the supply pins out: a VDD pin strap moved by 1 um in that DEF passed it. The own check `make supply-pins` therefore compares the TopMetal1 supply pin straps of the routed database with those of the DEF, and fails on a strap moved by 1 um (`make supply-pins-fails`).
 
-`make signoff` on this commit builds release 1.2 alone. Release 1.0's layout and the functional ECO of release 1.1 are no longer built, and both releases stay buildable from their tags (Rebuilding the releases, below).
+The flow on this commit is no longer release 1.2's of commit 59fb029: it keeps each SRAM's straps clear of both edges, takes the rails' via stacks out of the channel mouths, places the write-bus registers beside the channels over the SRAMs, balances the bus clock muxes' `tck` inputs and runs four repair rounds, and its layout has not been signed off (State, below). `make signoff` on this commit builds that layout alone. Release 1.0's layout and the functional ECO of release 1.1 are no longer built, and both releases stay buildable from their tags (Rebuilding the releases, below).
 
 ## Release 1.1
 
@@ -60,17 +60,18 @@ Hold fell by 1.4 ps against release 1.1. The worst hold path of release 1.2 is t
 
 The RTL was frozen at commit 3ec6673, and the die and core are fixed from its netlist. Two RTL changes have followed: commit 6182310 registers the connection context's tick count limit (run r6), and release 1.1's change of the precedence for a segment blocked while inside the block (commit 2721bcc, `eco/release_1_1.patch`). Release 1.2 changed no RTL.
 
-Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of the netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, every transition and load; DRC, LVS, routing, antennas, grid, power and IR; sign-off of releases 1.0 (r12, r13), 1.1 (r14, r15) and 1.2 (r18) with an empty pending list; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`). For release 1.2: the spare islands with their distance check; the row straps out of the SRAM pin bands; release 1.1's pins, outline and supply pin straps kept (`[frozen]`, `make supply-pins`); the strap gap check and the global-route probe, each shown failing on a bad input and both failing on release 1.2 (below); the lookup bound derived from the plan, with the model and bench following it; three repair rounds after routing; `net_pins` kept in `flow/eco.tcl` alone, since `flow/func_eco.tcl` is no longer part of the flow.
+Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of the netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, every transition and load; DRC, LVS, routing, antennas, grid, power and IR; sign-off of releases 1.0 (r12, r13), 1.1 (r14, r15) and 1.2 (r18) with an empty pending list; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`). For release 1.2: the spare islands with their distance check; the row straps out of the SRAM pin bands; release 1.1's pins, outline and supply pin straps kept (`[frozen]`, `make supply-pins`); the strap gap check and the global-route probe, each shown failing on a bad input and both failing on release 1.2 (below); the lookup bound derived from the plan, with the model and bench following it; repair rounds after routing (three in r18, four since r22); `net_pins` kept in `flow/eco.tcl` alone, since `flow/func_eco.tcl` is no longer part of the flow.
 
 Open, none of them a sign-off check:
 
-- Release 1.2's signed-off layout (r18) predates the grid and pin changes below, and no layout with them has been signed off yet. `make signoff` on this commit builds the new layout.
+- Release 1.2's signed-off layout is still r18's, which predates the grid, bus and tree changes below. A second layout on the new grid and bus places (r22, commits ffddb0b and b509b57) was not signed off: after four repair rounds its sign-off failed setup by 0.006 ns at the address input `A_ADDR[4]` of `u_front.u_flow_ctx.u_sram_0`, and the clocks check's window for `tck`'s port registers in shift mode, where the write-bus registers were clocked 1.52 ns before the mean against 1.2 ns (run record r22). Commit 20f7864 puts delay cells in front of the bus clock muxes' `tck` inputs after the tree (floorplan notes, Clock tree; on r22's placement they took the bus registers to within 0.06 ns of the mean on the stage's estimate, trial r24) and stops the repair rounds from swapping gate inputs, whose gains the routes undid on that address path in r22. The scan flush check failed on r22 too, since it read the tree builder's copy of the bus clock mux as a clock of its own and listed 19 hops between the two copies' registers as missing a lockup; it now gives a copy its original's root, and passed on r22's netlist. `make signoff` on this commit builds that layout; it has not been built or signed off.
 - The strap gap check failed on r18 at the six mirrored SRAMs, where the last VDD strap of each SRAM's own grid covered the pin edge by 0.22 um. Commit f6c28ed ends each SRAM's Metal5 pattern at five pairs of straps, from 7 to 99 um above its bottom edge; on its grid, built on r18's placement, the check passes with 7.00 um at the upright SRAMs and 7.25 um at the mirrored ones, and the drop on r18's layout with that grid is 0.248 % and the worst current density 0.880 of the bar (m1). CI runs the check as a plain check that must pass.
-- The global-route probe with raised adjustments overflowed by one GCell on r18. Commit f6c28ed also takes the rails' via stacks out of the channel mouths (as trial p8, whose probe ended clean); on its own placement (r20) the probe still ended one Metal5 GCell over at the west mouth of the east flow-context channel, where between 11 and 37 write-bus nets crossed each mouth. Commit ffddb0b moves the 98 bus registers whose pins lie beside a channel over the nearer SRAM's height; the probe on that layout has not yet been run.
+- The global-route probe with raised adjustments overflowed by one GCell on r18 and on r20, the first layout on the new grid, where between 11 and 37 write-bus nets crossed each channel mouth. With the bus registers whose pins lie beside a channel moved over the nearer SRAM's height (commit ffddb0b), the probe on r22's tree database ended without overflow, after 121 extra iterations (run record r22); the margin at the east column's west edge stays small. A layout with the tree change of commit 20f7864 has its own placement and probe result, not yet measured.
 - The spare gates come to 1.29 % of the logic cells against about 1 %, since covering the registers of the strips, channels and bands within 150 um takes about 80 small islands. A register lies at most 765.9 um from a full island, the kind with a multiplexer, an XOR and a strong buffer.
 - How the next metal-only ECO will keep other nets' wiring is planned (floorplan notes, Metal-only fixes) but not tried: the ECO of release 1.1 changed the wiring of 19 nets it was not given (r14), and holding nets as special wires in the `.odb` session left false markers (e2, e3).
 - The setup margin is +0.050 ns at the slow corner, on the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic that is mapped as ripple chains (s1).
-- Release 1.2 was built once from a clean checkout (r18), and a second build that would show its routed DEF repeating at 7 threads was not run.
+- Release 1.2's r18 layout was built once from a clean checkout. The r22 layout was built twice from clean clones at 7 threads (r22, r23), with the same `final.def` byte for byte after three repair rounds and after four.
+- Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (0 in rounds 2 to 4 of r22, each of which swapped a gate's inputs), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
 - Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy (`duplicates`).
 
 ## Building and testing
@@ -110,7 +111,7 @@ make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=7
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-`make signoff` synthesizes the RTL, builds the layout with the spare islands and the three repair rounds, streams the GDS and signs off the result, with `[frozen]` reading the committed DEF of release 1.1's pins. It needs no history, no tag and no earlier build folder. In run r18 the flow took about 2 h 25 min to GDS at 7 threads, beside other runs of 7 threads, of which the third repair round, the final stage and the stream took 13 min.
+`make signoff` synthesizes the RTL, builds the layout with the spare islands and the four repair rounds, streams the GDS and signs off the result, with `[frozen]` reading the committed DEF of release 1.1's pins. It needs no history, no tag and no earlier build folder. In run r18 the flow took about 2 h 25 min to GDS at 7 threads, beside other runs of 7 threads, of which the third repair round, the final stage and the stream took 13 min.
 
 Release 1.1, from a clean checkout of the tag `v1.1` (commit a64aeda, whose design and flow are those of commit 3184359), with the same four lines. There `make signoff` first builds release 1.0's layout in `build/signoff_flow/base` from a copy of `rtl/` with `eco/release_1_1.patch` taken out again, then runs the functional ECO on it. Run r15 took 2 h 20 min to GDS at 7 threads.
 
