@@ -210,7 +210,9 @@ mux's ``tck`` input until the registers behind it come within 0.15 ns of the oth
 arrival at the slow corner (floorplan notes, Clock tree). The repair rounds no longer swap gate
 inputs (floorplan notes, Repair after routing). Trial r24 ran the new tree stage on r22's
 placement: four delay cells went in front of the cloned mux and three in front of the other,
-and the estimated leads went from 1.467 and 1.181 ns to 0.062 and -0.036 ns. The routed result
+and the estimated leads went from 1.467 and 1.181 ns to 0.062 and -0.036 ns. The functional repair after the tree then ended as r22's did (-0.472 ns on
+``u_front.u_flow_ctx.start_remaining[31]``), since the delay cells sit on a path that only shift
+mode uses, and the shift-mode hold repair ended at +0.050 ns on the estimate. The routed result
 of that stage, and whether the address path meets setup without pin swaps, need a new build of
 release 1.2 from a clean checkout.
 
