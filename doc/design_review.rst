@@ -69,13 +69,13 @@ First review
      - serious
      - The TAP branch and the trees behind the test clock muxes are built to the same insertion delay.
      - signoff ``clocks`` in mode shift at both corners
-     - passes in runs f1, r1, r2, r6, r8, r12, r13, r14, r15 and r18 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed; from r8 on it passed outright); fails in run r22, whose write-bus registers were clocked 1.52 ns before the mean of ``tck``'s port registers in shift mode against 1.2 ns, and the tree stage now balances the bus clock muxes' ``tck`` inputs (commit 20f7864, not yet signed off)
+     - passes in runs f1, r1, r2, r6, r8, r12, r13, r14, r15 and r18 (the port-register windows; the clocks check failed only on clock-pin slew, two lockup latches in r1 and one register in r2, and in r6 only on the pending rows of r2 that it no longer needed; from r8 on it passed outright); fails in run r22, whose write-bus registers were clocked 1.52 ns before the mean of ``tck``'s port registers in shift mode against 1.2 ns, and the tree stage now balances the bus clock muxes' ``tck`` inputs (commit 20f7864); passes in run r24b (release 1.2), 0.556 ns at the slow corner
    * - R10
      - Packed minimum messages use the SRAMs about three times as often as the defined peak.
      - minor
      - The grid meets both supply limits at 1.25 times the larger of the two measured powers.
      - Power and IR run on the msgrate activity beside the peak's
-     - passes in runs r12 and r13 (release 1.0) and r14 and r15 (release 1.1), with equal figures: peak 105.0 mW, msgrate 97.7 mW over its window of packed messages; drop 0.195 and 0.369 % at the peak, 0.207 and 0.401 % for msgrate scaled to 105.0 mW, against 1.6 %, fed from the trunk straps alone; current density 0.757 of its bar (r8: 0.743, r6: 0.974, r2: 0.94). Passes in run r18 (release 1.2): peak 106.1 mW, msgrate 98.7 mW; drop 0.207 and 0.245 % at the peak, 0.220 and 0.266 % for msgrate scaled to 106.1 mW; current density 0.884 of its bar
+     - passes in runs r12 and r13 (release 1.0) and r14 and r15 (release 1.1), with equal figures: peak 105.0 mW, msgrate 97.7 mW over its window of packed messages; drop 0.195 and 0.369 % at the peak, 0.207 and 0.401 % for msgrate scaled to 105.0 mW, against 1.6 %, fed from the trunk straps alone; current density 0.757 of its bar (r8: 0.743, r6: 0.974, r2: 0.94). Passes in run r18 (release 1.2): peak 106.1 mW, msgrate 98.7 mW; drop 0.207 and 0.245 % at the peak, 0.220 and 0.266 % for msgrate scaled to 106.1 mW; current density 0.884 of its bar. Passes in run r24b (release 1.2, which replaces r18's layout): peak 106.0 mW, msgrate 98.6 mW; drop 0.223 and 0.267 % at the peak, 0.233 and 0.281 % for msgrate scaled to 106.0 mW; current density 0.931 of its bar
    * - R11
      - The floorplan's stack of bands and SRAM rows was 2.7 um taller than its die before any margin.
      - minor

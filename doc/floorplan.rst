@@ -393,7 +393,9 @@ cells. In the routed layout the worst register lies 137.6 um from an island and
 765.9 um from a full island.
 In run r22 it placed 90 islands, 9 proportional, 12 in the channels and 69
 small ones, with the same 555 gates and 291 tie cells; the worst register lay
-147.2 um from an island and 765.7 um from a full island.
+147.2 um from an island and 765.7 um from a full island. Release 1.2's layout
+(run r24b) has the same islands, and its worst register lies 147.7 um from an
+island (``u_bus.bus_out[36]``) and 765.7 um from a full island.
 
 Timing repair
 -------------
@@ -474,7 +476,9 @@ mode the muxes pass ``clk_bus``, whose tree is unchanged. On r22's placement
 (trial r24) the stage put four cells in front of one mux and three in front of
 the other, which took the two halves from 1.467 and 1.181 ns early to 0.062 ns
 early and 0.036 ns late. The stage's estimate read 1.467 ns where sign-off read
-1.52 ns on the routed layout.
+1.52 ns on the routed layout. In release 1.2's layout (run r24b) the stage put
+in the same seven cells, and the sign-off's window for ``tck``'s port
+registers in shift mode reads 0.556 ns at the slow corner, against 1.2 ns.
 
 Routing
 -------
@@ -507,7 +511,7 @@ edges no longer cleared (run record g1).
 The global-route probe (``make grt-probe``) measures the margin: it routes the
 database of the tree's repair with these shares and again with each raised by
 5 points, and reports the overflow and the usage of each layer in bands 50 um
-either side of each SRAM column edge. The stage's own route needs 17 to 50
+either side of each SRAM column edge. The stage's own route needs 6 to 50
 extra iterations depending on the placement. The raised route ended without
 overflow on release 1.1's placement after 42 extra iterations, and with one
 GCell over on release 1.2's and four on trial r19's (run records g3, r16 to
@@ -528,9 +532,12 @@ bus also crossed each mouth, on their way from a pin beside a channel to a
 register in the channel's row. With those registers over the nearer SRAM's
 height (Write bus, above), the raised route on the tree's database of run r22
 ended without overflow after 121 extra iterations, the router freeing two clock
-nets of their non-default rule on the way. Its slow convergence shows that the
-margin at the east column's west edge stays small: 1,496 layer GCells there
-were full, against 801 at the west column's east edge.
+nets of their non-default rule on the way. With the delay cells of the tree
+stage (Timing repair, above), release 1.2's layout (run r24b) ended the raised
+route without overflow after 10 extra iterations and the stage's own after 9,
+freeing no clock net. The margin at the east column's west edge stays the
+smallest: 1,293 layer GCells there were full in the raised route, against 714
+at the west column's east edge (run record r25).
 
 The final database and its DEF are streamed to GDS by KLayout with the
 platform's layer map, the standard cell GDS and the SRAM's GDS.
@@ -543,7 +550,9 @@ step before it. Run r18 needed the third: the second round's repair met an SRAM
 input on its own estimate, and its route left that input 0.058 ns short. Run
 r22 needed the fourth: the third round swapped the inputs of one
 ``sg13g2_a22oi_1`` on a flow context path, and its route left an SRAM address
-input 0.041 ns short. A round copies that database with any net that shares an
+input 0.041 ns short. In release 1.2's layout (run r24b) the second round's
+route met setup with +0.072 ns, and the third and fourth rounds changed
+nothing. A round copies that database with any net that shares an
 instance's name renamed, since the SPEF would map both to one string, and has
 the sign-off extract it. It then reads the slow and fast parasitics and the
 functional constraints, and in turn sizes up the drivers of nets over their
@@ -551,8 +560,9 @@ slew or capacitance limit (or buffers one that has no larger size), puts a
 delay cell in front of each clock gate whose registers are clocked more than
 0.1 ns before the mean, lists any port that meets logic directly, puts a
 buffer beside any lockup latch whose clock slew exceeds 0.2 ns, repairs slew,
-capacitance and fanout, and repairs setup without new buffers, by sizing, by
-swapping the inputs of a gate and by cloning a gate. Registers still
+capacitance and fanout, and repairs setup without new buffers, by sizing and
+by cloning a gate, without swapping a gate's inputs, whose gain is judged on
+the old wires (run record r22). Registers still
 short of setup then get later clocks as after the tree, up to six buffers
 each, until their input has 0.05 ns. Hold is repaired last, in func, mbist and
 shift at both corners. Unchanged cells are locked while the new ones are legalized, and the

@@ -278,7 +278,7 @@ Release 1.1 changes one rule of the interface specification (TCP, Blocked segmen
 
 Release 1.1 was made as a functional ECO on the routed layout of release 1.0. It adds 27 cells beside the flow context and the parser: 26 gates of the change, which seven registers of the parser's frame end now read, and a buffer for an outcome index register that had reached the library's fanout limit of 8. The 61 nets that connect the new cells were routed again. No cell of release 1.0 moved or changed size, and the clock tree, pins, outline and supply grid are those of release 1.0. The router also chose other wiring for 19 nets at their pins, 5 beside the new cells and 14 away from them, 11 of these clock nets. The abstract (``current_fw.lef``) and the functional and BIST constraints of the hand-off are those of release 1.0, byte for byte. The timing views differ by at most 3.6 ps at the slow corner, 2.1 ps at the typical and 1.2 ps at the fast one, and the shift-mode constraints take their port budgets from another reference register, with the same delays (run r14, compared with r13's views).
 
-Release 1.2 has the function of release 1.1, and its layout is made anew from the synthesis of that RTL. It adds the spare cells of the section above, keeps the Metal5 supply straps clear of the SRAM pin edges, and corrects the specification's statement of when a segment's lookup sees a block, which the design already met (interface specification, TCP, Blocked segments). The outline, the ports, the pins with their order and shapes, and the TopMetal1 supply pin straps are those of release 1.1, so the chip's abstract, pin planning and trunk taps are unchanged, and the abstract (``current_fw.lef``) of run r18 is release 1.1's of run r14, byte for byte. Cell placement, the clock tree, the timing views and the power figures are new and are given in the figures of this note.
+Release 1.2 has the function of release 1.1, and its layout is made anew from the synthesis of that RTL. It adds the spare cells of the section above, keeps the Metal5 supply straps clear of the SRAM pin edges, and corrects the specification's statement of when a segment's lookup sees a block, which the design already met (interface specification, TCP, Blocked segments). The outline, the ports, the pins with their order and shapes, and the TopMetal1 supply pin straps are those of release 1.1, so the chip's abstract, pin planning and trunk taps are unchanged: the sign-off's ``[frozen]`` check and ``make supply-pins`` find them equal in release 1.2's layout (run r24b). The abstract (``current_fw.lef``) of the earlier layout of release 1.2, run r18, was release 1.1's of run r14, byte for byte; that of run r24b was not compared with them, since neither file was kept. Cell placement, the clock tree, the timing views and the power figures are new and are given in the figures of this note.
 
 Hand-off views
 --------------

@@ -212,6 +212,8 @@ Mutants
 
 On release 1.1 (run r14) the mutant check catches 27 of 30 in the general draw and 19 of 20 in the control draw, and the coverage check reaches 99.9 % of the lines (1,882 of 1,884) and 99.2 % of the branches (622 of 627). On the working tree after commit cd48e49, the mutant check catches 27 of 30 in the general draw (26 are needed) and 19 of 20 in the control draw (14 are needed), and two more mutants of the control draw are proved equivalent. The bench before ``TCP_SYN_LIVE`` gave the same figures on the RTL of commit 268e122 and again at commit f72208d (CI in a fresh clone). The survivors of the earlier bench in the flow context's entry ages and occupancy are caught by ``tcp_relocation_targets`` in ``+test=tcp`` and by the directions at indices 107, 245 and 13 in ``+test=session``. Each mutant there changes one index only, which is why the cases name their indices.
 
+On release 1.2 the mutant check catches 27 of 30 in the general draw in runs r22, r24b and r25. In the control draw it catches 18 of 20 in r22 and r24b and 19 of 20 in r25, from the same RTL, bench and netlist. The difference is one mutant, which takes the reset off ``ports_low`` in ``fw_header`` (below): the check proved it equivalent in r25, and drew another in its place, which the bench caught, but listed it as a survivor in r22 and r24b. Each of these runs ran beside another run of 7 threads; whether the proof's outcome depends on the machine's load was not found. The other survivor of the control draw is the ``early_valid`` mutant of release 1.1.
+
 The SYN at index 245 is timed from the write of ``TICK``. The flow context ends its running tick 9 cycles after the last beat of that frame and then every 1,024 cycles, and its coarse ages step in the last cycle of every 64th of these ticks. The entry is written 8 cycles after the SYN's last beat, so the SYN ends 1 + 63 × 1,024 cycles after the ``TICK`` frame, or a multiple of 64 ticks later. Before commit 6182310 registered the tick's last count, the tick ended 8 cycles after the ``TICK`` frame. The case aimed for that delay then wrote the entry one cycle before the step, still passed, and let the mutant that holds ``age_step`` low in the write of ``aging`` survive. These delays are the RTL's and not the specification's, and no output shows whether the write meets the step, because an entry written up to 64 ticks before the step expires at the same time. A change of them is therefore found only by the mutant check. The bench fails the run as a test error if the SYN's last beat is not accepted in the planned cycle.
 
 The remaining survivors change no output that the specification fixes.
@@ -230,6 +232,8 @@ The remaining survivors change no output that the specification fixes.
      - The register holds in odd cycles by loading its own output, so the inverted bit is stored inverted and reads true again in the even cycle. The policy compare whose result the decision uses and the next pipeline stage take it in that cycle, and the compare of the odd cycle is not used.
    * - ``fw_egress``: ``early_valid`` without a reset (control draw)
      - The internal reset ends two ``clk_fw`` edges after ``rst_fw_n`` is released, and at each edge during it the register loads the valid bit of the payload delay, which is reset.
+   * - ``fw_header``: ``ports_low`` without a reset (control draw)
+     - The register loads bit 0 of ``l4_number`` at every edge, and ``l4_number`` is reset to 0, so at the first ``clk_fw`` edge during the internal reset it takes its reset value, 0.
 
 Gate-level simulation
 ---------------------

@@ -420,8 +420,28 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - not counted
      - 3,557,307
+   * - r24b
+     - be1952a
+     - release 1.2: r24's clone on the new commit, the tree stage onward built anew; GDS and full sign-off, SIGNOFF PASS with the record written, every own check passing
+     - +0.072
+     - 0
+     - +0.051
+     - 0 after 8 iterations; raised probe 0 after 10
+     - 0 DRC, 0 router markers
+     - 61,873 placed, 12 SRAMs
+     - 3,557,307
+   * - r25
+     - be1952a
+     - release 1.2 from a clean clone at 7 threads, to its GDS and sign-off
+     - as r24b
+     - as r24b
+     - as r24b
+     - as r24b
+     - as r24b
+     - same ``final.def`` as r24b
+     - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of release 1.2. ``signoff run --record`` wrote it in run r18's clone after that run's ``make signoff``, which passed 31 checks and failed only the record check on release 1.1's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. It ran into ``build/signoff/signoff_flow-record`` rather than the folder of ``make signoff-record``, so that the own checks of the running ``make signoff`` kept their reports. Release 1.1's figures were written the same way in run r14's clone, and release 1.0's in run r12's.
+``runs/signoff.csv`` holds the main sign-off figures of release 1.2. ``make signoff-record`` wrote it in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
 Records
 -------
@@ -459,3 +479,4 @@ Records
 * :doc:`m1_grid_on_r18`
 * :doc:`r20_bus_at_channel_mouths`
 * :doc:`r22_release_1_2_candidate`
+* :doc:`r25_release_1_2`
