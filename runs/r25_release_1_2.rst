@@ -151,6 +151,13 @@ equivalent and drew mutant 111 in its place, which the bench caught; in r24b, as
 listed mutant 96 as a survivor (verification notes, Mutants). Both runs ran beside another run
 of 7 threads.
 
+r25's clone was then given commit 2efffd3, which adds this record, the renewed
+``runs/signoff.csv`` and the documents and changes no design or flow file. Its ``make signoff``
+built no stage again and ended ``SIGNOFF PASS current_fw: 32 passed; not applicable: rebuilt,
+levels`` and ``signoff: PASS build/signoff_flow``, with every own check passing; its mutant check
+gave 19 of 20 in the control draw again. ``make signoff-release`` then ended ``SIGNOFF PASS
+current_fw: 32 passed; not applicable: rebuilt, levels`` there.
+
 In both runs DRC, LVS, routing, antennas, power, drop, electrical, structure, equivalence, RTL, bench,
 coverage, mutants, gate simulation, crossings, clocks and ``[frozen]`` passed.
 

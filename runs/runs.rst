@@ -432,7 +432,7 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 3,557,307
    * - r25
      - be1952a
-     - release 1.2 from a clean clone at 7 threads, to its GDS and sign-off
+     - release 1.2 from a clean clone at 7 threads, to its GDS and sign-off; given commit 2efffd3 with the renewed record, SIGNOFF PASS with 32 checks and every own check passing, release bars passed
      - as r24b
      - as r24b
      - as r24b

@@ -10,7 +10,7 @@ The picture shows run r24b, release 1.2, coloured by cell density, with the cloc
 
 Release 1.2 has the function of release 1.1 and new base layers, made so that the next fix can be made in metal alone. Its RTL is release 1.1's. Its layout is built anew by `make signoff` from the synthesis of that RTL, and the die, the core, the ports, the pins and their order, and the supply pin straps are release 1.1's.
 
-Release 1.2 is the design and flow of commit be1952a. Run r25 is `make signoff THREADS=7` in a fresh clone of that commit from an empty build folder, and run r24b the same command in an earlier clone given that commit, whose stages up to placement repair had the same inputs and were kept; both wrote the same `final.def`, byte for byte (run record r25). In r24b, `make signoff` passed 31 checks and every own check and failed only the record check on the figures of the earlier layout (r18), `make signoff-record` then wrote `runs/signoff.csv` with SIGNOFF PASS (31 checks, record not applicable), `make signoff-release` passed with the release bars, `make handoff` and `make handoff-fails` passed, and `doc/integration_figures.rst` and `runs/layout.png` were written from that folder. In r25, `make signoff` ended in the same way, with every own check passing and one sign-off figure apart, the mutant check's control draw (State, below). The figures below are r24b's. Setup is +0.072 ns and hold +0.051 ns, against release 1.1's +0.026 ns and +0.053 ns (Targets and results).
+Release 1.2 is the design and flow of commit be1952a. Run r25 is `make signoff THREADS=7` in a fresh clone of that commit from an empty build folder, and run r24b the same command in an earlier clone given that commit, whose stages up to placement repair had the same inputs and were kept; both wrote the same `final.def`, byte for byte (run record r25). In r24b, `make signoff` passed 31 checks and every own check and failed only the record check on the figures of the earlier layout (r18), `make signoff-record` then wrote `runs/signoff.csv` with SIGNOFF PASS (31 checks, record not applicable), `make signoff-release` passed with the release bars, `make handoff` and `make handoff-fails` passed, and `doc/integration_figures.rst` and `runs/layout.png` were written from that folder. In r25, `make signoff` ended in the same way, with every own check passing and one sign-off figure apart, the mutant check's control draw (State, below). r25's clone was then given commit 2efffd3, which adds these documents and the renewed record and changes no design or flow file, and there `make signoff` passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check, with no stage built again (`signoff: PASS build/signoff_flow`), and `make signoff-release` passed there with the release bars (SIGNOFF PASS, 32 checks). The figures below are r24b's. Setup is +0.072 ns and hold +0.051 ns, against release 1.1's +0.026 ns and +0.053 ns (Targets and results).
 
 - Spare cells. 90 islands hold 555 spare gates, 1.29 % of the 43,107 logic cells, and 291 tie cells: 21 full islands, one beside the pin edge of each SRAM and 9 where the logic is densest, and 69 small ones placed so that every register lies within 135 um of an island. A full island holds two inverters, a 2-input NAND and NOR, an AND-OR-invert, a multiplexer, an XOR, buffers of two strengths and a reset flip-flop, and a small one an inverter, a NAND, a NOR, a buffer and a flip-flop. Every register lies within the bound of 150 um of an island, the worst 147.7 um (`u_bus.bus_out[36]`, `make spare-distance`), and 765.7 um at most from a full island. The cells are named `spare_*`, the gates are dont_touch, and the flops are sinks of the `clk_fw` and `clk_bus` trees and on no scan chain (floorplan notes, Spare cells). The target was 1 % of the logic cells. The registers of the strips, channels and bands lie so far apart that covering them within 150 um takes about 70 small islands, so the stage allows up to 1.3 %.
 - Supply straps at the SRAM pin edges. The grid stage finds the pin edges by query. Its Metal5 row straps stay out of the 20 um band along each pin edge, and each SRAM's own Metal5 pattern ends at five pairs of straps, from 7 to 99 um above the SRAM's bottom edge, so that it clears the pin edge of an upright and of a mirrored SRAM. The narrowest gap between a pin edge and a Metal5 supply shape is 7.00 um, at the six upright SRAMs, and 7.25 um at the six mirrored ones; every gap holds a Metal5 track with its spacing (`make strap-gaps`; release 1.1: 0.69 um at four SRAMs). No route of the repair rounds left a marker, so their last step made no obstruction in a strap gap.
