@@ -4,6 +4,7 @@ SHELL := /bin/bash
 FLOW_DIR ?= build/flow
 THREADS ?= 4
 DESIGN_JSON ?= design.json
+LAYOUT ?= eco
 export FLOW_DIR
 
 .PHONY: all synth floorplan place pins scan pdn global_place scan_chains spares detail_place timing \
@@ -36,7 +37,8 @@ endef
 # synthesize again.
 $(FLOW_DIR)/1_synth.digest: FORCE
 	@mkdir -p $(FLOW_DIR)/logs
-	@{ python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); d.pop("bench"); print(json.dumps(d, sort_keys=True))'; \
+	@{ python3 -c 'import json; d = json.load(open("$(DESIGN_JSON)")); d.pop("bench"); \
+	  d["files"] = [name.removeprefix("$(SOURCE_ROOT)") for name in d["files"]]; print(json.dumps(d, sort_keys=True))'; \
 	  cat $(rtl_files) flow/config.mk $(func_sdc); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -79,8 +81,12 @@ $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
 $(FLOW_DIR)/13_detail_route.digest: $(FLOW_DIR)/12_global_route.digest FORCE
 	$(call refresh,$< flow/detail_route.tcl)
 
+# Release 1.2's layout ends with the repair after routing. Release 1.3 starts from it in a flow
+# folder of its own (mk/release.mk).
+ifeq ($(LAYOUT),base)
 $(FLOW_DIR)/final.digest: $(FLOW_DIR)/17_eco.digest FORCE
 	$(call refresh,$< flow/final.tcl)
+endif
 
 $(FLOW_DIR)/timing.digest: FORCE
 	$(call refresh,flow/setup.tcl flow/timing.tcl $(mode_sdc))
@@ -132,8 +138,10 @@ $(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/12_global_route.digest $(FLOW_DIR)/
 $(FLOW_DIR)/13_detail_route.odb: $(FLOW_DIR)/13_detail_route.digest $(FLOW_DIR)/12_global_route.odb
 	$(call openroad,detail_route)
 
+ifeq ($(LAYOUT),base)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest $(FLOW_DIR)/17_eco.odb
 	$(call openroad,final)
+endif
 
 # layout stream
 # KLayout reads the LEFs named in its technology file relative to the DEF's folder.

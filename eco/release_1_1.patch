@@ -1,4 +1,4 @@
-Release 1.1's change to the RTL of release 1.0 (tag v1.0), written by 'make release-patch'.
+Release 1.1's change to the RTL of release 1.0 (commit 0778611), written by 'make release-patch'.
 'make bench-release-1.0' applies it in reverse to a copy of rtl/, to run the tcp run on release 1.0's RTL.
 
 diff --git a/rtl/fw_flow_ctx.sv b/rtl/fw_flow_ctx.sv

@@ -1,22 +1,46 @@
 .PHONY: release-patch
 
-release_patch = eco/release_1_1.patch
+release_1_1_patch = eco/release_1_1.patch
+release_1_3_patch = eco/release_1_3.patch
 
-# release 1.1's pins
-# The die, the pins and the supply pin straps of release 1.1, which later releases keep, written
-# from its routed database (build it from the tag v1.1 and give it as RELEASE_1_1_DB).
-.PHONY: pins-def
-pins-def:
-	test -f "$(RELEASE_1_1_DB)"
-	SOURCE_DB=$(RELEASE_1_1_DB) SOURCE_NAME="release 1.1 (run r15)" OUT=signoff/frozen/release_1_1_pins.def \
-	  openroad -no_init -exit -threads 1 scripts/write_pins_def.tcl
+# commits of the releases' design and flow
+release_1_0_commit = 0778611
+release_1_1_commit = 3184359
+release_1_2_commit = be1952a
 
-# The patch is written from the history, once the RTL change is made. A build applies it and needs
-# no history.
+# release 1.3
+# Its layout is release 1.2's routed one with a metal-only ECO. Release 1.2's layout is built in the
+# folder base, from a copy of the RTL with release 1.3's change taken out again. The file names of
+# that copy are given relative to it in the synthesis digest, so that the base has release 1.2's
+# digests and a base folder of release 1.2 is kept.
+ifeq ($(LAYOUT),eco)
+base_flow = $(FLOW_DIR)/base
+base_source = $(base_flow)/release_1_2
+
+$(base_source)/design.json: $(release_1_3_patch) $(DESIGN_JSON) FORCE
+	rm -rf $(base_source)
+	mkdir -p $(base_source)
+	cp -r rtl $(base_source)/
+	patch -R -p1 -s -d $(base_source) < $(release_1_3_patch)
+	python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
+	  d["files"] = ["$(base_source)/" + name for name in d["files"]]; json.dump(d, sys.stdout, indent=2)' > $@
+
+base: $(base_source)/design.json
+	$(MAKE) --no-print-directory $(base_flow)/final.odb FLOW_DIR=$(base_flow) \
+	  DESIGN_JSON=$(base_source)/design.json SOURCE_ROOT=$(base_source)/ LAYOUT=base
+
+$(base_flow)/final.odb: base
+endif
+
+# The patches are written from the history, once an RTL change is made. A build applies them and
+# needs no history.
 release-patch:
-	{ echo "Release 1.1's change to the RTL of release 1.0 (tag v1.0), written by 'make release-patch'."; \
+	{ echo "Release 1.1's change to the RTL of release 1.0 (commit $(release_1_0_commit)), written by 'make release-patch'."; \
 	  echo "'make bench-release-1.0' applies it in reverse to a copy of rtl/, to run the tcp run on release 1.0's RTL."; \
-	  echo; git diff v1.0 -- rtl; } > eco/release_1_1.patch
+	  echo; git diff $(release_1_0_commit) $(release_1_1_commit) -- rtl; } > $(release_1_1_patch)
+	{ echo "Release 1.3's change to the RTL of release 1.2 (commit $(release_1_2_commit)), written by 'make release-patch'."; \
+	  echo "The layout flow applies it in reverse to a copy of rtl/ to rebuild release 1.2's layout, the start of the ECO."; \
+	  echo; git diff $(release_1_2_commit) HEAD -- rtl; } > $(release_1_3_patch)
 
 # release 1.1's cases on release 1.0's RTL
 # The tcp run must fail there, on the cases of a segment blocked while inside the block, and the
@@ -29,7 +53,8 @@ bench-release-1.0:
 	rm -rf $(release_1_0_sim)
 	mkdir -p $(release_1_0_sim)
 	cp -r rtl $(release_1_0_sim)/
-	patch -R -p1 -s -d $(release_1_0_sim) < $(release_patch)
+	patch -R -p1 -s -d $(release_1_0_sim) < $(release_1_3_patch)
+	patch -R -p1 -s -d $(release_1_0_sim) < $(release_1_1_patch)
 	$(MAKE) --no-print-directory sim-one TEST=tcp ARGS=+max_errors=2000 sim_dir=$(release_1_0_sim) \
 	  sim_rtl="$(release_1_0_rtl)" > $(release_1_0_sim)/tcp.log 2>&1 || true
 	! grep -q '^BENCH PASS$$' $(release_1_0_sim)/tcp.log
