@@ -41,11 +41,11 @@ First review
      - ``+test=tcp`` (256 random SYNs, at least 224 admitted), ``FIGURE verdict_clocks`` in every run
      - passes, 242 admitted (bench 268e122)
    * - R5
-     - Responses fail the session check, a restarted client is denied, and the wrap from 0xFFFF to 0x0001 fails a plain comparison.
+     - Responses fail the session check, a restarted client is denied, and the wrap from 0xFFFF to 0x0001 fails a plain comparison. Up to release 1.2 the RTL took 0x0000 as any other value. With a client's entry at 40000, a request with 0x0000 advanced by 25,536 and was written, and a replay of 20000, which the entry had refused, was then allowed.
      - serious
-     - Requests only, modulo-65536 advance with 0x0000 excluded, client entries expire.
-     - ``+test=session``
-     - passes (bench 268e122)
+     - Requests only, modulo-65536 advance with 0x0000 excluded, client entries expire. From release 1.3 an allow rule denies a REQUEST or REQUEST_NO_RETURN with 0x0000 with ``SESSION_ORDER`` whatever its slot holds, and the request writes no table.
+     - ``+test=session``, its cases of session ID 0x0000, ``make bench-release-1.2``
+     - passes (bench 268e122). The cases of session ID 0x0000 pass, and fail on release 1.2's RTL in 22 of their own verdicts and nowhere else
    * - R6
      - Memory BIST is not fenced: the sweep and traffic use SRAMs under test, tables keep the March background, and a clk_fw reset restarts a run from the held request.
      - serious

@@ -207,7 +207,7 @@ Each message is looked up in the policy table. A message is denied with the firs
 #. The rule's action is deny (0 or 3): ``RULE_DENY``.
 #. Client ID below the rule's ``client_low`` or above its ``client_high``: ``CLIENT_RANGE``.
 #. Action allow-untracked (2): allowed with no further check.
-#. Action allow (1), REQUEST or REQUEST_NO_RETURN whose session ID does not advance: ``SESSION_ORDER``.
+#. Action allow (1), REQUEST or REQUEST_NO_RETURN whose session ID is 0x0000 or does not advance: ``SESSION_ORDER``.
 #. Action allow, REQUEST that finds both ways of its pending set live with other keys: ``PENDING_FULL``.
 #. Action allow, RESPONSE or ERROR that finds no live pending entry with its key: ``UNMATCHED_RESPONSE``.
 #. Otherwise the message is allowed.
@@ -251,7 +251,9 @@ The policy table has four ways of 256 sets. A rule for (service, method) lives i
 Session order
 ~~~~~~~~~~~~~
 
-The session table holds one entry for each of 512 client slots, at ``client[8:0]``, tagged with ``client[15:9]``. A request's session ID advances when ``(new - old) mod 65536`` lies between 1 and 32767. Session ID 0x0000 is never used, and 0xFFFF is followed by 0x0001, which the rule accepts. An empty slot or an expired entry accepts any session ID, and the allowed request then takes the slot. A live entry of another client (a different tag) keeps the slot until it expires, and a request of the second client is denied with ``SESSION_ORDER`` until then. Taking the slot over would let the first client's old session IDs be replayed. Responses, errors and notifications are not checked.
+The session table holds one entry for each of 512 client slots, at ``client[8:0]``, tagged with ``client[15:9]``. A request's session ID advances when ``(new - old) mod 65536`` lies between 1 and 32767. The session ID 0xFFFF is followed by 0x0001, which the rule accepts. An empty slot or an expired entry accepts any session ID other than 0x0000, and the allowed request then takes the slot. A live entry of another client (a different tag) keeps the slot until it expires, and a request of the second client is denied with ``SESSION_ORDER`` until then. Taking the slot over would let the first client's old session IDs be replayed. Responses, errors and notifications are not checked.
+
+SOME/IP sets the session ID to 0x0000 in a request sent without session handling, and the order of such requests cannot be checked. Under an allow rule a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 is therefore denied with ``SESSION_ORDER`` whatever its slot holds, be it empty, expired or a live entry of its own client or of another. It writes no session entry and enters no pending key. Taken as a number, 0x0000 would advance on every entry from 32769 to 65535. For example, a request with 0x0000 on an entry at 40000 advances by 25,536 and would be written, after which a replay of 20000, which the entry at 40000 refuses since ``(20000 - 40000) mod 65536`` is 45,536, would be accepted. One such request would reopen 25,536 old session IDs. Releases up to 1.2 took 0x0000 as any other value. Allow-untracked rules and the default allow do not look at the session ID. A RESPONSE or ERROR with session ID 0x0000 is matched in the pending table like any other, and since no request with 0x0000 can enter a pending key, it is denied with ``UNMATCHED_RESPONSE`` under an allow rule.
 
 Pending table
 ~~~~~~~~~~~~~
@@ -384,7 +386,7 @@ Reasons
    * - 11
      - ``SESSION_ORDER``
      - 1
-     - Request session ID does not advance
+     - Request session ID is 0x0000 or does not advance
    * - 12
      - ``PENDING_FULL``
      - 1

@@ -44,7 +44,9 @@ release-patch:
 
 # release 1.1's cases on release 1.0's RTL
 # The tcp run must fail there, on the cases of a segment blocked while inside the block, and the
-# target passes only then. The log is kept for the record.
+# target passes only then. The log is kept for the record. The last check prints every other
+# failing line, without grep -q, which under pipefail can end the first grep by SIGPIPE and let
+# the check pass.
 release_1_0_sim = $(abspath build/sim_release_1_0)
 release_1_0_rtl = $(shell python3 -c 'import json; print(" ".join("$(release_1_0_sim)/" + name for name in json.load(open("design.json"))["files"]))')
 
@@ -59,4 +61,22 @@ bench-release-1.0:
 	  sim_rtl="$(release_1_0_rtl)" > $(release_1_0_sim)/tcp.log 2>&1 || true
 	! grep -q '^BENCH PASS$$' $(release_1_0_sim)/tcp.log
 	grep -c '^BENCH FAIL at' $(release_1_0_sim)/tcp.log
-	! grep '^BENCH FAIL at' $(release_1_0_sim)/tcp.log | grep -q -v '(inside'
+	! grep '^BENCH FAIL at' $(release_1_0_sim)/tcp.log | grep -v '(inside'
+
+# release 1.3's cases on release 1.2's RTL
+# The session run must fail there, on the cases of session ID 0x0000, and the target passes only
+# then. The log is kept for the record, and the last check is written as release 1.0's.
+release_1_2_sim = $(abspath build/sim_release_1_2)
+release_1_2_rtl = $(shell python3 -c 'import json; print(" ".join("$(release_1_2_sim)/" + name for name in json.load(open("design.json"))["files"]))')
+
+.PHONY: bench-release-1.2
+bench-release-1.2:
+	rm -rf $(release_1_2_sim)
+	mkdir -p $(release_1_2_sim)
+	cp -r rtl $(release_1_2_sim)/
+	patch -R -p1 -s -d $(release_1_2_sim) < $(release_1_3_patch)
+	$(MAKE) --no-print-directory sim-one TEST=session ARGS=+max_errors=2000 sim_dir=$(release_1_2_sim) \
+	  sim_rtl="$(release_1_2_rtl)" > $(release_1_2_sim)/session.log 2>&1 || true
+	! grep -q '^BENCH PASS$$' $(release_1_2_sim)/session.log
+	grep -c '^BENCH FAIL at' $(release_1_2_sim)/session.log
+	! grep '^BENCH FAIL at' $(release_1_2_sim)/session.log | grep -v 'session 0x0000'

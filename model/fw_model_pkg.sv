@@ -359,6 +359,10 @@ package fw_model_pkg;
 
       is_request = message.message_type == TYPE_REQUEST || message.message_type == TYPE_REQUEST_NO_RETURN;
       if (is_request) begin
+        // A request sent without session handling carries 0x0000, whose order cannot be checked.
+        // It is refused whatever the slot holds and changes no table.
+        if (message.session == 16'h0000)
+          return REASON_SESSION_ORDER;
         if (live_session(slot)) begin
           advance = message.session - sessions[slot].session;
           if (sessions[slot].tag != message.client[15:9] || advance == 16'h0 || advance[15])

@@ -96,3 +96,16 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/blocked_ahead_of_checksum.patch"
 fails = "bench"
+
+# Each undoes part of release 1.3's rule for session ID 0x0000.
+[[fault]]
+patch = "tests/faults/session_zero_low_byte.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/session_zero_request_only.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/session_zero_untracked.patch"
+fails = "bench"

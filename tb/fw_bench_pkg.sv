@@ -2560,6 +2560,9 @@ package fw_bench_pkg;
       configure('{command(OP_WRITE, REG_TIMEOUT, 32'h0004_0302)});
       check_all(tags, reasons, "refresh");
 
+      // session ID 0x0000
+      session_zero();
+
       // cases of the message-level model
       session_alias_replay();
       pending_session_wrap_refresh();
@@ -2697,6 +2700,160 @@ package fw_bench_pkg;
       tags.push_back(last_tag);
       reasons.push_back(REASON_TCP_UNKNOWN);
       check_all(tags, reasons, "128 ticks on");
+    endtask
+
+    // Session ID 0x0000 comes from a client without session handling. An allow rule refuses such a
+    // request on an empty, expired or live slot and writes neither table, so each refusal is followed
+    // by a message that would be judged otherwise had it been written. Clients 0x01E0 to 0x01ED and
+    // their pending sets are used by no other case of the run.
+    task session_zero();
+      int tags[$];
+      int reasons[$];
+      bytes_t payload;
+
+      // entries to expire
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E2, 16'h1000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: request to expire");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E3, 16'h1000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: session to expire");
+      check_all(tags, reasons, "session 0x0000, before expiry");
+
+      // empty slot
+      // 0x9000 does not advance on 0x0000, so it passes only while the slot is still empty.
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E0, 16'h0000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, empty slot: untracked request");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E0, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, empty slot: untracked request without return");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E0, 16'h0000, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, empty slot: untracked response");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E0, 16'h0000, TYPE_REQUEST, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, empty slot: request");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E0, 16'h0000, TYPE_RESPONSE, REASON_UNMATCHED_RESPONSE, tags, reasons,
+                  "session 0x0000, empty slot: response finds no pending entry");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E0, 16'h9000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, empty slot: request at 0x9000, slot not written");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E1, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, empty slot: request without return");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E1, 16'h9000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, empty slot: request without return at 0x9000, slot not written");
+      check_all(tags, reasons, "session 0x0000, empty slot");
+
+      // live entry of the same client at 40000, which 0x0000 advances by 25,536
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'd40000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: request at 40000");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E4, 16'h0000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: untracked request");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E4, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: untracked request without return");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E4, 16'h0000, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: untracked response");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'h0000, TYPE_REQUEST, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, live entry: request");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'h0000, TYPE_RESPONSE, REASON_UNMATCHED_RESPONSE, tags, reasons,
+                  "session 0x0000, live entry: response finds no pending entry");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'h0000, TYPE_ERROR, REASON_UNMATCHED_RESPONSE, tags, reasons,
+                  "session 0x0000, live entry: error finds no pending entry");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'h0000, TYPE_NOTIFICATION, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: notification");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'd20000, TYPE_REQUEST, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, live entry: replay at 20000 still refused");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'd60000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: advance to 60000");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E4, 16'd40000, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: response at 40000");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E5, 16'd40000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: request without return at 40000");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E5, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, live entry: request without return");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E5, 16'd20000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, live entry: replay without return at 20000 still refused");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E5, 16'd60000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: advance without return to 60000");
+      check_all(tags, reasons, "session 0x0000, live entry");
+
+      // 0x0000 two cycles behind the write of 40000, in one datagram
+      payload = message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01ED, 16'd40000, TYPE_REQUEST_NO_RETURN, 0);
+      append(payload, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01ED, 16'h0000, TYPE_REQUEST_NO_RETURN, 0));
+      frame_case(udp_frame(client_flow(1, 16'd50100), payload, plain()), 1, REASON_SESSION_ORDER, tags, reasons,
+                 "session 0x0000, live entry: right behind the write");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01ED, 16'd20000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, live entry: replay at 20000 after the bypass");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01ED, 16'd60000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, live entry: advance to 60000 after the bypass");
+      check_all(tags, reasons, "session 0x0000, bypass");
+
+      // live entry of another client in the slot
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E6, 16'h0010, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, other client: first client");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E7, 16'h0010, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, other client: first client of the next slot");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h03E6, 16'h0000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, other client: untracked request");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h03E6, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, other client: untracked request without return");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h03E6, 16'h0000, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, other client: untracked response");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h03E6, 16'h0000, TYPE_REQUEST, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, other client: request");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h03E6, 16'h0000, TYPE_RESPONSE, REASON_UNMATCHED_RESPONSE, tags, reasons,
+                  "session 0x0000, other client: response finds no pending entry");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h03E7, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, other client: request without return");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E6, 16'h0011, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, other client: slot kept by the first client");
+      check_all(tags, reasons, "session 0x0000, other client");
+
+      // precedence
+      // Two keys fill pending set 0xE8, where the request of client 0x01E8 with 0x0000 also falls.
+      frame_case(udp_frame(client_flow(1, 16'd50100), raw_message(SERVICE_ALLOW, METHOD_ALLOW, 32'd8, 16'h01E8, 16'h0000, 8'd2,
+                                                                 TYPE_REQUEST, 0), plain()),
+                 1, REASON_BAD_MESSAGE, tags, reasons, "session 0x0000, precedence: bad message");
+      udp_message(SERVICE_NONE, METHOD_NONE, 16'h01E8, 16'h0000, TYPE_REQUEST, REASON_NO_RULE, tags, reasons,
+                  "session 0x0000, precedence: no rule");
+      udp_message(SERVICE_DENY, METHOD_DENY, 16'h01E8, 16'h0000, TYPE_REQUEST, REASON_RULE_DENY, tags, reasons,
+                  "session 0x0000, precedence: deny rule");
+      udp_message(SERVICE_RANGE, METHOD_RANGE, 16'h0200, 16'h0000, TYPE_REQUEST, REASON_CLIENT_RANGE, tags, reasons,
+                  "session 0x0000, precedence: client range");
+      udp_message(SERVICE_RANGE, METHOD_RANGE, 16'h01EC, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, precedence: in range");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E9, 16'h0001, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, precedence: first way");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01EA, 16'h0002, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, precedence: second way");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E8, 16'h0000, TYPE_REQUEST, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, precedence: ahead of a full pending set");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01EB, 16'h0003, TYPE_REQUEST, REASON_PENDING_FULL, tags, reasons,
+                  "session 0x0000, precedence: set still full");
+      check_all(tags, reasons, "session 0x0000, precedence");
+
+      // default allow
+      configure('{command(OP_WRITE, REG_CONTROL, 32'h1)});
+      udp_message(SERVICE_NONE, METHOD_NONE, 16'h01E8, 16'h0000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, default allow: request");
+      udp_message(SERVICE_NONE, METHOD_NONE, 16'h01E8, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, default allow: request without return");
+      configure('{command(OP_WRITE, REG_CONTROL, 32'h0)});
+      check_all(tags, reasons, "session 0x0000, default allow");
+
+      // four ticks on, the first two entries have expired
+      wait_cycles(4 * 1024 + 200);
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E2, 16'h0000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: untracked request");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E2, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: untracked request without return");
+      udp_message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h01E2, 16'h0000, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: untracked response");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E2, 16'h0000, TYPE_REQUEST, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, expired slot: request");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E2, 16'h0000, TYPE_RESPONSE, REASON_UNMATCHED_RESPONSE, tags, reasons,
+                  "session 0x0000, expired slot: response finds no pending entry");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E2, 16'h9000, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: request at 0x9000, slot not written");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E3, 16'h0000, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                  "session 0x0000, expired slot: request without return");
+      udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01E3, 16'h9000, TYPE_REQUEST_NO_RETURN, REASON_SCREENED, tags, reasons,
+                  "session 0x0000, expired slot: request without return at 0x9000, slot not written");
+      check_all(tags, reasons, "session 0x0000, expired slot");
     endtask
 
     // Clients 0x01B5 and 0x03B5 share session slot 0x1B5 with different tags. The second is refused
