@@ -202,6 +202,7 @@ PICTURE ?= final
 picture: $(FLOW_DIR)/$(PICTURE).png
 	cp $< runs/layout.png
 
+ifneq ($(LAYOUT),eco)
 # global-route probe
 # The placed database with its tree is routed globally with the stage's layer adjustments and
 # with each raised by 0.05. Each must end without overflow.
@@ -214,6 +215,7 @@ grt-probe: $(FLOW_DIR)/11_cts_repair.odb
 grt-probe-fails: $(FLOW_DIR)/11_cts_repair.odb
 	! PROBE_NAME=fails PROBE_RAISE=0.35 PROBE_ITERATIONS=0 $(call openroad,grt_probe,grt_probe_fails)
 	grep -q '^grt_probe fails: FAIL overflow [1-9]' $(FLOW_DIR)/logs/grt_probe_fails.log
+endif
 
 # floorplan check
 check-floorplan: $(FLOW_DIR)/8_detail_place.odb

@@ -587,33 +587,50 @@ router's markers and sign-off's routing and LVS checks judge the result.
 Metal-only fixes
 ----------------
 
-A later fix is to be made in metal alone, from the spare cells, on the routed
-database of its release. The fix must keep every other net's wiring, which the
-functional ECO of release 1.1 did not: its route changed the wiring of 19
-nets that it was not given, 11 of them clock nets, although no cell of release
-1.0 moved (run record r14). Wire type ``FIXED`` and dont_touch do not keep the
-detailed router off a net.
+A fix after hand-off is made in metal alone, from the spare cells, on the
+routed layout of its release, and every other net keeps its wiring. Wire type
+``FIXED`` and dont_touch do not keep the detailed router off a net: the
+functional ECO of release 1.1 changed the wiring of 19 nets that it was not
+given, 11 of them clock nets (run record r14). Release 1.3's fix is the first
+metal-only fix. Its stage ends ``make final`` and runs five scripts in the
+flow folder, on release 1.2's layout in the folder ``base``:
 
-The fix is therefore routed in a scratch session read from the routed DEF.
-There every net but the changed ones is made special, its shapes copied into
-special wires and its guides dropped. The spares' inputs are taken off their
-tie nets and joined to the fix's nets, the changed nets are routed globally
-and in detail, and their wiring alone is written out and spliced into the DEF
-of the release, which is then read back for fill, antennas and sign-off. The
-sign-off's ``[frozen]`` check with ``base_layers`` and ``placement`` kept shows
-that no cell moved, and its count of rerouted nets must equal the changed
-nets.
+#. ``flow/spare_taps.tcl`` refuses a start whose ``final.def`` does not have
+   release 1.2's SHA-256 digest (``eco/release_1_2_final_def.sha256``,
+   ``make eco-refuses``). For each bit of the deciding register's session ID
+   it takes the net of the bit's value with the most setup slack, the
+   register's output or that of a buffer behind it, among the nets wired no
+   higher than Metal4. The session extracts parasitics, which rewrites every
+   wire as ordered paths without its ``RECT`` patches, so it writes no layout.
+#. ``flow/spare_eco.tcl`` reads the start DEF, finds the gates of the change by
+   their connections to ``u_back.u_session.bypass``, takes for each new gate
+   the nearest free spare of its kind, moves the spare's inputs off its tie
+   net, joins them and the changed gate inputs to the new nets, and takes the
+   wiring off every net whose connections changed. It writes that DEF, the
+   list of changed nets and ``reports/eco_spares.rpt``.
+#. ``flow/spare_route.py`` reads that DEF in a scratch session and makes every
+   other net special, its wires, vias and patches copied into special wires,
+   and of supply use, since the global router takes no capacity for the
+   special wiring of signal nets. The changed nets are routed globally and in
+   detail on Metal1 to Metal4. A changed net that then breaks the antenna rule
+   is routed again on Metal2 and Metal3 alone, with the other changed nets
+   held too, so that each piece of its wire reaches the driver before Metal4
+   is made. Diodes would be new cells.
+#. ``flow/spare_splice.py`` puts the routed entries of the changed nets into
+   release 1.2's DEF and keeps every other line of it.
+#. ``flow/spare_final.tcl`` reads the spliced DEF, in which every net is
+   regular again, runs the router's rule check over the area of each changed
+   net and the antenna check, and writes ``final.odb`` and ``final.def``. A
+   marker or an antenna violation stops the stage.
 
-The trials of release 1.1's ECO (run record e2) made the held nets special in
-the session of the routed ``.odb`` and held only the nets near the change.
-They left thousands of false markers between held and free nets, and with
-every net held, markers at new cells' pins under held Metal2 and two stops of
-the router (DRT-0300). A metal-only fix differs in three ways. It starts from
-the DEF, since the router crashes on special wires made in an ``.odb``
-session. It holds every net but its own. Its cells are spares placed before
-routing, whose inputs already have access points on their tie nets. Whether
-every spare output pin has an access point clear of other nets' Metal2 has
-not been checked.
+The scratch route's own markers are listed and not judged. In trial e4b four
+of its five markers lay against held nets at shapes that release 1.2's route
+had passed, and the same checker did not find them once every net was regular
+again (run record e4). The sign-off's ``[frozen]`` check compares the final
+layout with release 1.2's routed database, with ``placement``,
+``base_layers`` and ``clock_tree`` kept and the wires and vias of Metal5,
+Via4 and the layers above held, and its count of rerouted nets must equal the
+changed nets.
 
 Flow
 ----
@@ -672,14 +689,23 @@ in ``flow/`` that reads the database of the stage before it.
    * - ``eco``
      - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``flow/eco_markers.tcl``, ``mk/eco.mk``
      - ``14_eco.odb``, ``15_eco.odb``, ``16_eco.odb``, ``17_eco.odb``
-   * - ``final``
+   * - ``final`` (release 1.2's layout)
      - ``flow/final.tcl``
+     - ``base/final.odb``, ``base/final.def``
+   * - ``final`` (release 1.3's fix)
+     - ``flow/spare_taps.tcl``, ``flow/spare_eco.tcl``, ``flow/spare_route.py``,
+       ``flow/spare_splice.py``, ``flow/spare_final.tcl``, ``mk/spare_eco.mk``
      - ``final.odb``, ``final.def``
    * - ``gds``
      - ``Makefile``
      - ``final.gds``
 
-All of them lie under ``build/flow``. A stage runs again when the content of
+All of them lie under ``build/flow``. Release 1.2's layout is built in its
+folder ``base`` from a copy of the RTL with release 1.3's change taken out,
+and the synthesis of release 1.3's RTL, which the sign-off proves the final
+netlist against, in the flow folder itself. The synthesis digest names the
+copy's files as the RTL's, so a base folder of release 1.2 with its digests
+is kept. A stage runs again when the content of
 its scripts, constraints or sources changes, and with it every stage after it.
 Each of ``place_repair``, ``cts``, ``global_route`` and ``final`` also writes
 ``reports/N_timing_MODE.rpt`` for its database in every mode, with the mean

@@ -23,9 +23,26 @@ gui::set_display_controls "Heat Maps/Placement Density" visible true
 gui::set_display_controls "Misc/Scale bar" visible true
 
 # spare islands
+# A spare whose output drives a net is one that a fix uses. It and its nets are drawn in a colour
+# of their own.
 foreach inst [$block getInsts] {
-  if {[string match spare_* [$inst getName]]} {
+  if {![string match spare_* [$inst getName]]} continue
+  set used 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      set used 1
+    }
+  }
+  if {!$used} {
     gui::highlight_inst [$inst getName] 1
+    continue
+  }
+  gui::highlight_inst [$inst getName] 3
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![string match spare_* [$net getName]]} {
+      gui::highlight_net [$net getName] 3
+    }
   }
 }
 

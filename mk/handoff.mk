@@ -200,3 +200,24 @@ integration-figures: $(HANDOFF_DIR)/logs/check_lef.log $(HANDOFF_DIR)/logs/check
 	python3 scripts/integration_figures.py --run $(RUN) --flow $(FLOW_DIR) --handoff $(HANDOFF_DIR) \
 	  --report $(SIGNOFF_REPORT) --msgrate-report $(MSGRATE_REPORT) --scan-trace $(SCAN_TRACE) \
 	  --output $(INTEGRATION_FIGURES)
+
+# masks changed by an ECO
+# Release 1.3's stream is compared with release 1.2's, streamed from the base folder.
+.PHONY: mask-changes mask-changes-fails
+MASKS_DOC ?= doc/integration_masks.rst
+MASKS_TITLE ?= Masks changed by release 1.3
+BEFORE_GDS ?= $(FLOW_DIR)/base/final.gds
+AFTER_GDS ?= $(FLOW_DIR)/final.gds
+BEFORE_NAME ?= release 1.2 (run $(RUN))
+AFTER_NAME ?= release 1.3 (run $(RUN))
+MASK_CASES ?= build/mask_changes/cases
+
+mask-changes: scripts/gds_masks.py $(BEFORE_GDS) $(AFTER_GDS)
+	$(if $(RUN),,$(error mask-changes: RUN=NAME names the run of FLOW_DIR))
+	$(handoff_python) scripts/gds_masks.py --before $(BEFORE_GDS) --after $(AFTER_GDS) --top current_fw \
+	  --before-name "$(BEFORE_NAME)" --after-name "$(AFTER_NAME)" --title "$(MASKS_TITLE)" \
+	  --threads $(THREADS) --out $(MASKS_DOC)
+
+# A damaged copy of AFTER_GDS must show exactly its damaged layers as changed.
+mask-changes-fails: scripts/gds_masks.py tests/cases/gds_masks_fails.py $(AFTER_GDS)
+	$(handoff_python) tests/cases/gds_masks_fails.py $(AFTER_GDS) $(MASK_CASES) --threads $(THREADS)

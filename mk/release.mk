@@ -25,11 +25,12 @@ $(base_source)/design.json: $(release_1_3_patch) $(DESIGN_JSON) FORCE
 	python3 -c 'import json, sys; d = json.load(open("$(DESIGN_JSON)")); \
 	  d["files"] = ["$(base_source)/" + name for name in d["files"]]; json.dump(d, sys.stdout, indent=2)' > $@
 
-base: $(base_source)/design.json
-	$(MAKE) --no-print-directory $(base_flow)/final.odb FLOW_DIR=$(base_flow) \
-	  DESIGN_JSON=$(base_source)/design.json SOURCE_ROOT=$(base_source)/ LAYOUT=base
+.PHONY: base
+base: $(base_flow)/final.odb
 
-$(base_flow)/final.odb: base
+$(base_flow)/final.odb: $(base_source)/design.json FORCE
+	$(MAKE) --no-print-directory $@ FLOW_DIR=$(base_flow) DESIGN_JSON=$(base_source)/design.json \
+	  SOURCE_ROOT=$(base_source)/ LAYOUT=base
 endif
 
 # The patches are written from the history, once an RTL change is made. A build applies them and

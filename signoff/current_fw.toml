@@ -75,13 +75,14 @@ reason = "Scan flip-flops and chains are inserted after the floorplan. The RTL d
 [decks]
 extra_rules = false
 
-# release 1.2
-# The layout is made anew and keeps release 1.1's die, core, ports and pins. The start is release
-# 1.1's die, rows, pins and SRAMs, written by 'make pins-def'. This comparison leaves the supply
-# pins out, so 'make supply-pins' compares their straps.
+# release 1.3
+# The layout is release 1.2's routed one with a fix wired from its spare cells in the lower metal.
+# Release 1.2 kept release 1.1's die, core, ports and pins, which 'make supply-pins' also checks
+# against release 1.1's DEF.
 [frozen]
-start = "signoff/frozen/release_1_1_pins.def"
-keep = ["ports", "pins", "pin_order", "outline"]
+start = "$flow/base/final.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
+layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
 
 # faults
 # Each undoes part of release 1.1's precedence for a segment blocked while inside the block.
