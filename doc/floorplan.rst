@@ -397,6 +397,45 @@ small ones, with the same 555 gates and 291 tie cells; the worst register lay
 (run r24b) has the same islands, and its worst register lies 147.7 um from an
 island (``u_bus.bus_out[36]``) and 765.7 um from a full island.
 
+Release 1.3's fix uses 19 spare gates in 12 islands (10, 26, 28, 32, 42, 52, 53,
+62, 65, 72, 78 and 80) of the south band, island 10 a full one and the others
+small, and each used gate's island is listed in
+``reports/eco_spares.rpt`` with its distance to every cell it joins. After the
+fix the islands hold these spare gates:
+
+.. list-table:: Spare gates after release 1.3
+   :header-rows: 1
+
+   * - Cell
+     - In the islands
+     - Used by release 1.3
+     - Left
+   * - ``sg13g2_inv_2``
+     - 111
+     - 2
+     - 109
+   * - ``sg13g2_nand2_2``
+     - 90
+     - 5
+     - 85
+   * - ``sg13g2_nor2_2``
+     - 90
+     - 12
+     - 78
+   * - ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_8``
+     - 21 each
+     - 0
+     - 21 each
+   * - ``sg13g2_buf_2``, ``sg13g2_sdfrbpq_1``
+     - 90 each
+     - 0
+     - 90 each
+
+The islands that gave a NOR gate have none left, so a later fix near the
+session registers of ``u_back.u_lookup`` (x 1,290 to 1,850 um, y 30 to 450 um)
+finds its nearest NOR gates further away, and islands 10, 26, 42, 65 and 78
+have neither a NAND nor a NOR gate left.
+
 Timing repair
 -------------
 

@@ -258,7 +258,7 @@ The sign-off shifts a marker through every chain of the final netlist and checks
 Spare cells
 -----------
 
-The block carries islands of unused cells, so that a later fix can be made in the metal layers alone. Every cell and net of an island is named ``spare_NN_`` followed by its kind, for example ``spare_07_nand2``, ``spare_07_flop`` and ``spare_07_low_0``. A full island holds two ``sg13g2_inv_2``, an ``sg13g2_nand2_2``, an ``sg13g2_nor2_2``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_buf_2``, an ``sg13g2_buf_8`` and an ``sg13g2_sdfrbpq_1``. A small island holds one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_buf_2`` and ``sg13g2_sdfrbpq_1``. Full islands stand beside the pin edge of every SRAM and where the logic is densest, and small ones bring every register within 150 um of an island. The placement report of the flow, ``reports/7_spares.rpt``, lists each island's place, kind and clock.
+The block carries islands of unused cells, so that a later fix can be made in the metal layers alone. Every cell and net of an island is named ``spare_NN_`` followed by its kind, for example ``spare_07_nand2``, ``spare_07_flop`` and ``spare_07_low_0``. A full island holds two ``sg13g2_inv_2``, an ``sg13g2_nand2_2``, an ``sg13g2_nor2_2``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_buf_2``, an ``sg13g2_buf_8`` and an ``sg13g2_sdfrbpq_1``. A small island holds one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_buf_2`` and ``sg13g2_sdfrbpq_1``. Full islands stand beside the pin edge of every SRAM and where the logic is densest, and small ones bring every register within 150 um of an island. The placement report of the flow, ``reports/7_spares.rpt``, lists each island's place, kind and clock. Release 1.3 uses 19 of the spare gates, 12 NOR, 5 NAND and 2 inverters, in islands 10, 26, 28, 32, 42, 52, 53, 62, 65, 72, 78 and 80, whose outputs now drive nets of the design and whose inputs left their tie nets. The ECO's report ``reports/eco_spares.rpt`` lists them.
 
 The spare gates' inputs are tied low by ``sg13g2_tielo`` cells and their outputs are open. Each spare flop's reset is tied high, its data and scan inputs are tied low, and its clock pin is a sink of the ``clk_fw`` or ``clk_bus`` tree, so it toggles with that clock and draws its clock power. It is in no scan chain. A fix that uses a spare takes its inputs off the tie net, and one that uses a flop as a register should link it into a chain. The spares are in the netlists of the hand-off and are simulated with them.
 
@@ -279,6 +279,11 @@ Release 1.1 changes one rule of the interface specification (TCP, Blocked segmen
 Release 1.1 was made as a functional ECO on the routed layout of release 1.0. It adds 27 cells beside the flow context and the parser: 26 gates of the change, which seven registers of the parser's frame end now read, and a buffer for an outcome index register that had reached the library's fanout limit of 8. The 61 nets that connect the new cells were routed again. No cell of release 1.0 moved or changed size, and the clock tree, pins, outline and supply grid are those of release 1.0. The router also chose other wiring for 19 nets at their pins, 5 beside the new cells and 14 away from them, 11 of these clock nets. The abstract (``current_fw.lef``) and the functional and BIST constraints of the hand-off are those of release 1.0, byte for byte. The timing views differ by at most 3.6 ps at the slow corner, 2.1 ps at the typical and 1.2 ps at the fast one, and the shift-mode constraints take their port budgets from another reference register, with the same delays (run r14, compared with r13's views).
 
 Release 1.2 has the function of release 1.1, and its layout is made anew from the synthesis of that RTL. It adds the spare cells of the section above, keeps the Metal5 supply straps clear of the SRAM pin edges, and corrects the specification's statement of when a segment's lookup sees a block, which the design already met (interface specification, TCP, Blocked segments). The outline, the ports, the pins with their order and shapes, and the TopMetal1 supply pin straps are those of release 1.1, so the chip's abstract, pin planning and trunk taps are unchanged: the sign-off's ``[frozen]`` check and ``make supply-pins`` find them equal in release 1.2's layout (run r24b). The abstract (``current_fw.lef``) of the earlier layout of release 1.2, run r18, was release 1.1's of run r14, byte for byte; that of run r24b was not compared with them, since neither file was kept. Cell placement, the clock tree, the timing views and the power figures are new and are given in the figures of this note.
+
+Release 1.3, which is not signed off yet, refuses a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule with ``SESSION_ORDER`` (interface specification, Session order). A client that sends requests without session handling, with session ID 0x0000, must therefore be served by an allow-untracked rule or the default allow, and the switch CPU must load the policy table accordingly. Its layout is release 1.2's routed layout with a fix in metal alone: 19 spare gates of 12 islands make the zero test of the session ID and turn off the three picks of the session order decision (floorplan notes, Metal-only fixes). No cell is added, removed, moved or resized, the clock tree and the fill are release 1.2's, and the wiring of every other net is kept. The outline, the ports, the pins and the supply pin straps are release 1.2's. The masks that the fix of run r27 changes are those of the table below, from a comparison of release 1.2's and that run's streams layer by layer (``make mask-changes``). That layout misses setup and is not released (run record r27).
+
+.. include:: integration_masks.rst
+   :start-line: 5
 
 Hand-off views
 --------------

@@ -205,7 +205,7 @@ Release 1.1 ranks a block of a segment's entry while the segment is inside the b
      - ``TCP_BLOCKED``
      - ``CHECKSUM``
 
-The sweep of ``+lookup_sweep`` on untagged frames with a 20-byte IPv4 header, with 0, 1, 2 and 4 to 8 idle cycles before the beat with the destination port or the beat with the flags, placed the bound at 7 cycles after the first and 3 cycles after the second, on both RTLs. The window ends in the beat after the flags in those frames, so this is *w* + 2 there and nowhere else. Where the flags share the window's beat, as with one VLAN tag, or where idle cycles come before the window's beat alone, the rule of 3 cycles after the flags differs from *w* + 2 once the window's bound decides. ``+test=tcp`` run with a copy of the model that keeps that rule fails at 20 points of ``tcp_lookup_window`` and at no other, each with a failed TCP checksum and 4 or 5 idle cycles before the window's beat. ``+test=tcp +lookup_sweep`` now also holds idle cycles before the window's beat, and passes on the present RTL. ``tcp_lookup_window`` fails on release 1.0's RTL at each of its 344 points inside the block, with ``TCP_AHEAD`` where ``TCP_BLOCKED`` or ``CHECKSUM`` is expected, and at none outside it, so release 1.0's lookup has the same bound. ``make bench-release-1.0`` counts 369 failed verdicts there, every one of a segment inside the block. Three cases of ``tcp_short_segments`` (``TCP_AHEAD``, a blocked entry and no entry) failed against the earlier model, which ranked the lookup's drop ahead of a short frame. Each of the three faults of the sign-off configuration undoes part of the new precedence in the RTL and must fail the bench.
+The sweep of ``+lookup_sweep`` on untagged frames with a 20-byte IPv4 header, with 0, 1, 2 and 4 to 8 idle cycles before the beat with the destination port or the beat with the flags, placed the bound at 7 cycles after the first and 3 cycles after the second, on both RTLs. The window ends in the beat after the flags in those frames, so this is *w* + 2 there and nowhere else. Where the flags share the window's beat, as with one VLAN tag, or where idle cycles come before the window's beat alone, the rule of 3 cycles after the flags differs from *w* + 2 once the window's bound decides. ``+test=tcp`` run with a copy of the model that keeps that rule fails at 20 points of ``tcp_lookup_window`` and at no other, each with a failed TCP checksum and 4 or 5 idle cycles before the window's beat. ``+test=tcp +lookup_sweep`` now also holds idle cycles before the window's beat, and passes on the present RTL. ``tcp_lookup_window`` fails on release 1.0's RTL at each of its 344 points inside the block, with ``TCP_AHEAD`` where ``TCP_BLOCKED`` or ``CHECKSUM`` is expected, and at none outside it, so release 1.0's lookup has the same bound. ``make bench-release-1.0`` counts 369 failed verdicts there, every one of a segment inside the block. Three cases of ``tcp_short_segments`` (``TCP_AHEAD``, a blocked entry and no entry) failed against the earlier model, which ranked the lookup's drop ahead of a short frame. Three faults of the sign-off configuration each undo part of the new precedence in the RTL and must fail the bench. The other three undo part of release 1.3's rule for session ID 0x0000 (``+test=session``, above).
 
 Mutants
 -------

@@ -50,3 +50,13 @@ $(base_flow)/final.gds: $(base_flow)/final.odb
 	$(MAKE) --no-print-directory $@ FLOW_DIR=$(base_flow) DESIGN_JSON=$(base_source)/design.json \
 	  SOURCE_ROOT=$(base_source)/ LAYOUT=base
 endif
+
+# worst paths through the decision gate of the fix and through the spares in use, setup at the
+# slow corner and hold at the fast one, in the functional mode, on the sign-off's parasitics
+.PHONY: eco-paths
+eco-paths:
+	mkdir -p $(checks_out)
+	for corner in slow fast; do \
+	  CHECKED_DB=$(signoff_db) SIGNOFF_RUN=$(signoff_out) CORNER=$$corner FLOW_DIR=$(signoff_flow) \
+	    openroad -no_init -exit -threads $(THREADS) scripts/eco_paths.tcl > $(checks_out)/eco_paths_$$corner.rpt || exit 1; \
+	done

@@ -440,6 +440,26 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - as r24b
      - same ``final.def`` as r24b
      - 3,557,307
+   * - r26
+     - 4051562, then e9b94ce
+     - release 1.2's layout in the base folder from an empty build folder at 7 threads, then given the ECO commit and stopped in the ECO's scratch route
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - ``base/final.def`` the same as r24b's and r25's
+     - 3,557,307
+   * - r27
+     - e9b94ce
+     - release 1.3 candidate: metal-only ECO of 19 spare gates on release 1.2's layout (r25's base folder), GDS and full sign-off, SIGNOFF FAIL on setup and the record
+     - -2.981
+     - -20.81
+     - +0.053
+     - 0 in the scratch route's global route
+     - 0 DRC, 0 markers in the spliced layout
+     - 61,873 placed, none added or moved, 49 nets rerouted
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.2. ``make signoff-record`` wrote it in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
@@ -480,3 +500,5 @@ Records
 * :doc:`r20_bus_at_channel_mouths`
 * :doc:`r22_release_1_2_candidate`
 * :doc:`r25_release_1_2`
+* :doc:`e4_metal_only_route`
+* :doc:`r27_release_1_3_candidate`

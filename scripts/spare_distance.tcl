@@ -50,6 +50,7 @@ source [file join [file dirname [info script]] spare_places.tcl]
 # islands and registers
 set registers {}
 set gates 0
+set used_gates 0
 set ties 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -85,6 +86,32 @@ foreach inst [$block getInsts] {
   }
   dict set found $island $kind 1
   incr gates
+
+  # A spare that a fix uses drives a net and has no input left on a tie cell.
+  set used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]])} {
+      set used 1
+    }
+  }
+  if {$used} {
+    incr used_gates
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {SIGNAL CLOCK} || [$iterm getIoType] eq "OUTPUT"} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        fail "$name/[[$iterm getMTerm] getName] of a used spare is unconnected"
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getIoType] eq "OUTPUT" && [string match sg13g2_tie* [[[$other getInst] getMaster] getName]]} {
+          fail "$name/[[$iterm getMTerm] getName] of a used spare is still tied"
+        }
+      }
+    }
+    continue
+  }
 
   # inputs from tie cells, the flop's clock from a clock net, outputs free
   foreach iterm [$inst getITerms] {
@@ -183,8 +210,8 @@ foreach register $registers {
 }
 
 lassign $worst_island island_x island_y island
-puts [format "spare_distance: %d islands, %d spare gates, %d tie cells, %d registers" \
-  [llength $islands] $gates $ties [llength $registers]]
+puts [format "spare_distance: %d islands, %d spare gates, %d of them used by a fix, %d tie cells, %d registers" \
+  [llength $islands] $gates $used_gates $ties [llength $registers]]
 puts [format "spare_distance: worst %.1f um from %s to island %s at (%.2f, %.2f)" $worst_um \
   $worst_register $island [expr {$island_x / $dbu}] [expr {$island_y / $dbu}]]
 puts [format "spare_distance: %d full islands, worst %.1f um from %s to a full island" \

@@ -92,3 +92,4 @@ if {!$status || ![regexp {spare_distance: FAIL worst distance ([0-9.]+) um} $out
   exit 1
 }
 puts "spare_distance_fails: PASS the check caught $distance_um um without island $removed"
+

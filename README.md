@@ -6,6 +6,27 @@ Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ether
 
 The picture shows run r24b, release 1.2, coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands.
 
+## Release 1.3, not signed off
+
+Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 is denied with `SESSION_ORDER` whatever its slot holds, and it writes no table (interface specification, Session order). SOME/IP puts 0x0000 in a request sent without session handling, whose order cannot be checked, and release 1.2 took it as any other value: on a client's entry at 40000 a request with 0x0000 advanced by 25,536 and was written, after which a replay of 20000, which the entry had refused, was allowed. The RTL change is `eco/release_1_3.patch`, a zero test of the deciding register's session ID in `fw_lookup`. The model and the session run follow the rule, `make bench-release-1.2` fails on release 1.2's RTL in 22 verdicts, all of the new cases, and three faults that undo part of the rule fail the bench.
+
+Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` on commit e9b94ce (floorplan notes, Metal-only fixes; run records e4 and r27). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates of the change were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when the session ID is 0x0000, and no gate joins the late order path. 19 spare gates of 12 islands (12 NOR, 5 NAND, 2 inverters) make the zero test and the picks. The 49 rerouted nets are the fix's own: 16 taps of the session bits, the two nets that lose the picks' pins, 12 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, and their wiring was spliced into release 1.2's DEF.
+
+Run r27, `make signoff` on commit e9b94ce, ended SIGNOFF FAIL with 30 checks passed. `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 49. Equiv, rtl, gatesim, DRC, LVS, routing and antennas passed. Setup failed by 2.981 ns at the slow corner in func and mbist, on the zero test (`u_back.u_lookup.session[15]` to `u_back.u_session.request_enable`), and the record check failed on that figure. The tree over the small islands takes 6.6 ns from the register to the picks, with hops of 120 to 760 um, and the taps on register outputs slowed the order test from +0.222 ns to -0.393 ns (run record r27). Hold was +0.0528 ns against release 1.2's +0.051 ns. IR drop, power and current density were measured again on the ECO's layout, as below. The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3, and Via4 and every mask above it, the base layers among them, are release 1.2's (`make mask-changes`, integration notes, Releases). The hand-off views and the picture were not made from this layout, and release 1.3 is not released.
+
+| Figure of run r27 | Release 1.3 candidate | Release 1.2 (r24b) |
+|---|---|---|
+| Setup, slow corner, func and mbist | -2.981 ns, 9 endpoints | +0.072 ns |
+| Setup through the order test (`_091644_/A`) | -0.393 ns | +0.222 ns (r25) |
+| Hold, every mode and corner | +0.053 ns (shift, fast) | +0.051 ns |
+| Cells added, removed, resized, moved | 0 | |
+| Nets rerouted (`[frozen]`) | 49, the fix's | |
+| Spare gates used | 19 of 555, in 12 islands | |
+| Power at the peak workload | 105.99 mW | 105.96 mW |
+| Static IR drop | 0.267 % (2.88 mV, VSS); msgrate scaled 0.281 % | 0.267 %; 0.281 % |
+| Current density | 0.931 of the bar, Metal1 | 0.931 |
+| Mutants | 90 %, 95 % in the control draw | 90 %, 90 % |
+
 ## Release 1.2
 
 Release 1.2 has the function of release 1.1 and new base layers, made so that the next fix can be made in metal alone. Its RTL is release 1.1's. Its layout is built anew by `make signoff` from the synthesis of that RTL, and the die, the core, the ports, the pins and their order, and the supply pin straps are release 1.1's.
@@ -19,15 +40,15 @@ Release 1.2 is the design and flow of commit be1952a. Run r25 is `make signoff T
 
 The sign-off's `[frozen]` check compares the ports, pins, pin order and outline with release 1.1's, from `signoff/frozen/release_1_1_pins.def`, a DEF of release 1.1's die, rows, pins and SRAMs written from run r15's routed database by `make pins-def` (`scripts/write_pins_def.tcl`). That check refuses a start that holds no cell, so the DEF keeps the SRAMs, and it leaves the supply pins out: a VDD pin strap moved by 1 um in that DEF passed it. The own check `make supply-pins` therefore compares the TopMetal1 supply pin straps of the routed database with those of the DEF, and fails on a strap moved by 1 um (`make supply-pins-fails`).
 
-`make signoff` on this commit builds release 1.2's layout alone. Release 1.0's layout and the functional ECO of release 1.1 are no longer built, and both releases stay buildable from their tags (Rebuilding the releases, below). An earlier layout of release 1.2, run r18 of commit 59fb029, was signed off before the grid, bus and tree changes; its strap gap check and probe failed, and it is replaced by r24b's (run records r18 and r22).
+From release 1.3 on, `make signoff` builds release 1.2's layout in the flow folder's `base`, from the RTL with release 1.3's patch taken out, and runs release 1.3's ECO on it. Releases 1.0, 1.1 and 1.2 stay buildable from their commits (Rebuilding the releases, below). An earlier layout of release 1.2, run r18 of commit 59fb029, was signed off before the grid, bus and tree changes; its strap gap check and probe failed, and it is replaced by r24b's (run records r18 and r22).
 
 ## Release 1.1
 
-Release 1.1 corrects one rule of the interface specification and changes nothing else. A TCP segment whose connection entry is blocked, by the verdict of an earlier frame, while the segment is already inside the block is dropped with `TCP_BLOCKED` whatever its lookup gave, or with `CHECKSUM` when its TCP checksum fails (interface specification, TCP, Blocked segments). The RTL change is `eco/release_1_1.patch`. Its layout was release 1.0's routed database with a functional ECO of 27 cells. Release 1.1 is the design and flow of commit 3184359, tagged `v1.1` at commit a64aeda, and run r15 signed it off from a clean clone (SIGNOFF PASS, 32 checks, the record and the release bars included), with setup +0.026 ns and hold +0.053 ns.
+Release 1.1 corrects one rule of the interface specification and changes nothing else. A TCP segment whose connection entry is blocked, by the verdict of an earlier frame, while the segment is already inside the block is dropped with `TCP_BLOCKED` whatever its lookup gave, or with `CHECKSUM` when its TCP checksum fails (interface specification, TCP, Blocked segments). The RTL change is `eco/release_1_1.patch`. Its layout was release 1.0's routed database with a functional ECO of 27 cells. Release 1.1 is the design and flow of commit 3184359, whose records are those of commit a64aeda, and run r15 signed it off from a clean clone (SIGNOFF PASS, 32 checks, the record and the release bars included), with setup +0.026 ns and hold +0.053 ns.
 
 ## Release 1.0
 
-Release 1.0 is the design and flow of commit 0778611, tagged `v1.0` at commit 8ac5d69. Run r13 signed it off from a clean clone with SIGNOFF PASS in func, mbist and shift at the slow, typical and fast corners, and `signoff run --release` passed on it.
+Release 1.0 is the design and flow of commit 0778611, whose records are those of commit 8ac5d69. Run r13 signed it off from a clean clone with SIGNOFF PASS in func, mbist and shift at the slow, typical and fast corners, and `signoff run --release` passed on it.
 
 ## Targets and results
 
@@ -61,18 +82,26 @@ Hold fell by 1.7 ps against release 1.1. The worst hold path of release 1.2 runs
 
 ## State
 
-The RTL was frozen at commit 3ec6673, and the die and core are fixed from its netlist. Two RTL changes have followed: commit 6182310 registers the connection context's tick count limit (run r6), and release 1.1's change of the precedence for a segment blocked while inside the block (commit 2721bcc, `eco/release_1_1.patch`). Release 1.2 changed no RTL.
+The RTL was frozen at commit 3ec6673, and the die and core are fixed from its netlist. Two RTL changes have followed: commit 6182310 registers the connection context's tick count limit (run r6), and release 1.1's change of the precedence for a segment blocked while inside the block (commit 2721bcc, `eco/release_1_1.patch`). Release 1.2 changed no RTL. Release 1.3 adds the zero test of the session ID in `fw_lookup` (`eco/release_1_3.patch`).
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of the netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, every transition and load; DRC, LVS, routing, antennas, grid, power and IR; sign-off of releases 1.0 (r12, r13), 1.1 (r14, r15) and 1.2 (r24b, r25) with an empty pending list; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`). For release 1.2: the spare islands with their distance check; the row straps out of the SRAM pin bands and each SRAM's straps clear of its pin edge, with the strap gap check passing (narrowest gap 7.00 um); the global-route probe with raised adjustments passing without overflow; release 1.1's pins, outline and supply pin straps kept (`[frozen]`, `make supply-pins`); the bus clock muxes' `tck` inputs balanced after the tree; the lookup bound derived from the plan, with the model and bench following it; four repair rounds after routing; `net_pins` kept in `flow/eco.tcl` alone, since `flow/func_eco.tcl` is no longer part of the flow. Every own check of `make signoff` passed on r24b: current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance and the global-route probe.
+
+For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 49 nets rerouted, and equiv, rtl, gatesim, DRC, LVS, routing and antennas (r27); the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag.
+
+Open for release 1.3, which is not signed off:
+
+- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The tree of 18 spare gates spreads over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. Taps at the strongest buffer behind each register, each with a branch, spare buffers on the long hops and a tree root beside the registers are the next round (run record r27, Next round).
+- Release 1.3's hand-off views, its mask comparison with release 1.2, its layout picture, its sign-off record and release run were not made, since its layout is not signed off. The failure cases of the own checks were not run on release 1.2's or release 1.3's layout.
+- Run r26 built release 1.2's base from an empty folder with release 1.2's `final.def`, but was stopped in the ECO, so the ECO's layout was made in one run only (r27) and its repeatability is not shown.
+- The scratch route leaves markers that the spliced layout does not have (two in r27), and why the router rates held special wiring differently from regular wiring was not found (run record e4).
+- Bit 15's tap is an exception in the tap rule, taken from the trials (run record e4).
 
 Open, none of them a sign-off check:
 
 - The spare gates come to 1.29 % of the logic cells against about 1 %, since covering the registers of the strips, channels and bands within 150 um takes about 70 small islands. A register lies at most 765.7 um from a full island, the kind with a multiplexer, an XOR and a strong buffer.
-- How the next metal-only ECO will keep other nets' wiring is planned (floorplan notes, Metal-only fixes) but not tried: the ECO of release 1.1 changed the wiring of 19 nets it was not given (r14), and holding nets as special wires in the `.odb` session left false markers (e2, e3).
 - The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,293 layer GCells with the raised adjustments, against 714 at the west column's east edge), so the margin there is the smallest (run record r25).
 - The worst current density element is 0.931 of its bar, a Metal1 rail piece in the pin band below the pending table's first way, against 0.757 in release 1.1 (Targets and results).
 - The setup margin is +0.072 ns at the slow corner, on the statistics counters' adders (`u_back.u_stats`); the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
-- The failure cases of the own checks were run when each check was written, on earlier layouts, and not again on r24b's (run record r25).
 - The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
 - Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy (`duplicates`).
@@ -105,7 +134,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 
 ### Rebuilding the releases
 
-Release 1.2, from a clean checkout of this commit:
+A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.3's layout, which is not signed off, from a clean checkout of this commit:
 
 ```
 make signoff THREADS=7
@@ -114,11 +143,13 @@ make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=7
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-`make signoff` synthesizes the RTL, builds the layout with the spare islands and the four repair rounds, streams the GDS and signs off the result, with `[frozen]` reading the committed DEF of release 1.1's pins. It needs no history, no tag and no earlier build folder. In run r25 the flow took 3 h 51 min to GDS at 7 threads from an empty build folder, beside another run of 7 threads, of which detailed routing took about 1 h 30 min and the four repair rounds about 1 h 20 min.
+`make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result. It needs no history and no earlier build folder. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing). A folder `build/signoff_flow/base` that already holds release 1.2's layout with its digests is kept.
 
-Release 1.1, from a clean checkout of the tag `v1.1` (commit a64aeda, whose design and flow are those of commit 3184359), with the same four lines. There `make signoff` first builds release 1.0's layout in `build/signoff_flow/base` from a copy of `rtl/` with `eco/release_1_1.patch` taken out again, then runs the functional ECO on it. Run r15 took 2 h 20 min to GDS at 7 threads.
+Release 1.2, from a clean checkout of commit be1952a, with the same four lines. Its `make signoff` builds release 1.2's layout alone, from synthesis. Run r25 took 3 h 51 min to GDS at 7 threads from an empty build folder, beside another run of 7 threads, of which detailed routing took about 1 h 30 min and the four repair rounds about 1 h 20 min.
 
-Release 1.0, from a clean checkout of the tag `v1.0` (commit 8ac5d69, whose design and flow are those of commit 0778611), with the same four lines. Run r13 took 1 h 55 min to GDS at 7 threads.
+Release 1.1, from a clean checkout of commit a64aeda (whose design and flow are those of commit 3184359), with the same four lines. There `make signoff` first builds release 1.0's layout in `build/signoff_flow/base` from a copy of `rtl/` with `eco/release_1_1.patch` taken out again, then runs the functional ECO on it. Run r15 took 2 h 20 min to GDS at 7 threads.
+
+Release 1.0, from a clean checkout of commit 8ac5d69 (whose design and flow are those of commit 0778611), with the same four lines. Run r13 took 1 h 55 min to GDS at 7 threads.
 
 Each release gave the same routed DEF in two runs at 7 threads (r12 and r13, r14 and r15, r24b and r25). Other thread counts were not tried, and the placer's and router's results can depend on the count.
 
