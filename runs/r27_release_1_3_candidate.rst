@@ -93,7 +93,21 @@ The order test lost margin too. Fifteen taps are register outputs or buffers tha
 
 Hold through ``_091956_`` was +0.496 ns in r25 and +0.573 ns in r27 at the fast corner (``make eco-paths``, ``scripts/eco_paths.tcl``).
 
+Own checks
+----------
+
+``make signoff`` ran every own check on r27's layout. Current density (0.931 of the bar, Metal1, at (1464.47, 446.50)), utilization (59.81 %), both workloads' power and drop (106.0 mW, 0.267 %; msgrate 98.6 mW, 0.281 % scaled), scan flush (8 chains, 6,707 scan flops, 90 spare flops), strap gaps (7.00 um), supply pins (10 straps equal to release 1.1's) and the global-route probe on release 1.2's placed database (no overflow with the stage's and the raised adjustments) passed. The spare distance check failed on the 19 spares in use, which it took for unused ones whose outputs drive nets. It now passes a spare that drives a net when none of its inputs is left on a tie cell, and then passed on r27's layout (worst 147.7 um, 19 of 555 spare gates in use). Its failure cases, the island removed and a new one with a spare that drives a net from tied inputs, both failed the check as they must.
+
+The failure cases were then run on r27's layout: ``strap-gaps-fails``, ``supply-pins-fails``, ``spare-distance-fails``, ``current-density-fails`` and ``utilization-fails`` passed, and ``grt-probe-fails`` passed on the base folder (overflow 20,634). ``power-modes-fails`` failed: with the msgrate power tripled to 295.9 mW, the peak run's drop scaled to that power is 0.624 % and 0.746 %, within the limit, so the check passed its broken copy. ``handoff-fails`` passed on release 1.2's hand-off of r24b, run with commit be1952a in that run's clone.
+
 Next round
 ----------
 
-The fix does not close with taps on register outputs and a tree over the small islands. A further trial (e5) drives each new net whose farthest load lies over 300 um from its driver through the spare buffer of the driver's island, and takes bit 15 from ``net34668``, the output of ``place34669`` (``sg13g2_buf_8``), with a branch. It leaves the other taps on the register outputs, so the order test's loss above remains, and it was not signed off. The taps are to come from the strongest buffer behind each register, with a branch each, and the tree's root to lie by the registers rather than by the picks.
+The fix does not close with taps on register outputs and a tree over the small islands. Trial e5, run by hand in ``build/eco13b`` on the same base, drove each new net whose farthest load lay over 300 um from its driver through the spare buffer of the driver's island (``spare_26_buf2``, ``spare_72_buf2``, ``spare_10_buf8``, ``spare_65_buf2``), and took bit 15 from ``net34668``, the output of ``place34669`` (``sg13g2_buf_8``), with a branch, so 22 spare gates and 53 nets. ``signoff run --only parasitics,slack`` on its layout gave:
+
+::
+
+   fail setup/func/slow_1p08V_125C: -0.69009 ns (at least 0), u_back.u_lookup.session[2]$_DFFE_PN0N_/Q to u_back.u_session.request_enable$_DFFE_PN0P_/D; 4 of 15501 endpoints miss, by 1.952 ns in all
+   figures: setup_slack_ns=-0.69009 hold_slack_ns=0.052596
+
+Its worst path no longer runs through the zero test but through the pending key compare, from ``u_back.u_lookup.session[2]``, whose register now drives 192 fF with a slew of 0.996 ns (1.041 ns from its clock). The check of its spliced layout found 12 markers, at the branch of ``net34668`` beside ``place34669`` and at the output of ``spare_72_buf2`` beside the held ``_010033_``, so e5's layout was not kept or signed off. The taps are to come from the buffers behind the registers rather than the registers' own nets, and each tap that keeps its wiring needs a branch whose access to the driver's pin the router does not take anew.

@@ -90,8 +90,8 @@ For release 1.3: the rule for session ID 0x0000 in the specification, plan and r
 
 Open for release 1.3, which is not signed off:
 
-- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The tree of 18 spare gates spreads over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. Taps at the strongest buffer behind each register, each with a branch, spare buffers on the long hops and a tree root beside the registers are the next round (run record r27, Next round).
-- Release 1.3's hand-off views, its mask comparison with release 1.2, its layout picture, its sign-off record and release run were not made, since its layout is not signed off. The failure cases of the own checks were not run on release 1.2's or release 1.3's layout.
+- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The tree of 18 spare gates spreads over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. In trial e5, spare buffers on the four longest hops and bit 15 from a strong buffer brought the miss to 0.690 ns, on the pending key compare behind `u_back.u_lookup.session[2]`, whose register drives its new tap's wire, and that layout had 12 markers. Taps behind the registers' buffers, branches that reach their driver's pin as the old wiring does, and the spare buffers are the next round (run record r27, Next round).
+- Release 1.3's hand-off views, its layout picture, its sign-off record and release run were not made, since its layout is not signed off. The own checks' failure cases were run on r27's layout: `strap-gaps-fails`, `supply-pins-fails`, `spare-distance-fails` (with its new case), `current-density-fails` and `utilization-fails` passed, and `grt-probe-fails` passed on release 1.2's placed database in the base folder. `power-modes-fails` failed: tripling the msgrate power gives a drop of 0.75 % at 296 mW on this grid, within the limit, so its broken copy no longer breaks the check. It stays in as a listed miss. `handoff-fails` passed on release 1.2's hand-off of r24b, run with that release's commit in r24b's clone, each check failing on its damaged copy.
 - Run r26 built release 1.2's base from an empty folder with release 1.2's `final.def`, but was stopped in the ECO, so the ECO's layout was made in one run only (r27) and its repeatability is not shown.
 - The scratch route leaves markers that the spliced layout does not have (two in r27), and why the router rates held special wiring differently from regular wiring was not found (run record e4).
 - Bit 15's tap is an exception in the tap rule, taken from the trials (run record e4).
@@ -104,7 +104,7 @@ Open, none of them a sign-off check:
 - The setup margin is +0.072 ns at the slow corner, on the statistics counters' adders (`u_back.u_stats`); the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
 - The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
-- Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy (`duplicates`).
+- Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy, the scratch route and the splice each carry their own reader of a DEF's net entries, and the targets `bench-release-1.0` and `bench-release-1.2` share their shape (`duplicates`).
 
 ## Building and testing
 
@@ -127,8 +127,13 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 | `make model` | The Murphi models (needs Debian's `rumur`; not in CI) |
 | `make scan-flush` | Shifts a marker through every scan chain of the placed or final netlist |
 | `make gds` | The layout in `build/flow`, from synthesis to `build/flow/final.gds` |
-| `make bench-release-1.0` | The tcp run on release 1.0's RTL, which passes only when the run fails, and only on the cases of segments inside the block |
-| `make release-patch` | Writes `eco/release_1_1.patch` from the history (`git diff v1.0 -- rtl`) |
+| `make bench-release-1.0` | The tcp run on release 1.0's RTL (both later patches taken out), which passes only when the run fails, and only on the cases of segments inside the block |
+| `make bench-release-1.2` | The session run on release 1.2's RTL, which passes only when the run fails, and only on the cases of session ID 0x0000 |
+| `make release-patch` | Writes `eco/release_1_1.patch` and `eco/release_1_3.patch` from the history, by commit (`git diff 0778611 3184359 -- rtl`, `git diff be1952a HEAD -- rtl`) |
+| `make base` | Release 1.2's layout in `build/flow/base` (`FLOW_DIR=build/NAME` for another folder), the start of release 1.3's ECO |
+| `make eco-refuses` | The ECO's first session on a copy of release 1.2's `final.def` with one coordinate changed, passing only when it refuses the start |
+| `make eco-paths` | The worst paths through the decision gate of release 1.3's fix and through the spares in use, on the sign-off's parasitics |
+| `make mask-changes RUN=NAME`, `make mask-changes-fails` | Compares release 1.2's and release 1.3's streams layer by layer into `doc/integration_masks.rst`, and the comparison on a damaged copy, passing only when it names exactly the damaged layers |
 | `make pins-def RELEASE_1_1_DB=FILE` | Writes `signoff/frozen/release_1_1_pins.def`, release 1.1's die, rows, pins and SRAMs, from its routed database |
 | `make strap-gaps`, `make supply-pins`, `make spare-distance`, `make grt-probe` | The own checks of release 1.2 on the sign-off's flow folder, each with a `-fails` target that passes only when the check fails on a broken copy |
 
