@@ -12,7 +12,7 @@ Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETU
 
 Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` on commit e9b94ce (floorplan notes, Metal-only fixes; run records e4 and r27). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates of the change were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when the session ID is 0x0000, and no gate joins the late order path. 19 spare gates of 12 islands (12 NOR, 5 NAND, 2 inverters) make the zero test and the picks. The 49 rerouted nets are the fix's own: 16 taps of the session bits, the two nets that lose the picks' pins, 12 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, and their wiring was spliced into release 1.2's DEF.
 
-Run r27, `make signoff` on commit e9b94ce, ended SIGNOFF FAIL with 30 checks passed. `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 49. Equiv, rtl, gatesim, DRC, LVS, routing and antennas passed. Setup failed by 2.981 ns at the slow corner in func and mbist, on the zero test (`u_back.u_lookup.session[15]` to `u_back.u_session.request_enable`), and the record check failed on that figure. The tree over the small islands takes 6.6 ns from the register to the picks, with hops of 120 to 760 um, and the taps on register outputs slowed the order test from +0.222 ns to -0.393 ns (run record r27). Hold was +0.0528 ns against release 1.2's +0.051 ns. IR drop, power and current density were measured again on the ECO's layout, as below. The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3, and Via4 and every mask above it, the base layers among them, are release 1.2's (`make mask-changes`, integration notes, Releases). The hand-off views and the picture were not made from this layout, and release 1.3 is not released.
+Run r27, `make signoff` on commit e9b94ce, ended SIGNOFF FAIL with 30 checks passed. `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 49. Equiv, rtl, gatesim, DRC, LVS, routing and antennas passed. Setup failed by 2.981 ns at the slow corner in func and mbist, on the zero test (`u_back.u_lookup.session[15]` to `u_back.u_session.request_enable`), and the record check failed on that figure. The tree over the small islands takes 6.6 ns from the register's output to the picks, with hops of 120 to 760 um, and the taps on register outputs slowed the order test from +0.222 ns to -0.393 ns (run record r27). Hold was +0.0528 ns against release 1.2's +0.051 ns. IR drop, power and current density were measured again on the ECO's layout, as below. The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3. Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). The hand-off views and the picture were not made from this layout, and release 1.3 is not released.
 
 | Figure of run r27 | Release 1.3 candidate | Release 1.2 (r24b) |
 |---|---|---|
