@@ -49,7 +49,7 @@ No clock net is among them.
 The setup miss
 --------------
 
-The zero test is an OR tree of 18 spare gates and an inverter on the taps, and its last gates turn the picks off. Each tree level lies in another island, 120 to 760 um from the one before, since a small island has one NOR and one NAND gate, and at the slow corner the spare gates drove those wires with slews up to 1.56 ns:
+The zero test is an OR tree of 16 spare gates on the taps, with a spare inverter behind bit 15's complement, and two spare NOR gates turn the picks off. Each tree level lies in another island, 120 to 760 um from the one before, since a small island has one NOR and one NAND gate, and at the slow corner the spare gates drove those wires with slews up to 1.56 ns:
 
 ::
 

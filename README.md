@@ -90,7 +90,7 @@ For release 1.3: the rule for session ID 0x0000 in the specification, plan and r
 
 Open for release 1.3, which is not signed off:
 
-- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The tree of 18 spare gates spreads over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. In trial e5, spare buffers on the four longest hops and bit 15 from a strong buffer brought the miss to 0.690 ns, on the pending key compare behind `u_back.u_lookup.session[2]`, whose register drives its new tap's wire, and that layout had 12 markers. Taps behind the registers' buffers, branches that reach their driver's pin as the old wiring does, and the spare buffers are the next round (run record r27, Next round).
+- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The zero test's 17 spare gates and the picks' two NOR gates spread over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. In trial e5, spare buffers on the four longest hops and bit 15 from a strong buffer brought the miss to 0.690 ns, on the pending key compare behind `u_back.u_lookup.session[2]`, whose register drives its new tap's wire, and that layout had 12 markers. Taps behind the registers' buffers, branches that reach their driver's pin as the old wiring does, and the spare buffers are the next round (run record r27, Next round).
 - Release 1.3's hand-off views, its layout picture, its sign-off record and release run were not made, since its layout is not signed off. The own checks' failure cases were run on r27's layout: `strap-gaps-fails`, `supply-pins-fails`, `spare-distance-fails` (with its new case), `current-density-fails` and `utilization-fails` passed, and `grt-probe-fails` passed on release 1.2's placed database in the base folder. `power-modes-fails` failed: tripling the msgrate power gives a drop of 0.75 % at 296 mW on this grid, within the limit, so its broken copy no longer breaks the check. It stays in as a listed miss. `handoff-fails` passed on release 1.2's hand-off of r24b, run with that release's commit in r24b's clone, each check failing on its damaged copy.
 - Run r26 built release 1.2's base from an empty folder with release 1.2's `final.def`, but was stopped in the ECO, so the ECO's layout was made in one run only (r27) and its repeatability is not shown.
 - The scratch route leaves markers that the spliced layout does not have (two in r27), and why the router rates held special wiring differently from regular wiring was not found (run record e4).
@@ -102,7 +102,7 @@ Open, none of them a sign-off check:
 - The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,293 layer GCells with the raised adjustments, against 714 at the west column's east edge), so the margin there is the smallest (run record r25).
 - The worst current density element is 0.931 of its bar, a Metal1 rail piece in the pin band below the pending table's first way, against 0.757 in release 1.1 (Targets and results).
 - The setup margin is +0.072 ns at the slow corner, on the statistics counters' adders (`u_back.u_stats`); the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
-- The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
+- The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist, and 19 of 20 in r27 on release 1.3's RTL: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
 - Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy, the scratch route and the splice each carry their own reader of a DEF's net entries, and the targets `bench-release-1.0` and `bench-release-1.2` share their shape (`duplicates`).
 
