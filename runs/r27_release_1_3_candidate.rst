@@ -111,3 +111,6 @@ The fix does not close with taps on register outputs and a tree over the small i
    figures: setup_slack_ns=-0.69009 hold_slack_ns=0.052596
 
 Its worst path no longer runs through the zero test but through the pending key compare, from ``u_back.u_lookup.session[2]``, whose register now drives 192 fF with a slew of 0.996 ns (1.041 ns from its clock). The check of its spliced layout found 12 markers, at the branch of ``net34668`` beside ``place34669`` and at the output of ``spare_72_buf2`` beside the held ``_010033_``, so e5's layout was not kept or signed off. The taps are to come from the buffers behind the registers rather than the registers' own nets, and each tap that keeps its wiring needs a branch whose access to the driver's pin the router does not take anew.
+
+Trial e6, in ``build/eco13c``, took every bit from the strongest buffer behind its register, 15 of them wired on Metal5 and so kept with a branch, with e5's spare buffers. ``signoff run --only parasitics,slack`` gave -0.683 ns, now on the zero test again (from ``u_back.u_lookup.session[12]`` through its ``sg13g2_buf_2`` copy, then ``spare_42_nand2`` driving 233 fF in 1.010 ns on a hop under 300 um), and the parasitics check found ``net34653`` open. The spliced layout had 56 markers, most at the branches beside their drivers' pins. Neither trial is a fix: the hops under 300 um need buffers too, and the branches need an access at the driver's pin that the router does not choose anew.
+

@@ -90,7 +90,7 @@ For release 1.3: the rule for session ID 0x0000 in the specification, plan and r
 
 Open for release 1.3, which is not signed off:
 
-- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The zero test's 17 spare gates and the picks' two NOR gates spread over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. In trial e5, spare buffers on the four longest hops and bit 15 from a strong buffer brought the miss to 0.690 ns, on the pending key compare behind `u_back.u_lookup.session[2]`, whose register drives its new tap's wire, and that layout had 12 markers. Taps behind the registers' buffers, branches that reach their driver's pin as the old wiring does, and the spare buffers are the next round (run record r27, Next round).
+- Setup misses by 2.981 ns at the slow corner in func and mbist, on the zero test, and the sign-off's record check fails on that figure (run r27). The zero test's 17 spare gates and the picks' two NOR gates spread over 12 islands, since a small island holds one NOR and one NAND gate, and its hops of 120 to 760 um take 6.6 ns at the slow corner. Its taps on register outputs also slowed the order test by 0.6 ns. In trial e5, spare buffers on the four longest hops and bit 15 from a strong buffer brought the miss to 0.690 ns, on the pending key compare behind `u_back.u_lookup.session[2]`, whose register drives its new tap's wire, and that layout had 12 markers. Trial e6, with every tap behind a register's strongest buffer and kept with a branch, missed by 0.683 ns on the zero test, left one net open and had 56 markers at the branches. Buffers on the shorter hops and branches that reach their driver's pin as the old wiring does are the next round (run record r27, Next round).
 - Release 1.3's hand-off views, its layout picture, its sign-off record and release run were not made, since its layout is not signed off. The own checks' failure cases were run on r27's layout: `strap-gaps-fails`, `supply-pins-fails`, `spare-distance-fails` (with its new case), `current-density-fails` and `utilization-fails` passed, and `grt-probe-fails` passed on release 1.2's placed database in the base folder. `power-modes-fails` failed: tripling the msgrate power gives a drop of 0.75 % at 296 mW on this grid, within the limit, so its broken copy no longer breaks the check. It stays in as a listed miss. `handoff-fails` passed on release 1.2's hand-off of r24b, run with that release's commit in r24b's clone, each check failing on its damaged copy.
 - Run r26 built release 1.2's base from an empty folder with release 1.2's `final.def`, but was stopped in the ECO, so the ECO's layout was made in one run only (r27) and its repeatability is not shown.
 - The scratch route leaves markers that the spliced layout does not have (two in r27), and why the router rates held special wiring differently from regular wiring was not found (run record e4).
