@@ -87,6 +87,7 @@ module fw_lookup
   logic [23:0] tick_count;
   logic        tick;
   logic        allow_rule;
+  logic        session_given;
   logic        session_unset;
   logic        allowed;
   logic [4:0]  reason;
@@ -181,13 +182,17 @@ module fw_lookup
   end
 
   // operation registers, m + 1 to m + 2 and m + 3 to m + 4
+  // session_given is 1 when the deciding operation's session ID is not 0x0000. It is found from
+  // the issued operation and taken with it, so that the decision reads one register for it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issued <= '0;
       deciding <= '0;
+      session_given <= 1'b0;
     end else if (!odd) begin
       issued <= entering;
       deciding <= issued;
+      session_given <= issued.session != 16'd0;
     end
   end
 
@@ -260,7 +265,7 @@ module fw_lookup
   // Session ID 0x0000 comes from a client without session handling. Its order cannot be checked,
   // and taking it as a number would reopen old session IDs, so an allow rule denies it.
   always_comb begin
-    session_unset = deciding.session == 16'd0;
+    session_unset = ~session_given;
     allowed = 1'b1;
     reason = REASON_SCREENED;
     if (deciding.bad) begin
