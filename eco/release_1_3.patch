@@ -2,29 +2,48 @@ Release 1.3's change to the RTL of release 1.2 (commit be1952a), written by 'mak
 The layout flow applies it in reverse to a copy of rtl/ to rebuild release 1.2's layout, the start of the ECO.
 
 diff --git a/rtl/fw_lookup.sv b/rtl/fw_lookup.sv
-index f237912..ff1860f 100644
+index f237912..47fd331 100644
 --- a/rtl/fw_lookup.sv
 +++ b/rtl/fw_lookup.sv
-@@ -87,6 +87,7 @@ module fw_lookup
+@@ -87,6 +87,8 @@ module fw_lookup
    logic [23:0] tick_count;
    logic        tick;
    logic        allow_rule;
++  logic        session_given;
 +  logic        session_unset;
    logic        allowed;
    logic [4:0]  reason;
    logic        effects;
-@@ -256,7 +257,10 @@ module fw_lookup
+@@ -180,13 +182,17 @@ module fw_lookup
+   end
+ 
+   // operation registers, m + 1 to m + 2 and m + 3 to m + 4
++  // session_given is 1 when the deciding operation's session ID is not 0x0000. It is found from
++  // the issued operation and taken with it, so that the decision reads one register for it.
+   always_ff @(posedge clk or negedge rst_n) begin
+     if (!rst_n) begin
+       issued <= '0;
+       deciding <= '0;
++      session_given <= 1'b0;
+     end else if (!odd) begin
+       issued <= entering;
+       deciding <= issued;
++      session_given <= issued.session != 16'd0;
+     end
+   end
+ 
+@@ -256,7 +262,10 @@ module fw_lookup
    end
  
    // decision
 +  // Session ID 0x0000 comes from a client without session handling. Its order cannot be checked,
 +  // and taking it as a number would reopen old session IDs, so an allow rule denies it.
    always_comb begin
-+    session_unset = deciding.session == 16'd0;
++    session_unset = ~session_given;
      allowed = 1'b1;
      reason = REASON_SCREENED;
      if (deciding.bad) begin
-@@ -274,7 +278,7 @@ module fw_lookup
+@@ -274,7 +283,7 @@ module fw_lookup
        allowed = 1'b0;
        reason = REASON_CLIENT_RANGE;
      end else if (policy_action == ACTION_ALLOW) begin
