@@ -636,17 +636,24 @@ flow folder, on release 1.2's layout in the folder ``base``:
 
 #. ``flow/spare_taps.tcl`` refuses a start whose ``final.def`` does not have
    release 1.2's SHA-256 digest (``eco/release_1_2_final_def.sha256``,
-   ``make eco-refuses``). For each bit of the deciding register's session ID
+   ``make eco-refuses``). For each bit of the issued register's session ID
    it takes the net of the bit's value with the most setup slack, the
    register's output or that of a buffer behind it, among the nets wired no
-   higher than Metal4. The session extracts parasitics, which rewrites every
-   wire as ordered paths without its ``RECT`` patches, so it writes no layout.
+   higher than Metal4. A bit with no such net keeps its wiring and gets a
+   branch from its driver to the new load: in release 1.2's layout only
+   ``u_back.u_lookup.issued[8]``, whose register's net reaches Metal5. The
+   session extracts parasitics, which rewrites every wire as ordered paths
+   without its ``RECT`` patches, so it writes no layout.
 #. ``flow/spare_eco.tcl`` reads the start DEF, finds the gates of the change by
    their connections to ``u_back.u_session.bypass``, takes for each new gate
    the nearest free spare of its kind, moves the spare's inputs off its tie
    net, joins them and the changed gate inputs to the new nets, and takes the
-   wiring off every net whose connections changed. It writes that DEF, the
-   list of changed nets and ``reports/eco_spares.rpt``.
+   wiring off every net whose connections changed. The zero test's register
+   ``session_given`` is the spare flop nearest the changed gates, already on a
+   leaf of the register tree; its scan multiplexer serves as the enable, and
+   its enable and reset come from the nearest nets of ``u_back.odd`` and of the
+   operation registers' reset. It writes that DEF, the list of changed nets
+   and ``reports/eco_spares.rpt``.
 #. ``flow/spare_route.py`` reads that DEF in a scratch session and makes every
    other net special, its wires, vias and patches copied into special wires,
    and of supply use, since the global router takes no capacity for the

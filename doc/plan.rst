@@ -169,7 +169,7 @@ Message records enter the lookup pipeline on even cycles only, from a free-runni
 
 The session and pending SRAMs are read at odd edges and written at even ones. A record's read comes one edge before the write of the record ahead of it, so in its decision cycle the record compares its index with the write-request register, which still holds the previous operation's request because decisions happen only in odd cycles, and takes that request's data on a match. The decision, from the read-data registers to the write-request registers, fits one clock.
 
-A REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule is refused with ``SESSION_ORDER`` whatever the order test gives, and it raises no write request (interface specification, Session order). The zero test reads the registered session ID of the deciding register, which holds steady through the decision cycle, and joins the decision at its last gate, where it is ORed with the order result. Only the order result, which comes from the read-data registers and the bypass, therefore arrives late at that gate.
+A REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule is refused with ``SESSION_ORDER`` whatever the order test gives, and it raises no write request (interface specification, Session order). The zero test reads the session ID of the issued operation, and its result, ``session_given``, is registered with the deciding register at the same edge, so that it always belongs to the deciding operation. The test thus has a cycle of its own, and the decision reads one register for it at its last gate, where it is ORed with the order result. Only the order result, which comes from the read-data registers and the bypass, therefore arrives late at that gate.
 
 An even slot that no record uses takes a sweep operation, which reads the next session entry and pending set and writes them back with expired entries cleared. The sweep goes through the same decision stage, so the bypass covers it.
 

@@ -53,7 +53,8 @@ proc one {what items} {
 # gates of the session order decision
 # The RTL decides (request | no_return) & (~order_ok | session_unset), where order_ok is the OR
 # of pick & in_order over the request register and the two halves of the session table, and
-# session_unset is the deciding register's session ID == 0.
+# session_unset is ~session_given. session_given is a register loaded with the deciding register
+# (when odd is 0) from issued.session != 0, so it is 1 when the deciding session ID is not 0x0000.
 #
 # Release 1.2's netlist has no order_ok net. The mapper folded (request | no_return) and the
 # picks into three terms that meet in _091956_ (a21oi):
@@ -62,15 +63,22 @@ proc one {what items} {
 #   _091954_ (nand3)  ~(_091644_ & _091946_ & (request | no_return))
 #   _091956_ (a21oi)  ~(bypass & in_order[0] | _091954_), A1 is bypass
 # so _091956_ gives (request | no_return) & ~order_ok, which place25750 (buf_8) takes to the
-# verdict and the table writes. The synthesis of release 1.3's RTL keeps order_ok and joins the
-# zero test to it in one o21ai, ~((nonzero_a | nonzero_b) & order_ok), on three nor4, a nand3
-# and a nand4 of the session bits. Forcing the three picks off when session_unset is 1 gives
-# the same function here without a gate on the late path:
+# verdict and the table writes. The synthesis of release 1.3's RTL keeps order_ok and joins
+# session_given to it in one nand2 (_092875_), and gives session_given a flop whose D is an
+# a22oi that folds the enable (odd) into two nor4 over nand4 of the issued session bits.
+# Forcing the three picks off when session_unset is 1 gives the same function here without a
+# gate on the late path:
 #   C of _091644_ and _091946_   ~bypass & ~session_unset  = nor2(bypass, session_unset)
 #   A1 of _091956_               bypass & ~session_unset   = nor2(~bypass, session_unset)
 # With every pick off, _091644_ and _091946_ give 1 and _091956_ gives request | no_return.
-# The zero test is an OR tree of nor2 and nand2 on the session bits with an inverter at its
-# root, and its last gates drive only those three early pins.
+#
+# session_given is a spare flop (sg13g2_sdfrbpq_1), whose clock pin is already on a leaf of the
+# register tree. Its scan mux is the enable: SCE on odd, SCD on its own Q, so that it holds in
+# the odd cycle and takes D when odd is 0, as the deciding register does. RESET_B goes on a net
+# of the operation registers' reset. The zero test is an OR tree of nor2 and nand2 on the issued
+# session bits; its root reaches D, and the flop stands by the picks, so that the long wire from
+# the issued registers lies in the test's own cycle and only the register, an inverter and the
+# picks' NOR gates lie ahead of the late gates.
 set bypass [$block findNet u_back.u_session.bypass]
 if {$bypass eq "NULL"} {
   error "spare_eco: no net u_back.u_session.bypass"
@@ -117,7 +125,7 @@ set branches {}
 # spares
 set spares {}
 foreach inst [$block getInsts] {
-  if {![regexp {^spare_(\d+)_(inv|nand2|nor2)} [$inst getName] -> island kind]} continue
+  if {![regexp {^spare_(\d+)_(inv|nand2|nor2|buf2|flop)(_\d+)?$} [$inst getName] -> island kind]} continue
   dict lappend spares $kind $inst
 }
 set used {}
@@ -154,6 +162,33 @@ proc take {kind points} {
   return $best
 }
 
+# A spare's input leaves its tie net for a net of the fix.
+proc connect_input {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  set tie [$iterm getNet]
+  if {![regexp {^spare_\d+_(low|high)(_\d+)?$} [$tie getName]]} {
+    error "spare_eco: [$inst getName]/$pin is on [$tie getName], not a tie net"
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::changed [$tie getName] $tie
+  dict set ::changed [$net getName] $net
+  if {$net in $::tap_nets} {
+    lappend ::branches [list $net $inst $pin]
+  }
+}
+
+proc drive {inst name} {
+  set output [odb::dbNet_create $::block $name]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $output
+    }
+  }
+  dict set ::changed $name $output
+  return $output
+}
+
 proc gate {kind name inputs {points {}}} {
   if {![llength $points]} {
     set points [lmap net $inputs {net_point $net}]
@@ -161,22 +196,9 @@ proc gate {kind name inputs {points {}}} {
   set inst [take $kind $points]
   foreach pin {A B} net $inputs {
     if {$net eq ""} continue
-    set iterm [$inst findITerm $pin]
-    set tie [$iterm getNet]
-    if {![string match spare_*_low_* [$tie getName]]} {
-      error "spare_eco: [$inst getName]/$pin is on [$tie getName], not a tie net"
-    }
-    $iterm disconnect
-    $iterm connect $net
-    dict set ::changed [$tie getName] $tie
-    dict set ::changed [$net getName] $net
-    if {$net in $::tap_nets} {
-      lappend ::branches [list $net $inst $pin]
-    }
+    connect_input $inst $pin $net
   }
-  set output [odb::dbNet_create $::block $name]
-  [$inst findITerm Y] connect $output
-  dict set ::changed $name $output
+  set output [drive $inst $name]
   lappend ::taken [list $inst $inputs $output]
   return $output
 }
@@ -208,6 +230,7 @@ dict for {bit tap} $taps {
   }
   lappend level $net
 }
+# The test is 1 when the session ID is not 0x0000, the value of session_given.
 set index 0
 foreach pair [pairs $level] {
   lappend zero_pairs [gate nor2 u_back.u_lookup.session_zero_pair_$index $pair]
@@ -225,11 +248,85 @@ foreach pair [pairs $nonzero_quads] {
 }
 set nonzero [gate nand2 u_back.u_lookup.session_nonzero $zero_octets]
 
-# picks
-# The picks' gates and the inverter at the root of the zero test stand by the gates they feed,
-# and the tree's output crosses to them.
+# session_given
+# The flop nearest the picks' gates is taken, on the issued registers' clock, and its enable and
+# reset come from the nets of odd and of the issued registers' reset nearest to it.
 set pick_points [lmap term [concat $pick_gates $bypass_gate] {centre $term}]
-set unset [gate inv u_back.u_lookup.session_unset [list $nonzero] $pick_points]
+set flop [take flop $pick_points]
+set issued_register [$block findInst {u_back.u_lookup.issued\[0\]$_DFFE_PN0N_}]
+if {$issued_register eq "NULL"} {
+  error "spare_eco: no register u_back.u_lookup.issued\[0\]"
+}
+
+# nets of one value: the net and those behind buffers on it
+proc buffered {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      if {[$iterm isOutputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend found [output_net [$iterm getInst]]
+    }
+  }
+  return $found
+}
+
+# the source of a net behind buffers
+proc unbuffered {net} {
+  while {[string match sg13g2_buf_* [[[driver $net] getMaster] getName]]} {
+    set net [[[driver $net] findITerm A] getNet]
+  }
+  return $net
+}
+
+foreach pin {CLK RESET_B} {
+  set ours [unbuffered [[$flop findITerm $pin] getNet]]
+  set theirs [unbuffered [[$issued_register findITerm $pin] getNet]]
+  if {$pin eq "CLK" && $ours ne $theirs} {
+    error "spare_eco: [$flop getName] is clocked from [$ours getName], the issued registers from [$theirs getName]"
+  }
+}
+
+set upper [split [string trim [read [open $eco_dir/upper_nets.txt]]] \n]
+proc nearest_net {nets inst} {
+  lassign [centre $inst] x y
+  set best ""
+  foreach net $nets {
+    if {[$net getName] in $::upper} continue
+    foreach iterm [$net getITerms] {
+      lassign [centre [$iterm getInst]] other_x other_y
+      set distance [expr {hypot($other_x - $x, $other_y - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "spare_eco: no net wired below Metal5 for [$inst getName]"
+  }
+  return $best
+}
+set odd [$block findNet u_back.odd]
+if {$odd eq "NULL"} {
+  error "spare_eco: no net u_back.odd"
+}
+set enable [nearest_net [buffered $odd] $flop]
+set reset [nearest_net [buffered [unbuffered [[$issued_register findITerm RESET_B] getNet]]] $flop]
+# The root drives the flop's D directly across the 550 um between the islands. That wire lies in
+# the test's own cycle, which has slack enough for it; a spare buffer beside the root, in trial
+# e7a, met a held net at its output pin (run record r28).
+set given_net u_back.u_lookup.session_given
+connect_input $flop D $nonzero
+connect_input $flop SCE $enable
+connect_input $flop RESET_B $reset
+set given [drive $flop $given_net]
+connect_input $flop SCD $given
+lappend taken [list $flop [list $nonzero $enable $reset $given] $given]
+puts "spare_eco: session_given on [$flop getName], enable [$enable getName], reset [$reset getName]"
+
+# picks
+# The picks' gates and the inverter of session_given stand by the gates they feed.
+set unset [gate inv u_back.u_lookup.session_unset [list $given] $pick_points]
 set pick_low [gate nor2 u_back.u_session.pick_clear [list $bypass $unset] [lmap term $pick_gates {centre $term}]]
 set pick_bypass [gate nor2 u_back.u_session.pick_bypass [list $inverted $unset] [list [centre $bypass_gate]]]
 foreach term $pick_gates {
@@ -288,7 +385,7 @@ foreach item $taken {
 puts $report ""
 set kinds {}
 foreach inst [$block getInsts] {
-  if {[regexp {^spare_\d+_([a-z0-9]+)(_\d+)?$} [$inst getName] -> kind] && ![string match tie* $kind]} {
+  if {[regexp {^spare_\d+_([a-z0-9]+)(_\d+)?$} [$inst getName] -> kind] && ![regexp {^(tie|high|low)} $kind]} {
     dict incr kinds $kind
   }
 }

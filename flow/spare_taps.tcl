@@ -30,17 +30,19 @@ proc output_net {inst} {
 }
 
 # session bits
-# Each bit is taken from the net of its value with the most setup slack, the register's own or
-# that of a buffer behind it, since the register's own net lies on the decision path. A tap is
-# routed again whole, so a net whose wiring reaches Via4 or above is passed over, which would
-# change the masks above Metal4.
+# The zero test reads the issued operation's session ID, which is taken into the deciding
+# register and, with the test's result, into session_given at the same edge. Each bit is taken
+# from the net of its value with the most setup slack, the register's own or that of a buffer
+# behind it. A tap is routed again whole, so a net whose wiring reaches Via4 or above is passed
+# over, which would change the masks above Metal4.
 #
-# Bit 15 is the exception. Its only such net, the register's own with eight pins, met a held
-# neighbour at pin A of _092691_ when routed again (run record e4, trials e4e and e4g). Its tap
-# is taken among up to two buffers or inverters behind the register, an inverted one through a
-# spare inverter, keeps its wiring whatever its layers, and reaches its new load by a branch from
-# its driver (flow/spare_route.py).
-set branch_bits {15}
+# A bit listed in branch_bits is taken among up to two buffers or inverters behind the register,
+# an inverted one through a spare inverter, keeps its wiring whatever its layers, and reaches its
+# new load by a branch from its driver (flow/spare_route.py). So is a bit none of whose nets of
+# its value is wired below Via4: in release 1.2's layout, issued[8], whose register's own net
+# reaches Metal5 and has no buffer behind it. Release 1.3's fix lists no other: the list served
+# a tap on the deciding register's bit 15 in trials e4e to e4i (run record e4).
+set branch_bits {}
 
 proc upper_nets {def_file} {
   set upper {}
@@ -63,6 +65,9 @@ proc upper_nets {def_file} {
   return $upper
 }
 set upper [upper_nets $start_def]
+set upper_file [open $eco_dir/upper_nets.txt w]
+puts $upper_file [join [lsort [dict keys $upper]] \n]
+close $upper_file
 
 # The extraction rewrites the wires without their patches, so this session writes no layout. Its
 # result reaches the timer only through a SPEF, and its slack is used to rank the taps alone.
@@ -86,42 +91,45 @@ proc slack_through {net} {
 set bits {}
 set bit_report {}
 foreach inst [$block getInsts] {
-  if {![regexp {^u_back\.u_lookup\.session\\\[(\d+)\\\]\$_DFF} [$inst getName] -> bit]} continue
+  if {![regexp {^u_back\.u_lookup\.issued\\\[(\d+)\\\]\$_DFF} [$inst getName] -> bit] || $bit > 15} continue
   set net [[$inst findITerm Q] getNet]
-  set branch [expr {$bit in $branch_bits}]
-  set candidates {}
-  if {$branch || ![dict exists $upper [$net getName]]} {
-    lappend candidates [list $net true [slack_through $net] [llength [$net getITerms]]]
-  }
-  set front [list [list $net true]]
-  for {set depth 0} {$depth < ($branch ? 2 : 1)} {incr depth} {
-    set next {}
-    foreach item $front {
-      lassign $item source source_polarity
-      foreach iterm [$source getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        set master [[[$iterm getInst] getMaster] getName]
-        if {[string match sg13g2_buf_* $master]} {
-          set polarity $source_polarity
-        } elseif {$branch && [string match sg13g2_inv_* $master]} {
-          set polarity inverted
-          if {$source_polarity eq "inverted"} {
-            set polarity true
-          }
-        } else {
-          continue
-        }
-        set copy [output_net [$iterm getInst]]
-        lappend next [list $copy $polarity]
-        if {!$branch && [dict exists $upper [$copy getName]]} continue
-        set pins [expr {[llength [$copy getITerms]] + ($polarity eq "inverted")}]
-        lappend candidates [list $copy $polarity [slack_through $copy] $pins]
-      }
+  # A bit with no such net falls back to a branch.
+  foreach branch [lsort -unique [list [expr {$bit in $branch_bits}] 1]] {
+    set candidates {}
+    if {$branch || ![dict exists $upper [$net getName]]} {
+      lappend candidates [list $net true [slack_through $net] [llength [$net getITerms]]]
     }
-    set front $next
+    set front [list [list $net true]]
+    for {set depth 0} {$depth < ($branch ? 2 : 1)} {incr depth} {
+      set next {}
+      foreach item $front {
+        lassign $item source source_polarity
+        foreach iterm [$source getITerms] {
+          if {[$iterm isOutputSignal]} continue
+          set master [[[$iterm getInst] getMaster] getName]
+          if {[string match sg13g2_buf_* $master]} {
+            set polarity $source_polarity
+          } elseif {$branch && [string match sg13g2_inv_* $master]} {
+            set polarity inverted
+            if {$source_polarity eq "inverted"} {
+              set polarity true
+            }
+          } else {
+            continue
+          }
+          set copy [output_net [$iterm getInst]]
+          lappend next [list $copy $polarity]
+          if {!$branch && [dict exists $upper [$copy getName]]} continue
+          set pins [expr {[llength [$copy getITerms]] + ($polarity eq "inverted")}]
+          lappend candidates [list $copy $polarity [slack_through $copy] $pins]
+        }
+      }
+      set front $next
+    }
+    if {[llength $candidates]} break
   }
   if {![llength $candidates]} {
-    error "spare_taps: bit $bit has no net of its value wired below Metal5"
+    error "spare_taps: bit $bit has no net of its value"
   }
   set best [lindex $candidates 0]
   foreach candidate [lrange $candidates 1 end] {

@@ -197,14 +197,21 @@ foreach chain $chains {
 }
 
 # coverage
-# Spare flops (spare_*) stay out of the chains, which leaves their outputs unloaded.
+# Spare flops (spare_*) stay out of the chains, which leaves their outputs unloaded. A spare flop
+# that a metal fix has put to use, with its D off the tie net, stays out of the chains too, and
+# is named here as a functional flop that no chain reaches.
 set missing 0
 set spares 0
+set used_spares {}
 foreach name $scan_flops {
   if {[string match spare_* $name]} {
     incr spares
     if {[dict exists $chained $name]} {
       fail "the spare $name is in a chain"
+    }
+    set d [pin_net [[ord::get_db_block] findInst $name] D]
+    if {$d ne "NULL" && ![regexp {^spare_\d+_low} [$d getName]]} {
+      lappend used_spares $name
     }
   } elseif {![dict exists $chained $name]} {
     incr missing
@@ -217,6 +224,7 @@ if {$missing} {
   fail "$missing of $functional scan flops are in no chain"
 }
 puts "scan_flush: [llength $chains] chains, [expr {$functional - $missing}] of $functional scan flops, $spares spare flops"
+puts "scan_flush: [llength $used_spares] spare flops in functional use outside the chains[expr {[llength $used_spares] ? ": [join $used_spares {, }]" : ""}]"
 
 file mkdir $scan_dir
 write_verilog $scan_dir/flush.v.new
