@@ -286,12 +286,15 @@ foreach pin {CLK RESET_B} {
   }
 }
 
+# A net taken for a new load keeps within the library's fanout limit of 8 and is wired below
+# Metal5. In run r28 the nearest net of odd had eight loads, and its ninth broke the limit.
 set upper [split [string trim [read [open $eco_dir/upper_nets.txt]]] \n]
+set max_fanout 8
 proc nearest_net {nets inst} {
   lassign [centre $inst] x y
   set best ""
   foreach net $nets {
-    if {[$net getName] in $::upper} continue
+    if {[$net getName] in $::upper || [llength [$net getITerms]] - 1 >= $::max_fanout} continue
     foreach iterm [$net getITerms] {
       lassign [centre [$iterm getInst]] other_x other_y
       set distance [expr {hypot($other_x - $x, $other_y - $y)}]
@@ -314,7 +317,7 @@ set enable [nearest_net [buffered $odd] $flop]
 set reset [nearest_net [buffered [unbuffered [[$issued_register findITerm RESET_B] getNet]]] $flop]
 # The root drives the flop's D directly across the 550 um between the islands. That wire lies in
 # the test's own cycle, which has slack enough for it; a spare buffer beside the root, in trial
-# e7a, met a held net at its output pin (run record r28).
+# e7a, met a held net at its output pin (run record r29).
 set given_net u_back.u_lookup.session_given
 connect_input $flop D $nonzero
 connect_input $flop SCE $enable
