@@ -397,13 +397,13 @@ small ones, with the same 555 gates and 291 tie cells; the worst register lay
 (run r24b) has the same islands, and its worst register lies 147.7 um from an
 island (``u_bus.bus_out[36]``) and 765.7 um from a full island.
 
-Release 1.3's fix uses 19 spare gates in 12 islands (10, 26, 28, 32, 42, 52, 53,
-62, 65, 72, 78 and 80) of the south band, island 10 a full one and the others
-small, and each used gate's island is listed in
+Release 1.3's fix (run r29) uses 19 spare cells in 12 small islands (21, 26,
+28, 32, 46, 52, 62, 65, 71, 72, 78 and 85) of the south band: 12 NOR gates, 5
+NAND gates, an inverter and a flip-flop. Each used cell's island is listed in
 ``reports/eco_spares.rpt`` with its distance to every cell it joins. After the
-fix the islands hold these spare gates:
+fix the islands hold these spare cells:
 
-.. list-table:: Spare gates after release 1.3
+.. list-table:: Spare cells after release 1.3
    :header-rows: 1
 
    * - Cell
@@ -412,8 +412,8 @@ fix the islands hold these spare gates:
      - Left
    * - ``sg13g2_inv_2``
      - 111
-     - 2
-     - 109
+     - 1
+     - 110
    * - ``sg13g2_nand2_2``
      - 90
      - 5
@@ -422,19 +422,24 @@ fix the islands hold these spare gates:
      - 90
      - 12
      - 78
+   * - ``sg13g2_sdfrbpq_1``
+     - 90
+     - 1
+     - 89
    * - ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_8``
      - 21 each
      - 0
      - 21 each
-   * - ``sg13g2_buf_2``, ``sg13g2_sdfrbpq_1``
-     - 90 each
+   * - ``sg13g2_buf_2``
+     - 90
      - 0
-     - 90 each
+     - 90
 
 The islands that gave a NOR gate have none left, so a later fix near the
-session registers of ``u_back.u_lookup`` (x 1,290 to 1,850 um, y 30 to 450 um)
-finds its nearest NOR gates further away, and islands 10, 26, 42, 65 and 78
-have neither a NAND nor a NOR gate left.
+operation registers of ``u_back.u_lookup`` (x 1,090 to 1,500 um, y 30 to 520
+um) finds its nearest NOR gates further away, and islands 26, 46, 52, 65 and 78
+have neither a NAND nor a NOR gate left. Island 62, beside the session order
+decision, has given its flip-flop, inverter and NOR gate.
 
 Timing repair
 -------------

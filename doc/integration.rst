@@ -258,7 +258,7 @@ The sign-off shifts a marker through every chain of the final netlist and checks
 Spare cells
 -----------
 
-The block carries islands of unused cells, so that a later fix can be made in the metal layers alone. Every cell and net of an island is named ``spare_NN_`` followed by its kind, for example ``spare_07_nand2``, ``spare_07_flop`` and ``spare_07_low_0``. A full island holds two ``sg13g2_inv_2``, an ``sg13g2_nand2_2``, an ``sg13g2_nor2_2``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_buf_2``, an ``sg13g2_buf_8`` and an ``sg13g2_sdfrbpq_1``. A small island holds one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_buf_2`` and ``sg13g2_sdfrbpq_1``. Full islands stand beside the pin edge of every SRAM and where the logic is densest, and small ones bring every register within 150 um of an island. The placement report of the flow, ``reports/7_spares.rpt``, lists each island's place, kind and clock. Release 1.3 uses 19 of the spare gates, 12 NOR, 5 NAND and 2 inverters, in islands 10, 26, 28, 32, 42, 52, 53, 62, 65, 72, 78 and 80, whose outputs now drive nets of the design and whose inputs left their tie nets. The ECO's report ``reports/eco_spares.rpt`` lists them.
+The block carries islands of unused cells, so that a later fix can be made in the metal layers alone. Every cell and net of an island is named ``spare_NN_`` followed by its kind, for example ``spare_07_nand2``, ``spare_07_flop`` and ``spare_07_low_0``. A full island holds two ``sg13g2_inv_2``, an ``sg13g2_nand2_2``, an ``sg13g2_nor2_2``, an ``sg13g2_a21oi_1``, an ``sg13g2_mux2_1``, an ``sg13g2_xor2_1``, an ``sg13g2_buf_2``, an ``sg13g2_buf_8`` and an ``sg13g2_sdfrbpq_1``. A small island holds one each of ``sg13g2_inv_2``, ``sg13g2_nand2_2``, ``sg13g2_nor2_2``, ``sg13g2_buf_2`` and ``sg13g2_sdfrbpq_1``. Full islands stand beside the pin edge of every SRAM and where the logic is densest, and small ones bring every register within 150 um of an island. The placement report of the flow, ``reports/7_spares.rpt``, lists each island's place, kind and clock. Release 1.3 uses 19 of the spare cells, 12 NOR gates, 5 NAND gates, an inverter and the flip-flop ``spare_62_flop``, in islands 21, 26, 28, 32, 46, 52, 62, 65, 71, 72, 78 and 85, whose outputs now drive nets of the design and whose inputs left their tie nets. The ECO's report ``reports/eco_spares.rpt`` lists them. ``spare_62_flop`` holds the register ``u_back.u_lookup.session_given``; its scan multiplexer serves as its enable, so it is on no scan chain, and a pattern set for the block must treat it as a flop that is not scanned.
 
 The spare gates' inputs are tied low by ``sg13g2_tielo`` cells and their outputs are open. Each spare flop's reset is tied high, its data and scan inputs are tied low, and its clock pin is a sink of the ``clk_fw`` or ``clk_bus`` tree, so it toggles with that clock and draws its clock power. It is in no scan chain. A fix that uses a spare takes its inputs off the tie net, and one that uses a flop as a register should link it into a chain. The spares are in the netlists of the hand-off and are simulated with them.
 
@@ -280,7 +280,7 @@ Release 1.1 was made as a functional ECO on the routed layout of release 1.0. It
 
 Release 1.2 has the function of release 1.1, and its layout is made anew from the synthesis of that RTL. It adds the spare cells of the section above, keeps the Metal5 supply straps clear of the SRAM pin edges, and corrects the specification's statement of when a segment's lookup sees a block, which the design already met (interface specification, TCP, Blocked segments). The outline, the ports, the pins with their order and shapes, and the TopMetal1 supply pin straps are those of release 1.1, so the chip's abstract, pin planning and trunk taps are unchanged: the sign-off's ``[frozen]`` check and ``make supply-pins`` find them equal in release 1.2's layout (run r24b). The abstract (``current_fw.lef``) of the earlier layout of release 1.2, run r18, was release 1.1's of run r14, byte for byte; that of run r24b was not compared with them, since neither file was kept. Cell placement, the clock tree, the timing views and the power figures are new and are given in the figures of this note.
 
-Release 1.3, which is not signed off yet, refuses a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule with ``SESSION_ORDER`` (interface specification, Session order). A client that sends requests without session handling, with session ID 0x0000, must therefore be served by an allow-untracked rule or the default allow, and the switch CPU must load the policy table accordingly. Its layout is release 1.2's routed layout with a fix in metal alone: 19 spare gates of 12 islands make the zero test of the session ID and turn off the three picks of the session order decision (floorplan notes, Metal-only fixes). No cell is added, removed, moved or resized, the clock tree and the fill are release 1.2's, and the wiring of every other net is kept. The outline, the ports, the pins and the supply pin straps are release 1.2's. The masks that the fix of run r27 changes are those of the table below, from a comparison of release 1.2's and that run's streams layer by layer (``make mask-changes``). That layout misses setup and is not released (run record r27).
+Release 1.3 refuses a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule with ``SESSION_ORDER`` (interface specification, Session order). A client that sends requests without session handling, with session ID 0x0000, must therefore be served by an allow-untracked rule or the default allow, and the switch CPU must load the policy table accordingly. Its layout is release 1.2's routed layout with a fix in metal alone: 19 spare cells of 12 islands make the zero test of the session ID, register it in the spare flip-flop ``spare_62_flop`` and turn off the three picks of the session order decision when it is 0x0000 (floorplan notes, Metal-only fixes). No cell is added, removed, moved or resized, the clock tree and the fill are release 1.2's, and the wiring of every other net is kept. The outline, the ports, the pins and the supply pin straps are release 1.2's, and the abstract (``current_fw.lef``) was written again from the ECO's layout. The figures of this note are those of run r29, which signed the layout off. The masks that the fix changes are those of the table below, from a comparison of release 1.2's and run r29's streams layer by layer (``make mask-changes``).
 
 .. include:: integration_masks.rst
    :start-line: 5

@@ -11,19 +11,26 @@ read_spef $handoff/current_fw_$corner.spef
 read_sdc $handoff/current_fw_func.sdc
 
 # annotation
-# Only the clock tree's dummy loads, whose outputs are left open, may go without parasitics.
+# Only the clock tree's dummy loads, whose outputs are left open, and tie cells whose net has no
+# load left, since a metal fix took their spares' inputs, may go without parasitics: a net of one
+# pin has no wire.
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set failures {}
 set open_outputs 0
+set unloaded {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  if {[[get_pins $name] net] ne "NULL"} {
-    lappend failures $name
-  } else {
+  set net [[get_pins $name] net]
+  if {$net eq "NULL"} {
     incr open_outputs
+  } elseif {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]
+            && [string match sg13g2_tie* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+    lappend unloaded $name
+  } else {
+    lappend failures $name
   }
 }
 if {![regexp {Found 0 partially unannotated} $annotation]} {
@@ -34,7 +41,8 @@ report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -digits 4
 
-puts "check_spef: [llength $failures] drivers without parasitics, $open_outputs open outputs"
+puts "check_spef: [llength $failures] drivers without parasitics, $open_outputs open outputs,\
+  [llength $unloaded] tie cells without a load[expr {[llength $unloaded] ? " ([join $unloaded {, }])" : ""}]"
 if {[llength $failures]} {
   error "check_spef: FAIL $corner: [join [lrange $failures 0 9] {, }]"
 }

@@ -460,8 +460,28 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0 DRC, 0 markers in the spliced layout
      - 61,873 placed, none added or moved, 49 nets rerouted
      - 3,557,307
+   * - r28
+     - d7925e9
+     - release 1.3: the zero test registered in a spare flop, metal-only ECO of 19 spares on release 1.2's layout (r25's base folder), GDS and full sign-off, SIGNOFF FAIL on fanout (the enable's net, 9 of 8) and the record
+     - +0.065
+     - 0
+     - +0.0507
+     - 0 in the scratch route's global route
+     - 0 DRC, 0 markers in the spliced layout
+     - 61,873 placed, none added or moved, 53 nets rerouted
+     - 3,557,307
+   * - r29
+     - 436ce61
+     - release 1.3: r28 with the enable's net within the fanout limit; 31 checks passed, the record failed on release 1.2's count of excepted endpoints; ``make signoff-record`` (SIGNOFF PASS) and ``make signoff-release`` (SIGNOFF PASS, 32 checks) then passed
+     - +0.065
+     - 0
+     - +0.0507
+     - 0 in the scratch route's global route
+     - 0 DRC, 0 markers in the spliced layout
+     - 61,873 placed, none added or moved, 53 nets rerouted
+     - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of release 1.2. ``make signoff-record`` wrote it in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
+``runs/signoff.csv`` holds the main sign-off figures of release 1.3, written by ``make signoff-record`` in the main checkout after run r29, which passed 31 checks and failed only the record check on release 1.2's figures; the record run ended SIGNOFF PASS with 31 checks, its own comparison left out. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
 Records
 -------
@@ -502,3 +522,4 @@ Records
 * :doc:`r25_release_1_2`
 * :doc:`e4_metal_only_route`
 * :doc:`r27_release_1_3_candidate`
+* :doc:`r29_release_1_3`
