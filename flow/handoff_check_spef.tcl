@@ -23,11 +23,17 @@ set unloaded {}
 foreach line [split $annotation \n] {
   set name [string trim $line]
   if {$name eq "" || [string match Found* $name]} continue
-  set net [[get_pins $name] net]
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    # an input port, whose net has loads
+    lappend failures $name
+    continue
+  }
+  set net [$pin net]
   if {$net eq "NULL"} {
     incr open_outputs
   } elseif {[llength [get_pins -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]
-            && [string match sg13g2_tie* [get_property [get_cells -of_objects [get_pins $name]] ref_name]]} {
+            && [string match sg13g2_tie* [get_property [get_cells -of_objects $pin] ref_name]]} {
     lappend unloaded $name
   } else {
     lappend failures $name

@@ -103,6 +103,8 @@ Setup was +0.065246 ns at the slow corner in func and mbist, against release 1.2
 
 Trial e7c left out islands 72 and 78 and broke the antenna rule on the tree's root, which then ran further; it was not tried again.
 
+The same SPEF shows the fix's wires beside clock nets: ``u_back.u_lookup.session_nonzero_quad_0``, from ``spare_46_nand2`` to ``spare_85_nor2``, is coupled by 13.45 fF to the ``clk_bus`` input net ahead of the tree's root, and ``session_zero_octet_0`` by 0.96 fF; the input net ``tck`` by 2.48 fF to ``session_nonzero_quad_2`` and by less to four more, and branches of the ``tck`` tree by up to 2.12 fF. The mean clock arrival at the registers at the slow corner rose from r24b's to r29's by 16 ps for ``clk_bus`` (1.608 to 1.624 ns) and by 8 ps for ``tck`` in func (2.921 to 2.929 ns) (``doc/integration_figures.rst``). The sign-off's clock, skew and port checks passed on it. The stage's scratch route keeps the changed nets to the router's spacing from held clock wires and no further.
+
 The decision path through ``_091956_/Y`` (``make eco-paths``, ``scripts/eco_paths.tcl``, on the sign-off's parasitics) had +0.222 ns in r25 and +0.209 ns in r29, from ``u_back.u_lookup.session[13]`` to ``u_back.u_session.request_enable`` in both. Stage by stage, only the buffer behind the gate, ``place25750``, differs by more than 1 ps: 0.237 ns against 0.227 ns, with the same load, since the slew at ``_091956_/Y``, which the timer takes as the worst over the gate's input arcs, rose from 0.150 to 0.171 ns with A1 now driven by ``spare_28_nor2`` over 166 um. The test from the issued registers to ``spare_62_flop/D`` has +3.320 ns, its self-loop to SCD +6.523 ns, and every path through the spares in use +3.130 ns or more. At the fast corner hold through ``_091956_`` is +0.573 ns, the self-loop's +0.186 ns and the test's +0.426 ns.
 
 Own checks
@@ -116,3 +118,5 @@ Release
 -------
 
 In r29's folder, after the sign-off: ``make signoff-record`` rewrote ``runs/signoff.csv`` with r29's figures and ended SIGNOFF PASS, 31 checks passed, the record not applicable; ``make signoff-release`` ended SIGNOFF PASS with 32 checks and the release bars. ``make picture`` wrote ``runs/layout.png``, with the spares in use and their nets highlighted. ``make mask-changes RUN=r29`` compared release 1.2's stream of the base folder with r29's: 7 of 34 layers changed, Metal1 to Metal4 and Via1 to Via3 (``doc/integration_masks.rst``).
+
+``make handoff FLOW_DIR=build/signoff_flow`` first failed its SPEF check at every corner on ``spare_62_tiehi/L_HI`` and ``spare_62_tielo_1/L_LO``: the fix took every input off those two tie nets, and a net of one pin has no wire to extract. The check now takes a tie cell whose net has no load as it takes an open output, and names it (``check_spef: 0 drivers without parasitics, 1010 open outputs, 2 tie cells without a load``); an unannotated input port, which ``handoff-fails``'s damaged SPEF now gives, is a failure. Every hand-off check then passed, and ``make handoff-fails`` passed with each check failing on its damaged copy. The abstract has 544 pins, one obstruction and the size 2,270.88 x 1,629.18 um, each pin and the obstruction equal to those of r24b's hand-off of release 1.2; only the order of the pins in the file differs. ``make integration-figures RUN=r29`` wrote ``doc/integration_figures.rst``.
