@@ -290,7 +290,7 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
      - Power and the drop on each supply net of both runs, side by side. Each drop is scaled to the larger of the two powers and held to the sign-off's bar of 1.6 %, which is 2 % at 1.25 times the power (review case R10).
      - The msgrate power tripled, then the msgrate report removed
    * - ``signoff-scan-flush``
-     - The scan flush of ``make scan-flush`` on the netlist written from ``final.odb``
+     - The scan flush of ``make scan-flush`` on the netlist written from ``final.odb``. Spare flops stay out of the chains, and one whose D a metal fix has taken off its tie net is named as a functional flop that no chain reaches (release 1.3: ``spare_62_flop``, ``session_given``).
      - ``signoff-scan-flush-fails`` runs the broken chains of ``make scan-flush-fails`` on that netlist
    * - ``strap-gaps``
      - For each SRAM, the narrowest gap between its signal pin edge and a Metal5 supply shape over the pins' span, within 20 um on either side. Every gap must hold a Metal5 track with the strap's spacing on one side and the least spacing on the other. A shape that covers the edge counts as a gap of 0 um.

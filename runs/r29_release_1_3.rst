@@ -120,3 +120,5 @@ Release
 In r29's folder, after the sign-off: ``make signoff-record`` rewrote ``runs/signoff.csv`` with r29's figures and ended SIGNOFF PASS, 31 checks passed, the record not applicable; ``make signoff-release`` ended SIGNOFF PASS with 32 checks and the release bars. ``make picture`` wrote ``runs/layout.png``, with the spares in use and their nets highlighted. ``make mask-changes RUN=r29`` compared release 1.2's stream of the base folder with r29's: 7 of 34 layers changed, Metal1 to Metal4 and Via1 to Via3 (``doc/integration_masks.rst``).
 
 ``make handoff FLOW_DIR=build/signoff_flow`` first failed its SPEF check at every corner on ``spare_62_tiehi/L_HI`` and ``spare_62_tielo_1/L_LO``: the fix took every input off those two tie nets, and a net of one pin has no wire to extract. The check now takes a tie cell whose net has no load as it takes an open output, and names it (``check_spef: 0 drivers without parasitics, 1010 open outputs, 2 tie cells without a load``); an unannotated input port, which ``handoff-fails``'s damaged SPEF now gives, is a failure. Every hand-off check then passed, and ``make handoff-fails`` passed with each check failing on its damaged copy. The abstract has 544 pins, one obstruction and the size 2,270.88 x 1,629.18 um, each pin and the obstruction equal to those of r24b's hand-off of release 1.2; only the order of the pins in the file differs. ``make integration-figures RUN=r29`` wrote ``doc/integration_figures.rst``.
+
+Run r30 is ``make signoff THREADS=7`` in the same folder on commit 5422aef, which adds the records, ``runs/signoff.csv`` and the hand-off's SPEF check to 436ce61 and changes no stage's input. No stage was built again, and it ended SIGNOFF PASS with 32 checks, the record among them, with r29's figures (setup +0.065246 ns, hold +0.050749 ns, 14,004 excepted endpoints), and every own check passed (``signoff: PASS build/signoff_flow``). A fresh clone of commit 1fe943e passed ``bash .ci/run`` with an empty home folder.
