@@ -14,7 +14,7 @@ Release 1.3 is the design and flow of commit 436ce61, with the hand-off's SPEF c
 
 r29 passed 31 checks and failed only the record check, on release 1.2's count of excepted endpoints (14,002, now 14,004). `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed, and so did every own check. `make signoff-record` then wrote `runs/signoff.csv` from r29's folder (SIGNOFF PASS, 31 checks), and `make signoff-release` passed with the release bars. Run r30, `make signoff THREADS=7` in the same folder on commit 5422aef, which adds the records, the renewed record file and the hand-off's SPEF check and changes no stage's input, built no stage again and passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check (`signoff: PASS build/signoff_flow`). The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r29's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size, equal to r24b's hand-off but for the order of its pins.
 
-Setup fell from release 1.2's +0.0717 ns to +0.0652 ns, and hold from +0.0513 ns to +0.0507 ns. Both worst paths are release 1.2's own, and their cells and wiring are unchanged; the new wires beside them add coupling capacitance (run record r29, Timing). On the setup path, the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, the net `_015081_` gains 0.88 fF, with the tap of `u_back.u_lookup.issued[5]` now beside it, which takes 4 ps at `_094418_` and 6.6 ps along the path. On the hold path, from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]` at the fast corner, the capture clock's branch net `clknet_7_81_0_fw_clk_regs` gains 0.82 fF, with the tap of `issued[3]` now beside it, and the capture clock arrives 0.6 ps later against the launch. A trial without the two islands that those taps reach broke the antenna rule on the tree's root (trial e7c) and was not pursued. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run record r29).
+Setup fell from release 1.2's +0.0717 ns to +0.0652 ns, and hold from +0.0513 ns to +0.0507 ns. Both worst paths are release 1.2's own, and their cells and wiring are unchanged; the new wires beside them add coupling capacitance (run record r29, Timing). On the setup path, the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, the net `_015081_` gains 0.88 fF, with the tap of `u_back.u_lookup.issued[5]` now beside it, which takes 4 ps at `_094418_` and 6.5 ps along the path. On the hold path, from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]` at the fast corner, the capture clock's branch net `clknet_7_81_0_fw_clk_regs` gains 0.82 fF, with the tap of `issued[3]` now beside it, and the capture clock arrives 0.6 ps later against the launch. A trial without the two islands that those taps reach broke the antenna rule on the tree's root (trial e7c) and was not pursued. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run record r29).
 
 | Figure of run r29 | Release 1.3 | Release 1.2 (r24b) |
 |---|---|---|
@@ -94,7 +94,7 @@ For release 1.3: the rule for session ID 0x0000 in the specification, plan and r
 Open for release 1.3, each listed with its reason:
 
 - Setup fell by 6.5 ps and hold by 0.6 ps against release 1.2, on release 1.2's own worst paths, through coupling to the new taps (Release 1.3, above). No run kept the taps away from those nets.
-- The fix's wires run beside clock nets: a tree net, `u_back.u_lookup.session_nonzero_quad_0`, is coupled by 13.45 fF to the `clk_bus` input net ahead of the tree's root, and others by up to 2.5 fF to `tck` and its tree, so the mean clock arrival at the registers rose by 16 ps for `clk_bus` and by 8 ps for `tck` at the slow corner against release 1.2. The sign-off's clock, skew and port checks pass; the scratch route keeps the changed nets only to the router's spacing from clock wires (run record r29, Timing).
+- The fix's wires run beside clock nets: a tree net, `u_back.u_lookup.session_nonzero_quad_0`, is coupled by 13.45 fF to the `clk_bus` input net ahead of the tree's root, and others by up to 2.5 fF to `tck` and its tree, so the mean clock arrival at the registers rose by 16 ps for `clk_bus` and by 8 ps for `tck` at the slow corner against release 1.2. The sign-off's clock, skew and port checks pass; the scratch route keeps the changed nets only to the router's spacing from clock wires, and a trial that kept them a track away did not converge (run record r29, Timing).
 - `spare_62_flop`, the register `session_given`, is on no scan chain, since its scan multiplexer serves as its enable, so one functional flop of 6,708 is not scanned. The scan flush names it (`scan_flush: 1 spare flops in functional use outside the chains`), and the integration notes tell the chip's pattern set to treat it as such.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so its broken copy no longer breaks the check (run record r27). It stays in as a listed miss.
 - The scratch route leaves markers that the spliced layout does not have (five in r29), and why the router rates held special wiring differently from regular wiring was not found (run records e4 and r29).
