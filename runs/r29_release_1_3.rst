@@ -103,7 +103,7 @@ Setup was +0.065246 ns at the slow corner in func and mbist, against release 1.2
 
 Trial e7c left out islands 72 and 78 and broke the antenna rule on the tree's root, which then ran further; it was not tried again.
 
-The same SPEF shows the fix's wires beside clock nets: ``u_back.u_lookup.session_nonzero_quad_0``, from ``spare_46_nand2`` to ``spare_85_nor2``, is coupled by 13.45 fF to the ``clk_bus`` input net ahead of the tree's root, and ``session_zero_octet_0`` by 0.96 fF; the input net ``tck`` by 2.48 fF to ``session_nonzero_quad_2`` and by less to four more, and branches of the ``tck`` tree by up to 2.12 fF. The mean clock arrival at the registers at the slow corner rose from r24b's to r29's by 16 ps for ``clk_bus`` (1.608 to 1.624 ns) and by 8 ps for ``tck`` in func (2.921 to 2.929 ns) (``doc/integration_figures.rst``). The sign-off's clock, skew and port checks passed on it. The stage's scratch route keeps the changed nets to the router's spacing from held clock wires and no further. Trial e8a, after r29, routed r29's changed nets again in the scratch session with an obstruction one track (0.48 um) wider on each side over every held clock wire on Metal2 to Metal5 (26,581 wires), by a copy of ``flow/spare_route.py`` that is not committed: its detailed route stayed at 19 to 20 violations from the 6th iteration on and was stopped in the 53rd, so its layout was not spliced, read or kept.
+The same SPEF shows the fix's wires beside clock nets: ``u_back.u_lookup.session_nonzero_quad_0``, from ``spare_46_nand2`` to ``spare_85_nor2``, is coupled by 13.45 fF to the ``clk_bus`` input net ahead of the tree's root, and ``session_zero_octet_0`` by 0.96 fF; the input net ``tck`` by 2.48 fF to ``session_nonzero_quad_2`` and by less to four more, and branches of the ``tck`` tree by up to 2.12 fF. The mean clock arrival at the registers at the slow corner rose from r24b's to r29's by 16 ps for ``clk_bus`` (1.608 to 1.624 ns) and by 8 ps for ``tck`` in func (2.921 to 2.929 ns) (``doc/integration_figures.rst``). The sign-off's clock, skew and port checks passed on it. The stage's scratch route keeps the changed nets to the router's spacing from held clock wires and no further. Trial e8a, after r29, routed r29's changed nets again in the scratch session with an obstruction one track (0.48 um) wider on each side over every held clock wire on Metal2 to Metal5 (26,581 wires), by a copy of ``flow/spare_route.py`` that is not committed: its detailed route stayed at 19 to 20 violations from the 6th iteration on and was stopped in the 53rd, so its layout was not spliced, read or kept. Trial e8b kept the obstructions to the clock nets other than the tree's leaf nets (10,712 wires): its route ended after 64 iterations with 11 markers, and the spliced layout had 28 shorts between taps of the issued bits and held nets at their pins (``u_back.u_lookup.issued[2]`` against ``_008344_``, ``issued[5]`` against ``net30721``), so it was not kept either. Keeping the fix's wires off the clock nets is left for a later round.
 
 The decision path through ``_091956_/Y`` (``make eco-paths``, ``scripts/eco_paths.tcl``, on the sign-off's parasitics) had +0.222 ns in r25 and +0.209 ns in r29, from ``u_back.u_lookup.session[13]`` to ``u_back.u_session.request_enable`` in both. Stage by stage, only the buffer behind the gate, ``place25750``, differs by more than 1 ps: 0.237 ns against 0.227 ns, with the same load, since the slew at ``_091956_/Y``, which the timer takes as the worst over the gate's input arcs, rose from 0.150 to 0.171 ns with A1 now driven by ``spare_28_nor2`` over 166 um. The test from the issued registers to ``spare_62_flop/D`` has +3.320 ns, its self-loop to SCD +6.523 ns, and every path through the spares in use +3.130 ns or more. At the fast corner hold through ``_091956_`` is +0.573 ns, the self-loop's +0.186 ns and the test's +0.426 ns.
 
