@@ -96,7 +96,7 @@ Open for release 1.3, each listed with its reason:
 - Setup fell by 6.5 ps and hold by 0.6 ps against release 1.2, on release 1.2's own worst paths, through coupling to the new taps (Release 1.3, above). No run kept the taps away from those nets.
 - The fix's wires run beside clock nets: a tree net, `u_back.u_lookup.session_nonzero_quad_0`, is coupled by 13.45 fF to the `clk_bus` input net ahead of the tree's root, and others by up to 2.5 fF to `tck` and its tree, so the mean clock arrival at the registers rose by 16 ps for `clk_bus` and by 8 ps for `tck` at the slow corner against release 1.2. The sign-off's clock, skew and port checks pass; the scratch route keeps the changed nets only to the router's spacing from clock wires, and two trials that kept them a track away from clock wires did not give a clean layout (run record r29, Timing).
 - `spare_62_flop`, the register `session_given`, is on no scan chain, since its scan multiplexer serves as its enable, so one functional flop of 6,708 is not scanned. The scan flush names it (`scan_flush: 1 spare flops in functional use outside the chains`), and the integration notes tell the chip's pattern set to treat it as such.
-- `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so its broken copy no longer breaks the check (run record r27). It stays in as a listed miss.
+- `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case, added beside it, raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar (1,518.0 mW on r29's reports), and the check fails on it as it should (3.200 % and 3.825 % over 1.6 %); the case of a missing msgrate report fails it too.
 - The scratch route leaves markers that the spliced layout does not have (five in r29), and why the router rates held special wiring differently from regular wiring was not found (run records e4 and r29).
 - The base of r28 and r29 was a copy of r25's flow folder; run r26 showed that an empty folder builds the same `final.def`, but no single run built the base and the ECO from an empty folder.
 
