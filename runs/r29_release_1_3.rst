@@ -122,3 +122,14 @@ In r29's folder, after the sign-off: ``make signoff-record`` rewrote ``runs/sign
 ``make handoff FLOW_DIR=build/signoff_flow`` first failed its SPEF check at every corner on ``spare_62_tiehi/L_HI`` and ``spare_62_tielo_1/L_LO``: the fix took every input off those two tie nets, and a net of one pin has no wire to extract. The check now takes a tie cell whose net has no load as it takes an open output, and names it (``check_spef: 0 drivers without parasitics, 1010 open outputs, 2 tie cells without a load``); an unannotated input port, which ``handoff-fails``'s damaged SPEF now gives, is a failure. Every hand-off check then passed, and ``make handoff-fails`` passed with each check failing on its damaged copy. The abstract has 544 pins, one obstruction and the size 2,270.88 x 1,629.18 um, each pin and the obstruction equal to those of r24b's hand-off of release 1.2; only the order of the pins in the file differs. ``make integration-figures RUN=r29`` wrote ``doc/integration_figures.rst``.
 
 Run r30 is ``make signoff THREADS=7`` in the same folder on commit 5422aef, which adds the records, ``runs/signoff.csv`` and the hand-off's SPEF check to 436ce61 and changes no stage's input. No stage was built again, and it ended SIGNOFF PASS with 32 checks, the record among them, with r29's figures (setup +0.065246 ns, hold +0.050749 ns, 14,004 excepted endpoints), and every own check passed (``signoff: PASS build/signoff_flow``). A fresh clone of commit 1fe943e passed ``bash .ci/run`` with an empty home folder.
+
+Run r31
+-------
+
+Run r31 is ``make signoff THREADS=7`` in a fresh clone of the repository at commit 0cfaddd, with a build folder of its own that started empty, given commit 115f7cd before its last stages; the two commits differ only in the records, and neither changes a stage's input. It was started in one working session, which built release 1.2's base from the synthesis of ``rtl/`` with ``eco/release_1_3.patch`` taken out through detailed routing and the first repair round, and resumed in the next from its stages' digests with that folder, which then ran the other three repair rounds, the base's final stage, the ECO stage, the stream and the sign-off. No stage was copied from another run's folder.
+
+- The base's ``final.def`` has release 1.2's digest, 8bd11249..., the one that the ECO stage checks, so a layout made anew from an empty folder is release 1.2's byte for byte, as in r25 and r26.
+- The ECO stage's scratch route ended with 5 markers, as in r29, the spliced layout had no marker and no antenna violation (``spare_final: 0 markers around 53 changed nets``), and its ``final.def`` equals r29's byte for byte (d23a75d7...).
+- The sign-off ended SIGNOFF PASS with 32 checks, the record among them, with r29's figures: setup +0.065246 ns, hold +0.050749 ns, 14,004 excepted endpoints, 105.99 mW. Every own check passed (``signoff: PASS build/signoff_flow``): current density 0.932 of the bar (Metal1, msgrate), utilization 59.81 %, power and drop of both workloads, scan flush, strap gaps, supply pins, spare distance 147.7 um and the global-route probe.
+
+``power-modes-fails`` was run afterwards on r31's two reports with its new case (the msgrate power raised to 1,518.0 mW, twice the figure at which the peak run's worst drop meets its bar): the check failed on it (3.200 % and 3.825 % over 1.6 %) and on the missing report, and still passed the tripled power, so the target fails, as listed.

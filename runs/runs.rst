@@ -490,6 +490,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - as r29
      - as r29
      - 3,557,307
+   * - r31
+     - 115f7cd
+     - release 1.3 from a fresh clone with an empty build folder: release 1.2's base from synthesis to its ``final.def`` byte for byte, the ECO stage to r29's ``final.def`` byte for byte, SIGNOFF PASS with 32 checks, every own check passed
+     - +0.065
+     - 0
+     - +0.0507
+     - as r29
+     - as r29
+     - as r29
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.3, written by ``make signoff-record`` in the main checkout after run r29, which passed 31 checks and failed only the record check on release 1.2's figures; the record run ended SIGNOFF PASS with 31 checks, its own comparison left out. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 

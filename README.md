@@ -12,7 +12,7 @@ Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETU
 
 Release 1.3 is the design and flow of commit 436ce61, with the hand-off's SPEF check of commit 5422aef; its figures are those of run r29, `make signoff THREADS=7` on that commit, whose base folder was a copy of run r25's flow folder of release 1.2 (run record r29). Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27 and r29). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r29 is that of a trial run by hand on the same scripts, byte for byte, and r28's that of another.
 
-r29 passed 31 checks and failed only the record check, on release 1.2's count of excepted endpoints (14,002, now 14,004). `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed, and so did every own check. `make signoff-record` then wrote `runs/signoff.csv` from r29's folder (SIGNOFF PASS, 31 checks), and `make signoff-release` passed with the release bars. Run r30, `make signoff THREADS=7` in the same folder on commit 5422aef, which adds the records, the renewed record file and the hand-off's SPEF check and changes no stage's input, built no stage again and passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check (`signoff: PASS build/signoff_flow`). The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r29's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size, equal to r24b's hand-off but for the order of its pins.
+r29 passed 31 checks and failed only the record check, on release 1.2's count of excepted endpoints (14,002, now 14,004). `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed, and so did every own check. `make signoff-record` then wrote `runs/signoff.csv` from r29's folder (SIGNOFF PASS, 31 checks), and `make signoff-release` passed with the release bars. Run r30, `make signoff THREADS=7` in the same folder on commit 5422aef, which adds the records, the renewed record file and the hand-off's SPEF check and changes no stage's input, built no stage again and passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check (`signoff: PASS build/signoff_flow`). Run r31 is `make signoff THREADS=7` in a fresh clone of commit 115f7cd, whose design and flow are those of r29 and r30, from an empty build folder: it built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then the ECO stage, whose `final.def` equals r29's byte for byte, and the sign-off: SIGNOFF PASS with 32 checks, the record among them, with r29's figures, and every own check passed (`signoff: PASS build/signoff_flow`). r31 was started in one working session and resumed in the next from its stages' digests, with the folder that the first had built; no stage was copied from another run (run record r29, Run r31). The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r29's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size, equal to r24b's hand-off but for the order of its pins.
 
 Setup fell from release 1.2's +0.0717 ns to +0.0652 ns, and hold from +0.0513 ns to +0.0507 ns. Both worst paths are release 1.2's own, and their cells and wiring are unchanged; the new wires beside them add coupling capacitance (run record r29, Timing). On the setup path, the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, the net `_015081_` gains 0.88 fF, with the tap of `u_back.u_lookup.issued[5]` now beside it, which takes 4 ps at `_094418_` and 6.5 ps along the path. On the hold path, from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]` at the fast corner, the capture clock's branch net `clknet_7_81_0_fw_clk_regs` gains 0.82 fF, with the tap of `issued[3]` now beside it, and the capture clock arrives 0.6 ps later against the launch. A trial without the two islands that those taps reach broke the antenna rule on the tree's root (trial e7c) and was not pursued. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run record r29).
 
@@ -89,7 +89,7 @@ The RTL was frozen at commit 3ec6673, and the die and core are fixed from its ne
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of the netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, every transition and load; DRC, LVS, routing, antennas, grid, power and IR; sign-off of releases 1.0 (r12, r13), 1.1 (r14, r15) and 1.2 (r24b, r25) with an empty pending list; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`). For release 1.2: the spare islands with their distance check; the row straps out of the SRAM pin bands and each SRAM's straps clear of its pin edge, with the strap gap check passing (narrowest gap 7.00 um); the global-route probe with raised adjustments passing without overflow; release 1.1's pins, outline and supply pin straps kept (`[frozen]`, `make supply-pins`); the bus clock muxes' `tck` inputs balanced after the tree; the lookup bound derived from the plan, with the model and bench following it; four repair rounds after routing; `net_pins` kept in `flow/eco.tcl` alone, since `flow/func_eco.tcl` is no longer part of the flow. Every own check of `make signoff` passed on r24b: current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance and the global-route probe.
 
-For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r29's layout and the failure cases on it (run record r29); the hand-off views, the integration figures and the picture from r29's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29).
+For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r29's layout and the failure cases on it (run record r29); the hand-off views, the integration figures and the picture from r29's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29); `make signoff` from a clean checkout with an empty build folder, base and ECO in one run, passing every sign-off check and every own check (r31).
 
 Open for release 1.3, each listed with its reason:
 
@@ -98,7 +98,6 @@ Open for release 1.3, each listed with its reason:
 - `spare_62_flop`, the register `session_given`, is on no scan chain, since its scan multiplexer serves as its enable, so one functional flop of 6,708 is not scanned. The scan flush names it (`scan_flush: 1 spare flops in functional use outside the chains`), and the integration notes tell the chip's pattern set to treat it as such.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case, added beside it, raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar (1,518.0 mW on r29's reports), and the check fails on it as it should (3.200 % and 3.825 % over 1.6 %); the case of a missing msgrate report fails it too.
 - The scratch route leaves markers that the spliced layout does not have (five in r29), and why the router rates held special wiring differently from regular wiring was not found (run records e4 and r29).
-- The base of r28 and r29 was a copy of r25's flow folder; run r26 showed that an empty folder builds the same `final.def`, but no single run built the base and the ECO from an empty folder.
 
 Open, none of them a sign-off check:
 
@@ -143,7 +142,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 
 ### Rebuilding the releases
 
-A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.3's layout, which is not signed off, from a clean checkout of this commit:
+A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.3's layout, signed off in runs r29 to r31, from a clean checkout of this commit:
 
 ```
 make signoff THREADS=7
@@ -152,7 +151,7 @@ make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=7
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-`make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result. It needs no history and no earlier build folder. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing). A folder `build/signoff_flow/base` that already holds release 1.2's layout with its digests is kept.
+`make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result. It needs no history and no earlier build folder; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing). A folder `build/signoff_flow/base` that already holds release 1.2's layout with its digests is kept.
 
 Release 1.2, from a clean checkout of commit be1952a, with the same four lines. Its `make signoff` builds release 1.2's layout alone, from synthesis. Run r25 took 3 h 51 min to GDS at 7 threads from an empty build folder, beside another run of 7 threads, of which detailed routing took about 1 h 30 min and the four repair rounds about 1 h 20 min.
 
