@@ -126,7 +126,7 @@ Run r30 is ``make signoff THREADS=7`` in the same folder on commit 5422aef, whic
 Run r31
 -------
 
-Run r31 is ``make signoff THREADS=7`` in a fresh clone of the repository at commit 0cfaddd, with a build folder of its own that started empty, given commit 115f7cd before its last stages; the two commits differ only in the records, and neither changes a stage's input. It was started in one working session, which built release 1.2's base from the synthesis of ``rtl/`` with ``eco/release_1_3.patch`` taken out through detailed routing and the first repair round, and resumed in the next from its stages' digests with that folder, which then ran the other three repair rounds, the base's final stage, the ECO stage, the stream and the sign-off. No stage was copied from another run's folder.
+Run r31 is ``make signoff THREADS=7`` in a fresh clone of the repository at commit 0cfaddd, with a build folder of its own that started empty, given commit 115f7cd when it was resumed; the two commits differ only in the records, and neither changes a stage's input. It was started in one working session, which built release 1.2's base from the synthesis of ``rtl/`` with ``eco/release_1_3.patch`` taken out through detailed routing and the first repair round, and resumed in the next from its stages' digests with that folder, which then ran the other three repair rounds, the base's final stage, the ECO stage, the stream and the sign-off. No stage was copied from another run's folder.
 
 - The base's ``final.def`` has release 1.2's digest, 8bd11249..., the one that the ECO stage checks, so a layout made anew from an empty folder is release 1.2's byte for byte, as in r25 and r26.
 - The ECO stage's scratch route ended with 5 markers, as in r29, the spliced layout had no marker and no antenna violation (``spare_final: 0 markers around 53 changed nets``), and its ``final.def`` equals r29's byte for byte (d23a75d7...).
