@@ -12,7 +12,7 @@ Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETU
 
 Release 1.3 is the design and flow of commit 436ce61, with the hand-off's SPEF check of commit 5422aef; its figures are those of run r29, `make signoff THREADS=7` on that commit, whose base folder was a copy of run r25's flow folder of release 1.2 (run record r29). Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27 and r29). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r29 is that of a trial run by hand on the same scripts, byte for byte, and r28's that of another.
 
-r29 passed 31 checks and failed only the record check, on release 1.2's count of excepted endpoints (14,002, now 14,004). `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed, and so did every own check. `make signoff-record` then wrote `runs/signoff.csv` from r29's folder (SIGNOFF PASS, 31 checks), and `make signoff-release` passed with the release bars. Run r30, `make signoff THREADS=7` in the same folder on commit 5422aef, which adds the records, the renewed record file and the hand-off's SPEF check and changes no stage's input, built no stage again and passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check (`signoff: PASS build/signoff_flow`). Run r31 is `make signoff THREADS=7` in a fresh clone of commit 0cfaddd, given commit 115f7cd when it was resumed (both with the design and flow are those of r29 and r30, from an empty build folder: it built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then the ECO stage, whose `final.def` equals r29's byte for byte, and the sign-off: SIGNOFF PASS with 32 checks, the record among them, with r29's figures, and every own check passed (`signoff: PASS build/signoff_flow`). r31 was started in one working session and resumed in the next from its stages' digests, with the folder that the first had built; no stage was copied from another run (run record r29, Run r31). The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r29's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size, equal to r24b's hand-off but for the order of its pins.
+r29 passed 31 checks and failed only the record check, on release 1.2's count of excepted endpoints (14,002, now 14,004). `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed, and so did every own check. `make signoff-record` then wrote `runs/signoff.csv` from r29's folder (SIGNOFF PASS, 31 checks), and `make signoff-release` passed with the release bars. Run r30, `make signoff THREADS=7` in the same folder on commit 5422aef, which adds the records, the renewed record file and the hand-off's SPEF check and changes no stage's input, built no stage again and passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check (`signoff: PASS build/signoff_flow`). Run r31 is `make signoff THREADS=7` in a fresh clone of commit 0cfaddd, given commit 115f7cd when it was resumed (both with the design and flow of r29 and r30), from an empty build folder: it built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then the ECO stage, whose `final.def` equals r29's byte for byte, and the sign-off: SIGNOFF PASS with 32 checks, the record among them, with r29's figures, and every own check passed (`signoff: PASS build/signoff_flow`). r31 was started in one working session and resumed in the next from its stages' digests, with the folder that the first had built; no stage was copied from another run (run record r29, Run r31). The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r29's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size, equal to r24b's hand-off but for the order of its pins.
 
 Setup fell from release 1.2's +0.0717 ns to +0.0652 ns, and hold from +0.0513 ns to +0.0507 ns. Both worst paths are release 1.2's own, and their cells and wiring are unchanged; the new wires beside them add coupling capacitance (run record r29, Timing). On the setup path, the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, the net `_015081_` gains 0.88 fF, with the tap of `u_back.u_lookup.issued[5]` now beside it, which takes 4 ps at `_094418_` and 6.5 ps along the path. On the hold path, from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]` at the fast corner, the capture clock's branch net `clknet_7_81_0_fw_clk_regs` gains 0.82 fF, with the tap of `issued[3]` now beside it, and the capture clock arrives 0.6 ps later against the launch. A trial without the two islands that those taps reach broke the antenna rule on the tree's root (trial e7c) and was not pursued. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run record r29).
 
