@@ -155,6 +155,52 @@ def route(nets, top_layer, step):
     return routed, breaking
 
 
+# keep-out
+# In r29 the fix's wires ran on the next track beside release 1.2's nets of its worst setup path
+# (_015081_, _015083_), the capture clock branch of its worst hold path
+# (clknet_7_81_0_fw_clk_regs), the clk_bus input net and tck with its tree ahead of the
+# registers, and cost 6.5 ps of setup, 0.6 ps of hold and 16 ps of clk_bus arrival by coupling
+# (run record r29, Timing and trials e9 to e11). In this session alone, those nets' shapes on
+# Metal2 to Metal4 get an obstruction two tracks wider on each side, cut into pieces of 2 um, and
+# a piece within 3 um of a pin of a changed net is left out so that the pin keeps its access.
+# The obstructions are not spliced.
+keepout_nets = ["_015081_", "_015083_", "clknet_7_81_0_fw_clk_regs", "clk_bus", "tck",
+                "delaynet_0_tck", "delaynet_19_tck", "delaynet_21_tck", "clknet_0_tck_regs_split_0_net"]
+keepout_margin = 960
+keepout_piece = 2000
+keepout_near = 3000
+pin_boxes = []
+for name in changed:
+    for iterm in block.findNet(name).getITerms():
+        box = iterm.getBBox()
+        pin_boxes.append((box.xMin() - keepout_near, box.yMin() - keepout_near,
+                          box.xMax() + keepout_near, box.yMax() + keepout_near))
+pieces_kept = 0
+pieces_left = 0
+for name in keepout_nets:
+    net = block.findNet(name)
+    if net is None or not net.isSpecial():
+        sys.exit(f"spare_route: keep-out net {name} is not among the held nets")
+    for swire in net.getSWires():
+        for box in swire.getWires():
+            if box.isVia() or box.getTechLayer().getName() not in ("Metal2", "Metal3", "Metal4"):
+                continue
+            x1, y1 = box.xMin() - keepout_margin, box.yMin() - keepout_margin
+            x2, y2 = box.xMax() + keepout_margin, box.yMax() + keepout_margin
+            if x2 - x1 >= y2 - y1:
+                pieces = [(x, y1, min(x + keepout_piece, x2), y2) for x in range(x1, x2, keepout_piece)]
+            else:
+                pieces = [(x1, y, x2, min(y + keepout_piece, y2)) for y in range(y1, y2, keepout_piece)]
+            for px1, py1, px2, py2 in pieces:
+                if any(px1 < b[2] and b[0] < px2 and py1 < b[3] and b[1] < py2 for b in pin_boxes):
+                    pieces_left += 1
+                    continue
+                odb.dbObstruction_create(block, box.getTechLayer(), px1, py1, px2, py2)
+                pieces_kept += 1
+print(f"spare_route: keep-out of {keepout_margin} dbu around {len(keepout_nets)} nets, "
+      f"{pieces_kept} pieces, {pieces_left} near pins left out")
+
+
 # route
 # The changed nets stay below Metal5, so that Metal5, TopMetal1 and the vias to them are
 # release 1.2's. Diodes would be new cells, and the global router's jumpers for a Metal3 wire go
