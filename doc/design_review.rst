@@ -45,7 +45,7 @@ First review
      - serious
      - Requests only, modulo-65536 advance with 0x0000 excluded, client entries expire. From release 1.3 an allow rule denies a REQUEST or REQUEST_NO_RETURN with 0x0000 with ``SESSION_ORDER`` whatever its slot holds, and the request writes no table.
      - ``+test=session``, its cases of session ID 0x0000, ``make bench-release-1.2``
-     - passes (bench 268e122). The cases of session ID 0x0000 pass on the RTL and on run r29's final netlist, and fail on release 1.2's RTL in 22 of their own verdicts and nowhere else. Run r29's metal-only layout of the rule, with the zero test registered in a spare flop, meets setup and hold and passes every check but the record's count of excepted endpoints, which ``make signoff-record`` then renewed (run record r29)
+     - passes (bench 268e122). The cases of session ID 0x0000 pass on the RTL and on run r29's final netlist, and fail on release 1.2's RTL in 22 of their own verdicts and nowhere else. Run r29's metal-only layout of the rule, with the zero test registered in a spare flop, meets setup and hold and passes every check but the record's count of excepted endpoints, which ``make signoff-record`` then renewed (run record r29). Runs r32 and r33 lay the same fix with its wires kept off the nets that lost margin in r29, pass every sign-off check and every own check, and the gate-level run of the new cases on their final netlist passes (run record r32)
    * - R6
      - Memory BIST is not fenced: the sweep and traffic use SRAMs under test, tables keep the March background, and a clk_fw reset restarts a run from the held request.
      - serious

@@ -397,7 +397,7 @@ small ones, with the same 555 gates and 291 tie cells; the worst register lay
 (run r24b) has the same islands, and its worst register lies 147.7 um from an
 island (``u_bus.bus_out[36]``) and 765.7 um from a full island.
 
-Release 1.3's fix (run r29) uses 19 spare cells in 12 small islands (21, 26,
+Release 1.3's fix (runs r29 and r32) uses 19 spare cells in 12 small islands (21, 26,
 28, 32, 46, 52, 62, 65, 71, 72, 78 and 85) of the south band: 12 NOR gates, 5
 NAND gates, an inverter and a flip-flop. Each used cell's island is listed in
 ``reports/eco_spares.rpt`` with its distance to every cell it joins. After the
@@ -666,7 +666,15 @@ flow folder, on release 1.2's layout in the folder ``base``:
    detail on Metal1 to Metal4. A changed net that then breaks the antenna rule
    is routed again on Metal2 and Metal3 alone, with the other changed nets
    held too, so that each piece of its wire reaches the driver before Metal4
-   is made. Diodes would be new cells.
+   is made. Diodes would be new cells. In this session alone, nine of
+   release 1.2's nets get an obstruction two tracks wide on each side on
+   Metal2 to Metal4, in pieces of 2 um of which those within 3 um of a
+   changed net's pin are left out: the worst setup path's ``_015081_`` and
+   ``_015083_``, the worst hold path's capture branch
+   ``clknet_7_81_0_fw_clk_regs``, the ``clk_bus`` input and ``tck`` with its
+   nets ahead of the registers. Without it the fix's wires ran on the next
+   track beside them and took 6.5 ps of setup, 0.6 ps of hold and 16 ps of
+   ``clk_bus`` arrival (run records r29 and r32).
 #. ``flow/spare_splice.py`` puts the routed entries of the changed nets into
    release 1.2's DEF and keeps every other line of it.
 #. ``flow/spare_final.tcl`` reads the spliced DEF, in which every net is

@@ -500,8 +500,28 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - as r29
      - as r29
      - 3,557,307
+   * - r32
+     - df12b45
+     - release 1.3: r29's fix with its scratch route kept two tracks from nine of release 1.2's nets (trial e11), main checkout, only the ECO stage and what follows built again: SIGNOFF PASS, 32 checks, every own check passed
+     - +0.0704
+     - 0
+     - +0.0513
+     - 0 in the scratch route's global route
+     - 0 DRC, 0 markers in the spliced layout
+     - 61,873 placed, none added or moved, 53 nets rerouted
+     - 3,557,307
+   * - r33
+     - df12b45
+     - r32 in r31's clone, whose base was built from an empty folder; the same ``final.def`` as r32: SIGNOFF PASS, 32 checks, every own check passed
+     - +0.0704
+     - 0
+     - +0.0513
+     - as r32
+     - as r32
+     - as r32
+     - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of release 1.3, written by ``make signoff-record`` in the main checkout after run r29, which passed 31 checks and failed only the record check on release 1.2's figures; the record run ended SIGNOFF PASS with 31 checks, its own comparison left out. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
+``runs/signoff.csv`` holds the main sign-off figures of release 1.3, written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures, and taken into this checkout from there; the record run ended SIGNOFF PASS with 31 checks, its own comparison left out. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
 Records
 -------
@@ -543,3 +563,4 @@ Records
 * :doc:`e4_metal_only_route`
 * :doc:`r27_release_1_3_candidate`
 * :doc:`r29_release_1_3`
+* :doc:`r32_release_1_3_keepout`

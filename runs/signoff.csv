@@ -12,11 +12,11 @@ current_fw,core_area_um2,3.55731e+06
 current_fw,die_area_um2,3.69967e+06
 current_fw,excepted_endpoints,14004
 current_fw,exceptions,36
-current_fw,hold_slack_ns,0.050749
+current_fw,hold_slack_ns,0.051293
 current_fw,max_delays_ns,7.5
 current_fw,period_ns,7.5
-current_fw,power_mw,105.986
-current_fw,setup_slack_ns,0.065246
+current_fw,power_mw,105.985
+current_fw,setup_slack_ns,0.070368
 current_fw,synth_cells,90689
 current_fw,timed_endpoints,74387
-current_fw,wire_length_um,5.5602e+06
+current_fw,wire_length_um,5.56021e+06

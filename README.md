@@ -2,33 +2,35 @@
 
 Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ethernet switch. It screens every frame of the switch's eight 1 Gb/s automotive ports before the shared packet buffer commits it, and gives a keep or drop verdict for each frame within 16 clocks of its last beat. Frames pass through on a 64-bit AXI4-Stream. The block tracks TCP connections, parses SOME/IP headers across segments, and checks each message against a policy table, per-client session order and a table of pending requests. It is one flat block, `current_fw`, on IHP SG13G2 at 133 MHz, with twelve 256x64 SRAMs, full scan and a memory BIST reached through its own TAP. The packet buffer's 160-bit write bus crosses it on its own clock.
 
-![Routed block, run r29](runs/layout.png)
+![Routed block, run r32](runs/layout.png)
 
-The picture shows run r29, release 1.3, coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. Release 1.3's spares in use and the nets of its fix are drawn in magenta in the south band.
+The picture shows run r32, release 1.3, coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. Release 1.3's spares in use and the nets of its fix are drawn in magenta in the south band.
 
 ## Release 1.3
 
 Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 is denied with `SESSION_ORDER` whatever its slot holds, and it writes no table (interface specification, Session order). SOME/IP puts 0x0000 in a request sent without session handling, whose order cannot be checked, and release 1.2 took it as any other value: on a client's entry at 40000 a request with 0x0000 advanced by 25,536 and was written, after which a replay of 20000, which the entry had refused, was allowed. The RTL change is `eco/release_1_3.patch` in `fw_lookup`: the zero test is found from the issued operation's session ID and registered with the deciding register (`session_given`), so that the decision reads one register for it and the test has a cycle of its own. The model and the session run follow the rule, `make bench-release-1.2` fails on release 1.2's RTL in 22 verdicts, all of the new cases, and three faults that undo part of the rule fail the bench.
 
-Release 1.3 is the design and flow of commit 436ce61, with the hand-off's SPEF check of commit 5422aef; its figures are those of run r29, `make signoff THREADS=7` on that commit, whose base folder was a copy of run r25's flow folder of release 1.2 (run record r29). Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27 and r29). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r29 is that of a trial run by hand on the same scripts, byte for byte, and r28's that of another.
+Release 1.3 is the design and flow of commit df12b45; its figures are those of runs r32 and r33, `make signoff THREADS=7` on that commit in the main checkout and in a fresh clone whose build folder started empty (run record r32). Commit df12b45 keeps the fix's wires two tracks from the release 1.2 nets that lost margin to them in the first layout of the fix, run r29 on commit 436ce61 (run record r29); cells, spares, connections and rerouted nets are r29's. Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27 and r29). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, with an obstruction two tracks wide around nine of release 1.2's nets (the worst setup path's `_015081_` and `_015083_`, the worst hold path's capture branch `clknet_7_81_0_fw_clk_regs`, the `clk_bus` input and `tck` with its nets ahead of the registers), and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r32 is that of r33 and of the trial e11 run by hand, byte for byte (run record r32), as r29's was that of trial e7d.
 
-r29 passed 31 checks and failed only the record check, on release 1.2's count of excepted endpoints (14,002, now 14,004). `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed, and so did every own check. `make signoff-record` then wrote `runs/signoff.csv` from r29's folder (SIGNOFF PASS, 31 checks), and `make signoff-release` passed with the release bars. Run r30, `make signoff THREADS=7` in the same folder on commit 5422aef, which adds the records, the renewed record file and the hand-off's SPEF check and changes no stage's input, built no stage again and passed outright: SIGNOFF PASS with 32 checks, the record among them, and every own check (`signoff: PASS build/signoff_flow`). Run r31 is `make signoff THREADS=7` in a fresh clone of commit 0cfaddd, given commit 115f7cd when it was resumed (both with the design and flow of r29 and r30), from an empty build folder: it built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then the ECO stage, whose `final.def` equals r29's byte for byte, and the sign-off: SIGNOFF PASS with 32 checks, the record among them, with r29's figures, and every own check passed (`signoff: PASS build/signoff_flow`). r31 was started in one working session and resumed in the next from its stages' digests, with the folder that the first had built; no stage was copied from another run (run record r29, Run r31). The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r29's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size, equal to r24b's hand-off but for the order of its pins.
+r32 and r33 passed every sign-off check, 32 with the record among them, and every own check (`signoff: PASS build/signoff_flow`), and wrote the same `final.def`. `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed. r33's clone is that of run r31, a fresh clone of commit 0cfaddd whose build folder started empty: r31 built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then r29's ECO to r29's `final.def` byte for byte, and passed sign-off (32 checks) and every own check; r31 was started in one working session and resumed in the next from its stages' digests, and no stage was copied from another run (run record r29, Run r31). r33 kept that base by its digests and ran the new ECO stage. The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r32's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size.
 
-Setup fell from release 1.2's +0.0717 ns to +0.0652 ns, and hold from +0.0513 ns to +0.0507 ns. Both worst paths are release 1.2's own, and their cells and wiring are unchanged; the new wires beside them add coupling capacitance (run record r29, Timing). On the setup path, the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, the net `_015081_` gains 0.88 fF, with the tap of `u_back.u_lookup.issued[5]` now beside it, which takes 4 ps at `_094418_` and 6.5 ps along the path. On the hold path, from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]` at the fast corner, the capture clock's branch net `clknet_7_81_0_fw_clk_regs` gains 0.82 fF, with the tap of `issued[3]` now beside it, and the capture clock arrives 0.6 ps later against the launch. A trial without the two islands that those taps reach broke the antenna rule on the tree's root (trial e7c) and was not pursued. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run record r29).
+The first layout of the fix, r29 (commit 436ce61, base folder a copy of r25's), passed 31 checks and failed only the record check on release 1.2's count of excepted endpoints (14,002, now 14,004); `make signoff-record` then renewed the record, and r30 (commit 5422aef, the same folder) passed outright with 32 checks. Its wires ran beside release 1.2's worst setup and hold paths and the clock inputs, and setup fell to +0.0652 ns and hold to +0.0507 ns, with `clk_bus` 16 ps later at the registers (run record r29, Timing).
 
-| Figure of run r29 | Release 1.3 | Release 1.2 (r24b) |
-|---|---|---|
-| Setup, slow corner, func and mbist | +0.065 ns (`u_back.u_stats`), TNS 0 | +0.072 ns |
-| Setup through the decision gate `_091956_` | +0.209 ns (from `u_back.u_lookup.session[13]`) | +0.222 ns (r25) |
-| Setup, test to `session_given` and from it to the decision | +3.320 ns to D; every path through the spares in use +3.130 ns or more | |
-| Hold, every mode and corner | +0.0507 ns (shift, fast) | +0.0513 ns |
-| Cells added, removed, resized, moved | 0 | |
-| Nets rerouted (`[frozen]`) | 53, the fix's | |
-| Spare cells used | 19 of 555 (12 NOR, 5 NAND, 1 inverter, 1 flip-flop), in 12 islands | |
-| Power at the peak workload | 105.99 mW; msgrate 98.63 mW | 105.96 mW; 98.6 mW |
-| Static IR drop | 0.267 % (VSS); msgrate scaled 0.281 % | 0.267 %; 0.281 % |
-| Current density | 0.932 of the bar, Metal1 | 0.931 |
-| Mutants | 90 %, 95 % in the control draw | 90 %, 90 % |
+Setup is +0.0704 ns against release 1.2's +0.0717 ns, and hold +0.051293 ns against +0.051302 ns. Both worst paths are release 1.2's own, with their cells and wiring unchanged: the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, and at the fast corner in shift from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]`. No changed net is coupled to a net of the setup path in the ECO's own extraction of trial e11, whose `final.def` is r32's; the fix's wires near the path add 0.005 to 0.114 fF of ground capacitance to 21 of its 72 nets, each stage 0.1 ps or so slower, 1.2 ps in all in that reading and 1.3 ps in sign-off's. The hold path's capture branch has only its coupling of release 1.2, and hold is 0.009 ps below release 1.2's (run record r32). The keep-out took setup back from r29's +0.0652 ns and hold from +0.0507 ns. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run records r29 and r32).
+
+| Figure of runs r32 and r33 | Release 1.3 | First layout of the fix (r29) | Release 1.2 (r24b) |
+|---|---|---|---|
+| Setup, slow corner, func and mbist | +0.0704 ns (`u_back.u_stats`), TNS 0 | +0.0652 ns | +0.0717 ns |
+| Setup through the decision gate `_091956_` | +0.209 ns (from `u_back.u_lookup.session[13]`) | +0.209 ns | +0.222 ns (r25) |
+| Setup, test to `session_given` and from it to the decision | +3.374 ns to D; every path through the spares in use +3.130 ns or more | +3.320 ns; +3.130 ns | |
+| Hold, every mode and corner | +0.051293 ns (shift, fast) | +0.050749 ns | +0.051302 ns |
+| Cells added, removed, resized, moved | 0 | 0 | |
+| Nets rerouted (`[frozen]`) | 53, the fix's | 53 | |
+| Spare cells used | 19 of 555 (12 NOR, 5 NAND, 1 inverter, 1 flip-flop), in 12 islands | the same | |
+| Power at the peak workload | 105.98 mW; msgrate 98.63 mW | 105.99 mW; 98.63 mW | 105.96 mW; 98.6 mW |
+| Static IR drop | 0.267 % (VSS); msgrate scaled 0.281 % | the same | 0.267 %; 0.281 % |
+| Current density | 0.931 of the bar, Metal1 | 0.932 | 0.931 |
+| Mutants | 90 %, 95 % in the control draw | 90 %, 95 % | 90 %, 90 % |
 
 ## Release 1.2
 
@@ -89,15 +91,15 @@ The RTL was frozen at commit 3ec6673, and the die and core are fixed from its ne
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of the netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, every transition and load; DRC, LVS, routing, antennas, grid, power and IR; sign-off of releases 1.0 (r12, r13), 1.1 (r14, r15) and 1.2 (r24b, r25) with an empty pending list; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`). For release 1.2: the spare islands with their distance check; the row straps out of the SRAM pin bands and each SRAM's straps clear of its pin edge, with the strap gap check passing (narrowest gap 7.00 um); the global-route probe with raised adjustments passing without overflow; release 1.1's pins, outline and supply pin straps kept (`[frozen]`, `make supply-pins`); the bus clock muxes' `tck` inputs balanced after the tree; the lookup bound derived from the plan, with the model and bench following it; four repair rounds after routing; `net_pins` kept in `flow/eco.tcl` alone, since `flow/func_eco.tcl` is no longer part of the flow. Every own check of `make signoff` passed on r24b: current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance and the global-route probe.
 
-For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r29's layout and the failure cases on it (run record r29); the hand-off views, the integration figures and the picture from r29's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29); `make signoff` from a clean checkout with an empty build folder, base and ECO in one run, passing every sign-off check and every own check (r31).
+For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29, then r32 and r33 with the fix's wires kept off the nets that lost margin), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r32's layout and the failure cases on it (run record r32); the hand-off views, the integration figures and the picture from r32's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29, e11 and r32) and by r33; `make signoff` from a clean checkout with an empty build folder, base and ECO in one run, passing every sign-off check and every own check (r31, on r29's ECO), whose clone then ran r33 on the present ECO.
 
 Open for release 1.3, each listed with its reason:
 
-- Setup fell by 6.5 ps and hold by 0.6 ps against release 1.2, on release 1.2's own worst paths, through coupling to the new taps (Release 1.3, above). No run kept the taps away from those nets.
-- The fix's wires run beside clock nets: a tree net, `u_back.u_lookup.session_nonzero_quad_0`, is coupled by 13.45 fF to the `clk_bus` input net ahead of the tree's root, and others by up to 2.5 fF to `tck` and its tree, so the mean clock arrival at the registers rose by 16 ps for `clk_bus` and by 8 ps for `tck` at the slow corner against release 1.2. The sign-off's clock, skew and port checks pass; the scratch route keeps the changed nets only to the router's spacing from clock wires, and two trials that kept them a track away from clock wires did not give a clean layout (run record r29, Timing).
+- Setup is 1.3 ps and hold 0.009 ps below release 1.2's, on release 1.2's own worst paths: no changed net is coupled to them, and the fix's wires near the setup path add under 0.12 fF of ground capacitance to 21 of its nets (Release 1.3, above; run record r32). No run brought either figure back to release 1.2's.
+- `tck`'s mean arrival at the registers is 2 ps later than in release 1.2 at the slow corner (2.923 against 2.921 ns in func; r29 2.929 ns), with 0.71 fF of coupling left between its input net and the fix's wires near the pins that the keep-out leaves free; `clk_bus` arrives as in release 1.2 (1.608 ns; r29 1.624 ns) (`doc/integration_figures.rst`). The sign-off's clock, skew and port checks pass.
 - `spare_62_flop`, the register `session_given`, is on no scan chain, since its scan multiplexer serves as its enable, so one functional flop of 6,708 is not scanned. The scan flush names it (`scan_flush: 1 spare flops in functional use outside the chains`), and the integration notes tell the chip's pattern set to treat it as such.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case, added beside it, raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar (1,518.0 mW on r29's reports), and the check fails on it as it should (3.200 % and 3.825 % over 1.6 %); the case of a missing msgrate report fails it too.
-- The scratch route leaves markers that the spliced layout does not have (five in r29), and why the router rates held special wiring differently from regular wiring was not found (run records e4 and r29).
+- The scratch route leaves markers that the spliced layout does not have (five in r29 and in r32), and why the router rates held special wiring differently from regular wiring was not found (run records e4 and r29).
 
 Open, none of them a sign-off check:
 
@@ -105,7 +107,7 @@ Open, none of them a sign-off check:
 - The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,293 layer GCells with the raised adjustments, against 714 at the west column's east edge), so the margin there is the smallest (run record r25).
 - The worst current density element is 0.931 of its bar, a Metal1 rail piece in the pin band below the pending table's first way, against 0.757 in release 1.1 (Targets and results).
 - The setup margin is +0.072 ns at the slow corner, on the statistics counters' adders (`u_back.u_stats`); the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
-- The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist, and 19 of 20 in r27 and r29 on release 1.3's RTL: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
+- The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist, and 19 of 20 in r27, r29 and r32 on release 1.3's RTL: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. In r32 it set that mutant aside, proved one that holds `live` in `fw_header` at 1 equivalent, and listed `early_valid` without a reset as the survivor, as in the verification notes. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
 - Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy, the scratch route and the splice each carry their own reader of a DEF's net entries, the targets `bench-release-1.0` and `bench-release-1.2` share their shape, and so do the searches for the nearest spare and the nearest net in `flow/spare_eco.tcl` (`duplicates`).
 
@@ -142,7 +144,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 
 ### Rebuilding the releases
 
-A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.3's layout, signed off in runs r29 to r31, from a clean checkout of this commit:
+A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.3's layout, signed off in runs r32 and r33, from a clean checkout of this commit:
 
 ```
 make signoff THREADS=7
