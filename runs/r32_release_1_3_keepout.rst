@@ -85,4 +85,4 @@ Release
 Failure cases
 -------------
 
-On r32's layout after the sign-off: ``strap-gaps-fails``, ``supply-pins-fails``, ``spare-distance-fails``, ``utilization-fails`` and ``current-density-fails`` passed, each check failing on its broken copy. ``power-modes-fails`` failed: its case with the msgrate power raised to 1,518.0 mW failed the check (3.200 % and 3.825 % over 1.6 %), and so did the missing report, but the tripled power still passed it, so the target fails as listed. ``grt-probe-fails`` was not run again, since the base is r29's and r31's, on which it passed.
+On r32's layout after the sign-off: ``strap-gaps-fails``, ``supply-pins-fails``, ``spare-distance-fails``, ``utilization-fails`` and ``current-density-fails`` passed, each check failing on its broken copy. ``power-modes-fails`` failed: its case with the msgrate power raised to 1,517.9 mW failed the check (3.200 % and 3.825 % over 1.6 %), and so did the missing report, but the tripled power still passed it, so the target fails as listed. ``grt-probe-fails`` was not run again, since the base is r29's and r31's, on which it passed.
