@@ -75,7 +75,7 @@ Timing
      - +0.573 ns; +0.186 ns; +0.426 ns
      -
 
-Setup is 1.3 ps below release 1.2's on the same path. In the ECO's own extraction of e11's DEF (r32's), no changed net has a coupling capacitor to any of the path's 72 nets, launch clock included, and 21 of them carry 0.005 to 0.114 fF more ground capacitance than in release 1.2's, the most on ``clknet_5_17_0_fw_clk_regs`` (0.114 fF) and ``net24581`` (0.083 fF), the output of ``place24582``; the trial reading puts the path 1.2 ps slower, about 0.1 ps a stage. The extraction folds couplings under its threshold into ground capacitance, so these are the fix's wires crossing or passing near the path at more than the keep-out's distance. Hold is 0.009 ps below release 1.2's; the capture branch ``clknet_7_81_0_fw_clk_regs`` is coupled to no changed net but through ``issued[5]``'s tap as in release 1.2. The decision path is r29's, since the slew at ``_091956_/Y`` comes from the pick gate's drive of A1 and not from coupling (run record r29).
+Setup is 1.3 ps below release 1.2's on the same path. In the ECO's own extraction of e11's DEF (r32's), no changed net has a coupling capacitor of 0.0005 fF or more to any of the path's 72 nets, launch clock included (two of under that size, to ``clknet_5_17_0_fw_clk_regs`` and ``net24581``), and 21 of them carry 0.005 to 0.114 fF more ground capacitance than in release 1.2's, the most on ``clknet_5_17_0_fw_clk_regs`` (0.114 fF) and ``net24581`` (0.083 fF), the output of ``place24582``; the trial reading puts the path 1.2 ps slower, about 0.1 ps a stage. The extraction folds couplings under its threshold into ground capacitance, so these are the fix's wires crossing or passing near the path at more than the keep-out's distance. Hold is 0.009 ps below release 1.2's; the capture branch ``clknet_7_81_0_fw_clk_regs`` is coupled to no changed net but through ``issued[5]``'s tap as in release 1.2. The decision path is r29's, since the slew at ``_091956_/Y`` comes from the pick gate's drive of A1 and not from coupling (run record r29).
 
 Release
 -------

@@ -10,13 +10,13 @@ The picture shows run r32, release 1.3, coloured by cell density, with the clock
 
 Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 is denied with `SESSION_ORDER` whatever its slot holds, and it writes no table (interface specification, Session order). SOME/IP puts 0x0000 in a request sent without session handling, whose order cannot be checked, and release 1.2 took it as any other value: on a client's entry at 40000 a request with 0x0000 advanced by 25,536 and was written, after which a replay of 20000, which the entry had refused, was allowed. The RTL change is `eco/release_1_3.patch` in `fw_lookup`: the zero test is found from the issued operation's session ID and registered with the deciding register (`session_given`), so that the decision reads one register for it and the test has a cycle of its own. The model and the session run follow the rule, `make bench-release-1.2` fails on release 1.2's RTL in 22 verdicts, all of the new cases, and three faults that undo part of the rule fail the bench.
 
-Release 1.3 is the design and flow of commit df12b45; its figures are those of runs r32 and r33, `make signoff THREADS=7` on that commit in the main checkout and in a fresh clone whose build folder started empty (run record r32). Commit df12b45 keeps the fix's wires two tracks from the release 1.2 nets that lost margin to them in the first layout of the fix, run r29 on commit 436ce61 (run record r29); cells, spares, connections and rerouted nets are r29's. Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27 and r29). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, with an obstruction two tracks wide around nine of release 1.2's nets (the worst setup path's `_015081_` and `_015083_`, the worst hold path's capture branch `clknet_7_81_0_fw_clk_regs`, the `clk_bus` input and `tck` with its nets ahead of the registers), and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r32 is that of r33 and of the trial e11 run by hand, byte for byte (run record r32), as r29's was that of trial e7d.
+Release 1.3 is the design and flow of commit df12b45; its figures are those of runs r32 and r33, `make signoff THREADS=7` on that commit in the main checkout and in a fresh clone whose build folder started empty (run record r32). Commit df12b45 keeps the fix's wires two tracks from the release 1.2 nets that lost margin to them in the first layout of the fix, run r29 on commit 436ce61 (run record r29); cells, spares, connections and rerouted nets are r29's. Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27, r29 and r32). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, with an obstruction two tracks wide around nine of release 1.2's nets (the worst setup path's `_015081_` and `_015083_`, the worst hold path's capture branch `clknet_7_81_0_fw_clk_regs`, the `clk_bus` input and `tck` with its nets ahead of the registers), and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r32 is that of r33 and of the trial e11 run by hand, byte for byte (run record r32), as r29's was that of trial e7d.
 
 r32 and r33 passed every sign-off check, 32 with the record among them, and every own check (`signoff: PASS build/signoff_flow`), and wrote the same `final.def`. `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed. r33's clone is that of run r31, a fresh clone of commit 0cfaddd whose build folder started empty: r31 built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then r29's ECO to r29's `final.def` byte for byte, and passed sign-off (32 checks) and every own check; r31 was started in one working session and resumed in the next from its stages' digests, and no stage was copied from another run (run record r29, Run r31). r33 kept that base by its digests and ran the new ECO stage. The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r32's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size.
 
 The first layout of the fix, r29 (commit 436ce61, base folder a copy of r25's), passed 31 checks and failed only the record check on release 1.2's count of excepted endpoints (14,002, now 14,004); `make signoff-record` then renewed the record, and r30 (commit 5422aef, the same folder) passed outright with 32 checks. Its wires ran beside release 1.2's worst setup and hold paths and the clock inputs, and setup fell to +0.0652 ns and hold to +0.0507 ns, with `clk_bus` 16 ps later at the registers (run record r29, Timing).
 
-Setup is +0.0704 ns against release 1.2's +0.0717 ns, and hold +0.051293 ns against +0.051302 ns. Both worst paths are release 1.2's own, with their cells and wiring unchanged: the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, and at the fast corner in shift from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]`. No changed net is coupled to a net of the setup path in the ECO's own extraction of trial e11, whose `final.def` is r32's; the fix's wires near the path add 0.005 to 0.114 fF of ground capacitance to 21 of its 72 nets, each stage 0.1 ps or so slower, 1.2 ps in all in that reading and 1.3 ps in sign-off's. The hold path's capture branch has only its coupling of release 1.2, and hold is 0.009 ps below release 1.2's (run record r32). The keep-out took setup back from r29's +0.0652 ns and hold from +0.0507 ns. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run records r29 and r32).
+Setup is +0.0704 ns against release 1.2's +0.0717 ns, and hold +0.051293 ns against +0.051302 ns. Both worst paths are release 1.2's own, with their cells and wiring unchanged: the statistics counters' adder from `u_back.u_stats.g_kind[1].selected[0]` to `g_port[4].count[30]`, and at the fast corner in shift from `u_back.u_pending.u_way_1.read_data[0]` to the scan input of `bist_expected[1]`. No changed net is coupled to a net of the setup path by 0.0005 fF or more in the ECO's own extraction of trial e11, whose `final.def` is r32's; the fix's wires near the path add 0.005 to 0.114 fF of ground capacitance to 21 of its 72 nets, each stage 0.1 ps or so slower, 1.2 ps in all in that reading and 1.3 ps in sign-off's. The hold path's capture branch has only its coupling of release 1.2, and hold is 0.009 ps below release 1.2's (run record r32). The keep-out took setup back from r29's +0.0652 ns and hold from +0.0507 ns. The order test through the decision gate `_091956_` lost 13 ps (+0.222 to +0.209 ns, still above the block's worst): the timer takes the slew at `_091956_/Y` as the worst over its input arcs, and with A1 now driven by the pick gate `spare_28_nor2` over 166 um it rose from 0.150 to 0.171 ns, which slows the buffer behind the gate by 10 ps (`make eco-paths`, run records r29 and r32).
 
 | Figure of runs r32 and r33 | Release 1.3 | First layout of the fix (r29) | Release 1.2 (r24b) |
 |---|---|---|---|
