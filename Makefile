@@ -4,7 +4,7 @@ SHELL := /bin/bash
 FLOW_DIR ?= build/flow
 THREADS ?= 4
 DESIGN_JSON ?= design.json
-LAYOUT ?= eco
+LAYOUT ?= full
 export FLOW_DIR
 
 .PHONY: all synth floorplan place pins scan pdn global_place scan_chains spares detail_place timing \
@@ -81,9 +81,9 @@ $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
 $(FLOW_DIR)/13_detail_route.digest: $(FLOW_DIR)/12_global_route.digest FORCE
 	$(call refresh,$< flow/detail_route.tcl)
 
-# Release 1.2's layout ends with the repair after routing. Release 1.3 starts from it in a flow
-# folder of its own (mk/release.mk).
-ifeq ($(LAYOUT),base)
+# The layout ends with the repair after routing. LAYOUT=eco, at release 1.3's commit, started its
+# metal-only fix from release 1.2's layout instead (mk/release.mk).
+ifneq ($(LAYOUT),eco)
 $(FLOW_DIR)/final.digest: $(FLOW_DIR)/17_eco.digest FORCE
 	$(call refresh,$< flow/final.tcl)
 endif
@@ -138,7 +138,7 @@ $(FLOW_DIR)/12_global_route.odb: $(FLOW_DIR)/12_global_route.digest $(FLOW_DIR)/
 $(FLOW_DIR)/13_detail_route.odb: $(FLOW_DIR)/13_detail_route.digest $(FLOW_DIR)/12_global_route.odb
 	$(call openroad,detail_route)
 
-ifeq ($(LAYOUT),base)
+ifneq ($(LAYOUT),eco)
 $(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest $(FLOW_DIR)/17_eco.odb
 	$(call openroad,final)
 endif

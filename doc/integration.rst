@@ -45,8 +45,6 @@ VDD and VSS are joined by the chip's TopMetal2 trunks, which cross the block fro
    :start-after: .. trunks begin
    :end-before: .. trunks end
 
-The trunks feed only the five straps under them. Since the drop analysis also fed the ends of every other strap, the drop with the trunks alone has not been analysed.
-
 Clocks
 ------
 
@@ -217,9 +215,9 @@ A memory BIST run is started and read as follows, with ``clk_fw`` running and ``
 
 #. Reset the TAP with ``trst_n``, or with five ``tck`` cycles with ``tms`` high, and go to Run-Test/Idle.
 #. Shift 0x8 (``MBIST_CTRL``) into the instruction register and pass Update-IR.
-#. Shift a single 1 into the data register and pass Update-DR. The request crosses into ``clk_fw``, and ``s_axis_tready`` falls at the next frame boundary.
+#. Shift a single 1 into the data register and pass Update-DR. The request crosses into ``clk_fw``, and ``s_axis_tready`` falls at the next frame boundary, or within one ``tck`` period and 6 ``clk_fw`` cycles when no frame is open at the ingress.
 #. Shift 0x9 (``MBIST_STATUS``) into the instruction register. Each pass through Capture-DR and 16 Shift-DR cycles then reads the status, ``fail[0]`` first and ``busy`` last.
-#. Read the status until ``busy`` is low and ``done`` high. A run takes about 64,600 ``clk_fw`` cycles (0.48 ms). ``fail`` bit *n* is then set for each SRAM *n* that gave a wrong read, so the run passed when all twelve bits are zero.
+#. Read the status until ``busy`` is low and ``done`` high. A run takes 64,590 to 64,591 ``clk_fw`` cycles (0.48 ms) from Update-DR to the rise of ``s_axis_tready`` at a ``tck`` of 25 MHz, when no frame is open. ``fail`` bit *n* is then set for each SRAM *n* that gave a wrong read, so the run passed when all twelve bits are zero. ``tck`` must run from Update-DR to the last read of the status.
 
 The SRAM of each ``fail`` bit is listed in the interface specification, section Memory BIST. A run leaves every table empty, so the switch CPU must load the policy table again afterwards.
 

@@ -88,7 +88,7 @@ Ports
      - tck
      - Chain outputs
 
-``test_mode`` and ``scan_en`` are low in functional operation. Ports 0 to 7 of ``tuser`` are the automotive ports and port 8 is the switch CPU. Frames from ports 9 to 15 are screened like those of ports 0 to 7 but are not counted.
+``test_mode`` and ``scan_en`` are low in functional operation. Ports 0 to 7 of ``tuser`` are the automotive ports and port 8 is the switch CPU. Frames from ports 8 to 15, other than management frames from port 8, are screened like those of ports 0 to 7 but are not counted.
 
 Clocks and resets
 -----------------
@@ -104,13 +104,13 @@ The three clocks are asynchronous to each other. Each reset is asserted asynchro
      - Effect
    * - ``rst_fw_n``
      - 4 ``clk_fw`` cycles
-     - While asserted, ``s_axis_tready``, ``m_axis_tvalid`` and ``verdict_valid`` are low. Registers return to their reset values, counters clear, a memory BIST run stops and its status clears, and a BIST start request not yet taken is dropped. SRAM contents are kept during the reset. After the release the block writes zero to every SRAM word, one SRAM at a time (3,072 cycles), and then raises ``s_axis_tready``, about 3,080 cycles after the release. Frames that were inside the block lose their remaining beats and get no verdict.
+     - While asserted, ``s_axis_tready``, ``m_axis_tvalid`` and ``verdict_valid`` are low. Registers return to their reset values, counters clear, a memory BIST run stops and its status clears, and a BIST start request not yet taken is dropped. SRAM contents are kept during the reset. After the release the block writes zero to every SRAM word, one SRAM at a time (3,072 cycles), and then raises ``s_axis_tready``, 3,080 cycles after a release that falls between ``clk_fw`` edges. Frames that were inside the block lose their remaining beats and get no verdict.
    * - ``rst_bus_n``
      - 4 ``clk_bus`` cycles
      - Both bus register stages clear, so ``bus_out`` is zero while the reset is asserted and until the fourth rising edge of ``clk_bus`` after the release. The release synchronizer takes two of those edges.
    * - ``trst_n``
      - 1 ``tck`` cycle
-     - The TAP goes to Test-Logic-Reset with IDCODE selected, ``tdo_en`` falls, and a BIST start request not yet taken by the controller is dropped. A run in progress continues. ``tms`` must be high while ``trst_n`` rises.
+     - The TAP goes to Test-Logic-Reset with IDCODE selected, ``tdo_en`` falls at once, and a BIST start request not yet taken by the controller is dropped. A run in progress continues. ``tms`` must be high while ``trst_n`` rises.
 
 When ``s_axis_tready`` rises after a reset or a BIST run, the block discards the beats it accepts up to and including the first beat with ``tlast``, because the aggregator may be holding a beat from the middle of a frame. Discarded beats do not appear at the egress and get no verdict. The first frame after ``s_axis_tready`` rises is therefore always discarded, and the aggregator should send an idle or short frame first.
 
@@ -130,7 +130,7 @@ The block reads each frame's headers at whatever byte offset they fall:
 * IPv4 (EtherType 0x0800): version 4, IHL of 5 or more (options are skipped), total length, identification, flags, fragment offset, protocol, header checksum, source and destination addresses.
 * TCP (protocol 6): ports, sequence number, data offset (options are skipped), flags, checksum. UDP (protocol 17): ports and length.
 
-A frame is screened when it is IPv4 (version 4, IHL of 5 or more) with TCP or UDP and its source or destination port lies within ``PORT_RANGE`` (inclusive). Screened frames are checked in the order of this table, and the first failing check drops the frame before any of its messages is looked up.
+A frame is screened when it is IPv4 (version 4, IHL of 5 or more) with TCP or UDP and its source or destination port lies within ``PORT_RANGE`` (inclusive). A frame that ends before the last byte of its destination port is not screened. Screened frames are checked in the order of this table, and the first failing check drops the frame before any of its messages is looked up.
 
 .. list-table::
    :header-rows: 1
@@ -147,7 +147,7 @@ A frame is screened when it is IPv4 (version 4, IHL of 5 or more) with TCP or UD
    * - TCP rules (see TCP)
      - ``TCP_BLOCKED``, ``TCP_SYN_LIVE``, ``TCP_UNKNOWN``, ``TCP_AHEAD``, ``TCP_TABLE_FULL``, ``BAD_HEADER``
 
-The payload length is the IPv4 total length less the IP and TCP or UDP headers. Bytes after the IPv4 total length (Ethernet padding, such as the padding of a 54-byte pure ACK to 60 bytes) are never payload. The TCP checksum is verified on every screened TCP frame over the pseudo-header, the TCP header and the payload. A failed TCP checksum is found only at the frame's end, after its messages have been looked up. The frame is then dropped with ``CHECKSUM``, its connection context is not changed, and the effects of its allowed messages on the session and pending tables stand. A frame shorter than its IPv4 total length is likewise found only at its end. It is dropped with ``BAD_HEADER``, and the effects of its allowed messages stand. The UDP checksum is not verified.
+The payload length is the IPv4 total length less the IP and TCP or UDP headers. Bytes after the IPv4 total length (Ethernet padding, such as the padding of a 54-byte pure ACK to 60 bytes) are never payload. The TCP checksum is verified on every screened TCP frame over the pseudo-header, the TCP header and the payload. A failed TCP checksum is found only at the frame's end, after its messages have been looked up. The frame is then dropped with ``CHECKSUM``. It opens, frees and changes no connection entry, and the effects of its allowed messages on the session and pending tables stand. A frame shorter than its IPv4 total length is likewise found only at its end. It is dropped with ``BAD_HEADER``, and the effects of its allowed messages stand. Its connection context is not changed and its entry is not blocked. Which messages near the end of such a frame are looked up, or reported bad, is free. The UDP checksum is not verified.
 
 An untagged frame with EtherType 0x88B5 is a management frame (see Management). Every other frame (IPv6, ARP, tagged 0x88B5, TCP and UDP outside ``PORT_RANGE``) is kept unscreened with reason ``NOT_SCREENED``.
 
@@ -212,7 +212,7 @@ Each message is looked up in the policy table. A message is denied with the firs
 #. Action allow, RESPONSE or ERROR that finds no live pending entry with its key: ``UNMATCHED_RESPONSE``.
 #. Otherwise the message is allowed.
 
-Only an allowed message changes a table. An allowed REQUEST or REQUEST_NO_RETURN under an allow rule writes its session ID to its client's session entry. An allowed REQUEST also enters its key in the pending table, or refreshes a live entry with the same key. REQUEST_NO_RETURN makes no pending entry, since no response will clear it. An allowed RESPONSE or ERROR clears the pending entry that it matched. NOTIFICATION only takes the policy and client range checks.
+Only messages under an allow (1) rule read or write the session and pending tables, and only an allowed message changes a table. An allowed REQUEST or REQUEST_NO_RETURN under an allow rule writes its session ID to its client's session entry. An allowed REQUEST also enters its key in the pending table, or refreshes a live entry with the same key. REQUEST_NO_RETURN makes no pending entry, since no response will clear it. An allowed RESPONSE or ERROR clears the pending entry that it matched. NOTIFICATION only takes the policy and client range checks.
 
 Policy table
 ~~~~~~~~~~~~
@@ -260,12 +260,12 @@ Pending table
 
 The pending table has two ways of 256 sets. The key of a request or response is (service, method, client, session), and its set is ``client[7:0] XOR session[7:0]``. A live entry is one that is valid and not expired. An expired way counts as empty at every decision. In idle slots the block sweeps the tables and clears expired entries, which changes no verdict.
 
-The sweep takes every even slot that no record uses. It visits the 512 session slots in index order, one a sweep, and each pending set at the sweep of session slot ``set`` and again at that of ``set + 256``. A session or pending entry also counts as expired, at every decision and sweep, when the pass of its table's sweep in which its slot or set was last visited began 64 or more tick boundaries ago. A session pass covers slots 0 to 511, a pending pass sets 0 to 255. Such an entry could otherwise come back to life when its 7-bit stamp wraps after 128 ticks. A pass takes that long only when fewer than one even slot in 64 is free for 64 tick periods or more, for example with back-to-back IP datagrams of 64 KB packed with 16-byte messages at one beat every clock. Traffic at the eight ports' line rate leaves on average at least one even slot in 16 free, so the rule changes no verdict of such traffic. After such a pass, an entry written before the sweep next visits its slot or set also counts as expired, however new, so a response can then be denied as unmatched and a session ID that does not advance can be accepted. The counts restart when the tables are filled after a reset or a memory BIST run.
+The sweep takes every even slot that no record uses. It visits the 512 session slots in index order, one a sweep, and each pending set at the sweep of session slot ``set`` and again at that of ``set + 256``. Whether an entry is live depends on its age alone, at any load and whatever the sweep has reached.
 
 Expiry
 ~~~~~~
 
-Session, pending and connection entries carry the time of their last write in units of ``TICK`` cycles. An entry expires when its age reaches the matching timeout in ``TIMEOUT``, that is between ``timeout - 1`` and ``timeout`` tick periods after its last write. Tests of expiry must keep at least one tick period clear of that window.
+Session, pending and connection entries carry the time of their last write in units of ``TICK`` cycles. An entry expires when its age reaches the matching timeout in ``TIMEOUT``, that is between ``timeout - 1`` and ``timeout`` tick periods after its last write. Tests of expiry must keep at least one tick period clear of that window. After a timeout in ``TIMEOUT`` is raised, an entry that had expired may be live again.
 
 TCP
 ---
@@ -277,7 +277,7 @@ Connection entries
 
 A direction's entry can stand at four candidate indices. They are the four bytes of ``crc32`` (index 0 is ``crc32[7:0]``), computed over the 96-bit key ``{source address, destination address, source port, destination port}``, most significant bit first, with the polynomial 0x04C11DB7, an initial value of all ones and no final inversion. The entry stores a 56-bit signature ``{crc24, crc32}``, where ``crc24`` uses the polynomial 0x864CFB with an initial value of all ones over the same bits. A segment belongs to the entry at one of its candidates whose signature matches and which is not expired.
 
-A SYN whose direction has no entry takes the first candidate, in index order, that is empty or expired. When all four are in use, the block moves the occupant of the first candidate that has a way out (one of the occupant's own four candidates is empty, not counting expiry) to that empty index, the lowest such candidate first, and gives the freed index to the SYN. When no occupant can move, the SYN is dropped with ``TCP_TABLE_FULL``. Of 256 directions with random 5-tuples opened into an empty table, at least 224 are admitted.
+A SYN whose direction has no entry takes the first candidate, in index order, that is empty or expired. When all four are in use, the block moves the occupant of the first candidate that has a way out (one of the occupant's own four candidates is empty, not counting expiry) to that empty index, trying the occupant's candidates in the order 0 to 3, and gives the freed index to the SYN. A moved entry keeps its time stamp. When no occupant can move, the SYN is dropped with ``TCP_TABLE_FULL``. Of 256 directions with random 5-tuples opened into an empty table, at least 224 are admitted.
 
 Sequence rules
 ~~~~~~~~~~~~~~
@@ -291,7 +291,7 @@ A segment covers the sequence numbers from its sequence number ``seq`` to ``end 
    * - Segment
      - Outcome
    * - SYN with no entry
-     - Opens the entry with ``expected = seq + 1``, no held bytes and the blocked bit clear. A SYN is not parsed, and a SYN with payload is dropped with ``BAD_HEADER``. Kept with ``SCREENED``.
+     - Opens the entry with ``expected = seq + 1``, no held bytes and the blocked bit clear. Kept with ``SCREENED``.
    * - SYN of a live entry that is not blocked
      - Never replaces the entry, which stays unchanged. With ``seq + 1 = expected`` (a repeated SYN) kept unparsed with ``NO_NEW_BYTES``; with any other ``seq`` dropped with ``TCP_SYN_LIVE``.
    * - Any other segment with no entry
@@ -299,7 +299,7 @@ A segment covers the sequence numbers from its sequence number ``seq`` to ``end 
    * - Any segment of a blocked entry, a SYN too
      - Dropped with ``TCP_BLOCKED``
    * - RST with ``seq = expected``
-     - Frees the entry. Kept with ``SCREENED``.
+     - Frees the entry. The payload is not parsed. Kept with ``SCREENED``.
    * - ``seq`` after ``expected``
      - Dropped with ``TCP_AHEAD``
    * - ``end`` at or before ``expected`` (retransmission, keepalive, pure ACK)
@@ -307,7 +307,7 @@ A segment covers the sequence numbers from its sequence number ``seq`` to ``end 
    * - ``seq`` at or before ``expected`` and ``end`` after it
      - The bytes before ``expected`` are skipped as already screened and the rest is parsed. Unless the frame is dropped before its end (TCP checksum), ``expected`` becomes ``end``. An accepted FIN keeps the entry, which then ages out. Kept with ``SCREENED`` unless a message is denied.
 
-The outcomes are checked in the table's order, except that a blocked entry is tested first, before the SYN and the sequence number. A frame that is dropped for a denied message or a bad message has already advanced its entry, and its entry is blocked at the frame's verdict. Every later segment of that direction, a SYN too, is dropped with ``TCP_BLOCKED`` until the entry expires, including segments that were already inside the block when the blocked bit was set. A dropped segment therefore stays dropped when it is retransmitted. A segment dropped before its lookup never changes its entry.
+The outcomes are checked in the table's order, except that a blocked entry is tested first, before the SYN and the sequence number. A SYN is not parsed. A SYN with payload is dropped with ``BAD_HEADER`` and changes no entry, unless its entry is blocked. A frame that is dropped for a denied message or a bad message has already advanced its entry, and its entry is blocked at the frame's verdict. Every later segment of that direction, a SYN too, is dropped with ``TCP_BLOCKED`` until the entry expires, including segments that were already inside the block when the blocked bit was set. A dropped segment therefore stays dropped when it is retransmitted. A segment dropped before its lookup never changes its entry.
 
 Blocked segments
 ~~~~~~~~~~~~~~~~
@@ -467,7 +467,7 @@ The switch CPU configures the block with untagged frames of EtherType 0x88B5 fro
      - Zero
    * - 2 to 3
      - ``address``
-     - Register number, or ``{way[1:0], set[7:0]}`` in bits 9:0 for a policy write
+     - Register number, or ``{way[1:0], set[7:0]}`` in bits 9:0 and zero in bits 15:10 for a policy write
    * - 4 to 7
      - ``data``
      - Write data; replaced by the read data for a register read
@@ -477,7 +477,7 @@ The block writes its reply into the same beat as the frame passes. An executed c
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits. Counters and registers return to their reset values only at ``rst_fw_n``, and a memory BIST run clears the tables but not the registers.
+All registers are 32 bits. Bits outside the fields are ignored when written and read as zero. Counters and registers return to their reset values only at ``rst_fw_n``, and a memory BIST run clears the tables but not the registers.
 
 .. list-table::
    :header-rows: 1
@@ -507,7 +507,7 @@ All registers are 32 bits. Counters and registers return to their reset values o
      - ``TICK``
      - RW
      - 0x0010_0000
-     - ``[23:0]`` tick period in ``clk_fw`` cycles; values below 1,024 act as 1,024
+     - ``[23:0]`` tick period in ``clk_fw`` cycles; values below 1,024 act as 1,024. A new value also applies to the tick in progress.
    * - 0x0004
      - ``TIMEOUT``
      - RW
@@ -551,7 +551,7 @@ Counters count frames and messages of ports 0 to 7 and wrap at 2^32. A build has
    * - 3
      - Messages denied
    * - 4
-     - Frames dropped before lookup (reasons 16 to 24)
+     - Frames dropped with reasons 16 to 24
    * - 5
      - Messages denied by the session or pending table (reasons 11 to 13)
 
@@ -573,11 +573,11 @@ Where requests meet
    * - Policy write against traffic
      - Takes effect in stream order: every message of a later frame sees the new rule and no message of an earlier frame does.
    * - Register write against traffic
-     - Takes effect for frames whose first beat is accepted at least 16 cycles after the management frame's last beat. For frames closer than that, the order is free.
+     - Takes effect for frames whose first beat is accepted at least 16 cycles after the management frame's last beat. A frame whose verdict is given before the command's beat is accepted sees the old value. For every other frame whose first beat is accepted less than 16 cycles after the management frame's last beat, the order is free.
    * - Counter read against traffic
      - Counts every frame whose verdict was given before the management frame's first beat was accepted. Frames whose verdict comes later may or may not be counted.
    * - BIST start against traffic
-     - ``s_axis_tready`` falls at the next frame boundary. Frames accepted before it are passed and get their verdicts, and then the test runs.
+     - ``s_axis_tready`` falls at the next frame boundary, or at once when no frame is open, also while the block discards after ``s_axis_tready`` has risen (see Memory BIST). Frames accepted before it are passed and get their verdicts, and then the test runs.
    * - Reset of one domain against traffic in another
      - No effect on the other domain, apart from what the table of resets states.
 
@@ -614,7 +614,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register, which captures 0b
 Memory BIST
 ~~~~~~~~~~~
 
-A run tests the twelve SRAMs one at a time through their BIST ports, with March C- (``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``) over a solid background and then a checkerboard one (0x5555_5555_5555_5555 at even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd ones, with 1 meaning the inverse). A run then writes zero to every word, so the tables are empty afterwards and the configuration of the policy table must be loaded again. ``busy`` is high from the request until the fill has ended and ``s_axis_tready`` has risen, and ``done`` stays high from then until the next request or ``rst_fw_n``. ``fail`` bit *n* is set when SRAM *n* gave a wrong read, and is valid while ``done`` is high. A run takes about 64,600 ``clk_fw`` cycles from the request to the rise of ``s_axis_tready``. A request made during a run is ignored, and one made during the fill after a reset is taken when the fill ends. A request level that is already high when ``rst_fw_n`` is released is taken as old and starts nothing.
+A run tests the twelve SRAMs one at a time through their BIST ports, with March C- (``⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0)``) over a solid background and then a checkerboard one (0x5555_5555_5555_5555 at even addresses and 0xAAAA_AAAA_AAAA_AAAA at odd ones, with 1 meaning the inverse). A run then writes zero to every word, so the tables are empty afterwards and the configuration of the policy table must be loaded again. ``busy`` is high from the request until the fill has ended and ``s_axis_tready`` has risen, and ``done`` stays high from then until the next request or ``rst_fw_n``. ``fail`` bit *n* is set when SRAM *n* gave a wrong read, and is valid while ``done`` is high. The fail bits change only when a run ends, and no reset changes them, so a capture of ``MBIST_STATUS`` that shows ``done`` shows the fail bits of the last run. When no frame is open at the ingress, ``s_axis_tready`` falls within one ``tck`` period and 6 ``clk_fw`` cycles of Update-DR, and it rises again 64,590 to 64,591 ``clk_fw`` cycles after Update-DR at a ``tck`` of 25 MHz. A request made during a run is ignored, and one made during the fill after a reset is taken when the fill ends. ``s_axis_tready`` can then be high for a few cycles before the run. A request level that is already high when ``rst_fw_n`` is released is taken as old and starts nothing.
 
 .. list-table::
    :header-rows: 1

@@ -173,7 +173,9 @@ A REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule is ref
 
 An even slot that no record uses takes a sweep operation, which reads the next session entry and pending set and writes them back with expired entries cleared. The sweep goes through the same decision stage, so the bypass covers it.
 
-For each table the lookup also counts the ticks since the current and the previous pass of the sweep began, held at 64. A session pass begins when the sweep pointer wraps to 0, a pending pass when its low eight bits do. An operation compares its index with the pointer as it enters, takes the counter of the pass in which its slot or set was last swept (the current pass for an index below the pointer), and carries the result as a stale flag to the decision. There the flag is ORed into the expiry test of the bypass entry and of every way.
+Records can take almost every even slot for a long time, so the sweep may not reach an entry before its stamp wraps, and expiry is decided without it. A session entry has a 16-bit stamp in the SRAM word's spare bits. The sweep gets at least two slots in every frame, since the frame's headers carry no message, so it visits every slot within about 2,100 ticks at any load, far inside the stamp's 65,536.
+
+A pending entry has no spare bit. Its valid bit is dropped, since no request with session ID 0x0000 enters the table and that value marks an empty way, and its stamp has 8 bits. A decision that inserts, clears or sweeps is a visit of its set: it also clears the other way when that has expired, so that the set keeps no expired entry. The lookup keeps two flags for each of the 256 sets, visited in the current and in the previous epoch of 64 ticks, 512 flops in all. Every entry of a set visited since the previous epoch began is younger than 192 ticks, and its stamp gives its age. A set not visited since then holds no entry younger than 65 ticks, so all of it has expired. An operation reads its set's flags as it enters and carries the result as a stale flag to the decision, where it is ORed into the expiry test of the bypass entry and of every way. The visit of the decision just ahead of it, which comes later, is added when the operation moves to its decision.
 
 A policy write from the management unit goes to the policy SRAM in the cycle *t* + 9 of its command beat, in any cycle, without waiting for a slot. Management commands arrive one a beat, twice the even-slot rate, so a queue for slots would have no bound. The write is still ordered with messages exactly, because the beats of a management frame carry no message header: records of earlier frames have read the policy SRAMs by *t* + 7 of the command beat, and a record of a later frame reads them at *t* + 16 at the earliest. An assertion in the policy table fires if a read and a write ever meet.
 
@@ -275,7 +277,7 @@ Fill and memory BIST
 
 The BIST controller drives the BIST ports of all SRAMs over one shared bus, with one memory enable per SRAM. Each ``fw_sram`` compares its own registered read data with the expected word and keeps a sticky fail flag. The expected word is a pair of bits repeated across the word. The controller sends it one cycle after the read, and each ``fw_sram`` registers it beside its macro with its own read, so that no compare path crosses the die within one clock. A BIST read issued at edge *n* is captured in the read-data register at *n* + 2 and sets the fail flag at *n* + 3, as before the expected word was registered locally. After every release of ``rst_fw_n`` the controller writes zero to every word, one SRAM at a time (12 x 256 = 3,072 writes), so that the fill draws no more current than traffic. Then it raises the ready signal that lets the ingress accept beats.
 
-A start request from the TAP reaches the controller as a level through a ``fw_sync``. The controller takes it only when it is not busy, acknowledges it, and clears it at every reset of either side, so that a reset never starts a run. It then asks the ingress to stop at the next frame boundary, waits 64 cycles for the pipelines to drain, stops the sweep and management writes, and keeps ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each side of every ``A_BIST_EN`` change, as the SRAM datasheet requires. Each SRAM in turn gets March C- over the solid and the checkerboard background. The zero fill follows, and the ingress starts again.
+A start request from the TAP reaches the controller as a level through a ``fw_sync``. The controller takes it only when it is not busy, acknowledges it, and clears it at every reset of either side, so that a reset never starts a run. It then asks the ingress to stop at the next frame boundary, at once when no frame is open, also while the ingress discards after ready rises, waits 64 cycles for the pipelines to drain, stops the sweep and management writes, and keeps ``A_MEN`` and ``A_BIST_MEN`` low for one cycle on each side of every ``A_BIST_EN`` change, as the SRAM datasheet requires. Each SRAM in turn gets March C- over the solid and the checkerboard background. The zero fill follows, and the ingress starts again. The fail flags are loaded as ``done`` rises at the end of a run and have no reset, so that ``rst_fw_n`` cannot change them while the TAP's copy of ``done`` is still high.
 
 Test
 ----

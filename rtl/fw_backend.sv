@@ -62,10 +62,9 @@ module fw_backend
   logic [15:0] client;
   logic [15:0] session;
   logic [7:0]  decision_set;
-  logic [6:0]  now;
+  logic [15:0] now;
   logic [6:0]  session_timeout;
   logic [6:0]  pending_timeout;
-  logic        session_stale;
   logic        pending_stale;
   logic        session_write;
   logic        pending_insert;
@@ -138,7 +137,6 @@ module fw_backend
     .now                  (now),
     .session_timeout      (session_timeout),
     .pending_timeout      (pending_timeout),
-    .session_stale        (session_stale),
     .pending_stale        (pending_stale),
     .session_write        (session_write),
     .pending_insert       (pending_insert),
@@ -182,7 +180,6 @@ module fw_backend
     .session     (session),
     .now         (now),
     .timeout     (session_timeout),
-    .stale       (session_stale),
     .write       (session_write),
     .order_ok    (order_ok),
     .bist        (bist),
@@ -203,7 +200,7 @@ module fw_backend
     .client_high (client[15:8]),
     .session     (session),
     .set         (decision_set),
-    .now         (now),
+    .now         (now[7:0]),
     .timeout     (pending_timeout),
     .stale       (pending_stale),
     .insert      (pending_insert),

@@ -30,7 +30,7 @@ module fw_flow_ctx
   output logic         outcome_blocked,
   output logic         outcome_write,
   output logic [7:0]   outcome_index,
-  output logic [31:0]  start_remaining,
+  output logic [32:0]  start_remaining,
   output logic [3:0]   start_count,
   output logic [119:0] start_held,
 
@@ -374,7 +374,7 @@ module fw_flow_ctx
   logic        moved_valid;
   logic        moved_blocked;
   logic [6:0]  moved_stamp;
-  logic [31:0] moved_total;
+  logic [32:0] moved_total;
   logic [31:0] early_crc;
   logic        stored_fresh;
   logic        moved_fresh;
@@ -501,8 +501,8 @@ module fw_flow_ctx
   entry_t      arrival_entry;
   logic        load_pending;
   logic        load_target;
-  logic [31:0] arrival_total;
-  logic [31:0] slot_total [2];
+  logic [32:0] arrival_total;
+  logic [32:0] slot_total [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -537,10 +537,10 @@ module fw_flow_ctx
   entry_t [1:0] slot_next;
   entry_t       moved_next;
   // verilator lint_on UNUSEDSIGNAL
-  logic [31:0] slot_total_next [2];
+  logic [32:0] slot_total_next [2];
   logic [1:0]  slot_same;
   logic [1:0]  slot_pick;
-  logic [31:0] moved_total_next;
+  logic [32:0] moved_total_next;
   logic [55:0] outcome_signature_next;
 
   // the signature compares of the move slot and the open entry are registered
@@ -588,25 +588,25 @@ module fw_flow_ctx
   end
 
   // the first matching candidate, kept from the cycle after its arrival
-  logic [31:0] stored_total;
-  logic [31:0] context_total;
-  logic [31:0] current_total;
+  logic [32:0] stored_total;
+  logic [32:0] context_total;
+  logic [32:0] current_total;
 
   // The stored sum is formed in two halves, the upper one for both carries, since it starts at
   // the read data.
   logic [16:0] stored_low;
-  logic [15:0] stored_high;
-  logic [15:0] stored_high_carry;
+  logic [16:0] stored_high;
+  logic [16:0] stored_high_carry;
 
   assign stored_low = {1'b0, stored.remaining[15:0]} + {1'b0, stored.expected[15:0]};
-  assign stored_high = stored.remaining[31:16] + stored.expected[31:16];
-  assign stored_high_carry = stored.remaining[31:16] + stored.expected[31:16] + 16'd1;
+  assign stored_high = {1'b0, stored.remaining[31:16]} + {1'b0, stored.expected[31:16]};
+  assign stored_high_carry = {1'b0, stored.remaining[31:16]} + {1'b0, stored.expected[31:16]} + 17'd1;
   assign stored_total = {stored_low[16] ? stored_high_carry : stored_high, stored_low[15:0]};
-  assign context_total = context_remaining + outcome_expected;
+  assign context_total = {1'b0, context_remaining} + {1'b0, outcome_expected};
 
   always_comb begin
     if (open_hit) begin
-      current_total = outcome_expected;
+      current_total = {1'b0, outcome_expected};
     end else if (context_hit) begin
       current_total = context_total;
     end else if (move_hit) begin
@@ -619,7 +619,7 @@ module fw_flow_ctx
   logic        match_pending;
   logic        match_kept;
   logic [31:0] match_expected;
-  logic [31:0] match_total;
+  logic [32:0] match_total;
 
   // The choice between the candidate that matched in the last cycle and the kept one is made
   // after the sequence tests, with a select register of each sense. The and-or form keeps the
@@ -658,8 +658,12 @@ module fw_flow_ctx
   logic [31:0] arrival_stop;
   logic [31:0] kept_stop;
   // verilator lint_on UNUSEDSIGNAL
-  logic [31:0] arrival_start;
-  logic [31:0] kept_start;
+  logic [32:0] arrival_difference;
+  logic [32:0] kept_difference;
+  logic        arrival_wrapped;
+  logic        kept_wrapped;
+  logic [32:0] arrival_start;
+  logic [32:0] kept_start;
   logic        ahead_zero;
   logic        ahead_negative;
   logic        stop_zero;
@@ -710,8 +714,15 @@ module fw_flow_ctx
   assign kept_ahead = segment_sequence - match_expected;
   assign arrival_stop = segment_stop - arrival_entry.expected;
   assign kept_stop = segment_stop - match_expected;
-  assign arrival_start = arrival_total - segment_sequence;
-  assign kept_start = match_total - segment_sequence;
+
+  // The top bit is flipped when expected < seq, because the sequence space wrapped between them
+  // and the 33-bit total less seq is then 2^32 short. The compare runs beside the chain.
+  assign arrival_difference = arrival_total - {1'b0, segment_sequence};
+  assign kept_difference = match_total - {1'b0, segment_sequence};
+  assign arrival_wrapped = arrival_entry.expected < segment_sequence;
+  assign kept_wrapped = match_expected < segment_sequence;
+  assign arrival_start = {arrival_difference[32] ^ arrival_wrapped, arrival_difference[31:0]};
+  assign kept_start = {kept_difference[32] ^ kept_wrapped, kept_difference[31:0]};
 
   assign ahead_zero = (match_pending & (segment_sequence == arrival_entry.expected))
                     | (match_kept & (segment_sequence == match_expected));
@@ -805,7 +816,7 @@ module fw_flow_ctx
       outcome_slot <= slot_select;
       outcome_expected <= segment_stop;
       outcome_signature <= signature;
-      start_remaining <= ({32{match_pending}} & arrival_start) | ({32{match_kept}} & kept_start);
+      start_remaining <= ({33{match_pending}} & arrival_start) | ({33{match_kept}} & kept_start);
     end
   end
 

@@ -57,7 +57,7 @@ module fw_frontend
   logic         outcome_blocked;
   logic         outcome_write;
   logic [7:0]   outcome_index;
-  logic [31:0]  start_remaining;
+  logic [32:0]  start_remaining;
   logic [3:0]   start_count;
   logic [119:0] start_held;
 

@@ -29,7 +29,9 @@ module fw_ingress
   beat_t       delay [6];
 
   // stop at a frame boundary while hold is asserted
-  assign stop = hold & (held | ~(in_frame | discarding));
+  // A frame that is being discarded holds no state inside the block, and its rest is discarded
+  // again after the run, so the fence closes during a discard as well.
+  assign stop = hold & (held | ~in_frame);
   assign s_axis_tready = tables_ready & ~stop;
   assign accept = s_axis_tvalid & s_axis_tready;
 

@@ -37,10 +37,9 @@ module fw_lookup
   output logic [15:0] client,
   output logic [15:0] session,
   output logic [7:0]  decision_set,
-  output logic [6:0]  now,
+  output logic [15:0] now,
   output logic [6:0]  session_timeout,
   output logic [6:0]  pending_timeout,
-  output logic        session_stale,
   output logic        pending_stale,
   output logic        session_write,
   output logic        pending_insert,
@@ -61,7 +60,6 @@ module fw_lookup
     logic        request;
     logic        no_return;
     logic        response;
-    logic        session_stale;
     logic        pending_stale;
     logic [15:0] service;
     logic [15:0] method;
@@ -74,12 +72,12 @@ module fw_lookup
   logic        record_enter;
   logic        sweep_enter;
   logic [8:0]  sweep_pointer;
-  logic        session_pass_start;
-  logic        pending_pass_start;
-  logic [6:0]  session_current_age;
-  logic [6:0]  session_previous_age;
-  logic [6:0]  pending_current_age;
-  logic [6:0]  pending_previous_age;
+  logic [7:0]  entering_set;
+  logic [255:0] visited_current;
+  logic [255:0] visited_previous;
+  logic        epoch_end;
+  logic        visit;
+  logic [7:0]  visit_set;
   operation_t  entering;
   operation_t  issued;
   operation_t  deciding;
@@ -128,19 +126,9 @@ module fw_lookup
     entering.method = record.method;
     entering.client = sweep_enter ? {7'd0, sweep_pointer} : record.client;
     entering.session = sweep_enter ? 16'd0 : record.session;
-
-    // A slot below the pointer was last swept in the current pass. Any other slot, the sweep's own
-    // included, was last swept in the previous pass. The flags are taken at entry, before a sweep
-    // steps the pointer, and the three cycles to the decision add at most one tick, which the 7-bit
-    // stamp still covers.
-    entering.session_stale = session_previous_age[6];
-    if (record_enter && record.client[8:0] < sweep_pointer) begin
-      entering.session_stale = session_current_age[6];
-    end
-    entering.pending_stale = pending_previous_age[6];
-    if (record_enter && (record.client[7:0] ^ record.session[7:0]) < sweep_pointer[7:0]) begin
-      entering.pending_stale = pending_current_age[6];
-    end
+    entering_set = entering.client[7:0] ^ entering.session[7:0];
+    entering.pending_stale = ~(visited_current[entering_set] | visited_previous[entering_set]
+                               | (visit & visit_set == entering_set));
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -151,33 +139,37 @@ module fw_lookup
     end
   end
 
-  // ticks since the current and the previous sweep pass began, held at 64
-  function automatic logic [6:0] aged(input logic [6:0] age, input logic step);
-    return age[6] ? age : age + {6'd0, step};
-  endfunction
+  // pending sets visited in the current and the previous epoch of 64 ticks
+  // A decision that inserts, clears or sweeps leaves no expired entry in its set, so every entry
+  // of a set visited since the previous epoch began is younger than 192 ticks, and its 8-bit
+  // stamp gives its age. A set not visited since then holds no entry younger than 65 ticks, so
+  // all of it has expired. An operation takes its flag at entry. The visit of the decision just
+  // ahead of it comes later and is added when it moves to its own decision.
+  assign epoch_end = tick & now[5:0] == 6'd63;
 
-  always_comb begin
-    session_pass_start = sweep_enter & sweep_pointer == 9'd511;
-    pending_pass_start = sweep_enter & sweep_pointer[7:0] == 8'd255;
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      visit <= 1'b0;
+      visit_set <= '0;
+    end else if (odd) begin
+      visit <= decide & (deciding.sweep | pending_insert | pending_clear);
+      visit_set <= decision_set;
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      session_current_age <= '0;
-      session_previous_age <= '0;
-      pending_current_age <= '0;
-      pending_previous_age <= '0;
-    end else if (tables_busy) begin
-      // the fill that ends a bist run or a reset empties every entry
-      session_current_age <= '0;
-      session_previous_age <= '0;
-      pending_current_age <= '0;
-      pending_previous_age <= '0;
+      visited_current <= '0;
+      visited_previous <= '0;
     end else begin
-      session_current_age <= session_pass_start ? 7'd0 : aged(session_current_age, tick);
-      session_previous_age <= aged(session_pass_start ? session_current_age : session_previous_age, tick);
-      pending_current_age <= pending_pass_start ? 7'd0 : aged(pending_current_age, tick);
-      pending_previous_age <= aged(pending_pass_start ? pending_current_age : pending_previous_age, tick);
+      for (int index = 0; index < 256; index++) begin
+        if (epoch_end) begin
+          visited_current[index] <= visit && !odd && visit_set == 8'(index);
+          visited_previous[index] <= visited_current[index];
+        end else if (visit && !odd && visit_set == 8'(index)) begin
+          visited_current[index] <= 1'b1;
+        end
+      end
     end
   end
 
@@ -192,6 +184,7 @@ module fw_lookup
     end else if (!odd) begin
       issued <= entering;
       deciding <= issued;
+      deciding.pending_stale <= issued.pending_stale & ~(visit & visit_set == read_set);
       session_given <= issued.session != 16'd0;
     end
   end
@@ -220,7 +213,6 @@ module fw_lookup
     client = deciding.client;
     session = deciding.session;
     decision_set = deciding.client[7:0] ^ deciding.session[7:0];
-    session_stale = deciding.session_stale;
     pending_stale = deciding.pending_stale;
   end
 
@@ -239,7 +231,7 @@ module fw_lookup
       now <= '0;
     end else if (tick) begin
       tick_count <= '0;
-      now <= now + 7'd1;
+      now <= now + 16'd1;
     end else begin
       tick_count <= tick_count + 24'd1;
     end

@@ -213,7 +213,6 @@ module fw_mbist
     if (!rst_n) begin
       busy <= 1'b0;
       done <= 1'b0;
-      fail <= '0;
     end else begin
       if (take) begin
         busy <= 1'b1;
@@ -221,8 +220,15 @@ module fw_mbist
       end else if (state == SETTLE) begin
         busy <= 1'b0;
         done <= busy;
-        fail <= bist_fail;
       end
+    end
+  end
+
+  // The fail flags change only as done rises, a whole run after it fell, and no reset clears
+  // them. The TAP's copy of done falls two tck edges after done, so it never sees them change.
+  always_ff @(posedge clk) begin
+    if (state == SETTLE && busy) begin
+      fail <= bist_fail;
     end
   end
 

@@ -26,7 +26,7 @@ module fw_parser
   input  logic         outcome_blocked,
   input  logic         outcome_write,
   input  logic [7:0]   outcome_index,
-  input  logic [31:0]  start_remaining,
+  input  logic [32:0]  start_remaining,
   input  logic [3:0]   start_count,
   input  logic [119:0] start_held,
 
@@ -177,7 +177,7 @@ module fw_parser
 
   // stream state: body bytes to skip, then header bytes collected
   logic         active;
-  logic [31:0]  remaining;
+  logic [32:0]  remaining;
   logic         remaining_small;
   logic [3:0]   count;
   logic [3:0]   count_inverted;
@@ -197,7 +197,7 @@ module fw_parser
     logic [14:0] restart_mask;
     logic [2:0]  shift_fill;
     logic [2:0]  shift_next;
-    logic [31:0] remaining_next;
+    logic [32:0] remaining_next;
     logic        small_next;
     logic [3:0]  count_next;
     logic [31:0] length;
@@ -212,7 +212,7 @@ module fw_parser
   // a count less at most eight borrows at most one.
   function automatic step_t step(
     input logic        source_active,
-    input logic [31:0] source_remaining,
+    input logic [32:0] source_remaining,
     input logic        high_zero,
     input logic [3:0]  source_count,
     input logic [3:0]  mask_count,
@@ -259,20 +259,20 @@ module fw_parser
         result.remaining_next = '0;
         result.small_next = 1'b1;
       end else if (low_after[3]) begin
-        result.remaining_next = {length[31:3] - 29'd2, low_after[2:0]};
+        result.remaining_next = {1'b0, length[31:3] - 29'd2, low_after[2:0]};
         result.small_next = length[31:3] == 29'd2;
       end else begin
-        result.remaining_next = {length[31:3] - 29'd1, low_after[2:0]};
+        result.remaining_next = {1'b0, length[31:3] - 29'd1, low_after[2:0]};
         result.small_next = length[31:3] == 29'd1;
       end
       result.count_next = body_fits ? tail_after : '0;
     end else begin
       low_after = {1'b0, source_remaining[2:0]} - skip;
       if (low_after[3]) begin
-        result.remaining_next = {source_remaining[31:3] - 29'd1, low_after[2:0]};
-        result.small_next = source_remaining[31:3] == 29'd1;
+        result.remaining_next = {source_remaining[32:3] - 30'd1, low_after[2:0]};
+        result.small_next = source_remaining[32:3] == 30'd1;
       end else begin
-        result.remaining_next = {source_remaining[31:3], low_after[2:0]};
+        result.remaining_next = {source_remaining[32:3], low_after[2:0]};
         result.small_next = high_zero;
       end
       result.count_next = source_count + avail;
@@ -313,7 +313,7 @@ module fw_parser
 
   assign kept_step = step(active, remaining, remaining_small, count, ~count_inverted,
                           {held[4], held[5], held[6], held[7]}, pre_low, pre_high, pre_span, pre_end_gap);
-  assign started_step = step(pre_clean & outcome_parse, start_remaining, start_remaining[31:3] == '0,
+  assign started_step = step(pre_clean & outcome_parse, start_remaining, start_remaining[32:3] == '0,
                              start_count, start_count,
                              {start_held[39:32], start_held[47:40], start_held[55:48], start_held[63:56]},
                              pre_low, pre_high, pre_span, pre_end_gap);
@@ -389,8 +389,15 @@ module fw_parser
     end
   end
 
-  assign context_remaining = remaining;
+  assign context_remaining = remaining[31:0];
   assign context_count = count;
+
+  // the entry keeps 32 bits, and a parsed segment ends with fewer bytes to skip than it held
+  always @(posedge clk) begin
+    if (rst_n && end_commit && outcome_parse) begin
+      assert (!remaining[32]);
+    end
+  end
 
   // header fields to the checking stage
   logic         rec_valid;

@@ -12,9 +12,8 @@ module fw_session
   input  logic        sweep,
   input  logic [15:0] client,
   input  logic [15:0] session,
-  input  logic [6:0]  now,
+  input  logic [15:0] now,
   input  logic [6:0]  timeout,
-  input  logic        stale,
   input  logic        write,
   output logic        order_ok,
 
@@ -25,10 +24,11 @@ module fw_session
 
   // session entry
   //   bits   field
+  //   39:31  stamp[15:7]
   //   30     valid
   //   29:23  client[15:9]
   //   22:7   session id
-  //   6:0    stamp
+  //   6:0    stamp[6:0]
 
   // verilator lint_off UNUSEDSIGNAL
   logic [63:0] half_data_0;
@@ -40,13 +40,14 @@ module fw_session
   logic        bypass;
   logic        request_enable;
   logic [8:0]  request_index;
-  logic [30:0] request_entry;
+  logic [39:0] request_entry;
   logic [2:0]  pick;
   logic [2:0]  valid;
   logic [2:0]  expired;
   logic [2:0]  in_order;
   logic        write_enable;
-  logic [30:0] new_entry;
+  logic [39:0] new_entry;
+  logic [8:0]  now_high_before;
 
   // reads in odd cycles, writes in even cycles
   always_comb begin
@@ -63,7 +64,7 @@ module fw_session
     .enable      (half_enable[0]),
     .write       (half_write[0]),
     .address     (address),
-    .write_data  ({33'd0, request_entry}),
+    .write_data  ({24'd0, request_entry}),
     .write_mask  ({64{1'b1}}),
     .read_data   (half_data_0),
     .bist        (bist),
@@ -77,7 +78,7 @@ module fw_session
     .enable      (half_enable[1]),
     .write       (half_write[1]),
     .address     (address),
-    .write_data  ({33'd0, request_entry}),
+    .write_data  ({24'd0, request_entry}),
     .write_mask  ({64{1'b1}}),
     .read_data   (half_data_1),
     .bist        (bist),
@@ -118,18 +119,30 @@ module fw_session
                     & ~(low[8] ? high_borrow[7] : high[7]));
   endfunction
 
+  // expiry
+  // The low seven bits give the age below 128 ticks. The high bits only tell whether the entry
+  // is that young, which takes two equality tests beside the subtraction.
+  function automatic logic aged_out(input logic [39:0] tested);
+    logic [7:0] low;
+    logic       young;
+    low = {1'b0, now[6:0]} - {1'b0, tested[6:0]};
+    young = (tested[39:31] == now[15:7] & ~low[7]) | (tested[39:31] == now_high_before & low[7]);
+    return low[6:0] >= timeout | ~young;
+  endfunction
+
   // The request register and both halves are tested on their own, and the results are picked
   // in and-or form, which synthesis does not fold into one test of a multiplexed entry.
   always_comb begin
+    now_high_before = now[15:7] - 9'd1;
     pick[0] = bypass;
     pick[1] = ~bypass & ~client[8];
     pick[2] = ~bypass & client[8];
     valid[0] = request_entry[30];
     valid[1] = half_data_0[30];
     valid[2] = half_data_1[30];
-    expired[0] = (7'(now - request_entry[6:0]) >= timeout) | stale;
-    expired[1] = (7'(now - half_data_0[6:0]) >= timeout) | stale;
-    expired[2] = (7'(now - half_data_1[6:0]) >= timeout) | stale;
+    expired[0] = aged_out(request_entry);
+    expired[1] = aged_out(half_data_0[39:0]);
+    expired[2] = aged_out(half_data_1[39:0]);
     in_order[0] = ordered(request_entry[30:7], expired[0], client[15:9], session);
     in_order[1] = ordered(half_data_0[30:7], expired[1], client[15:9], session);
     in_order[2] = ordered(half_data_1[30:7], expired[2], client[15:9], session);
@@ -137,7 +150,7 @@ module fw_session
   end
 
   always_comb begin
-    new_entry = sweep ? 31'd0 : {1'b1, client[15:9], session, now};
+    new_entry = sweep ? 40'd0 : {now[15:7], 1'b1, client[15:9], session, now[6:0]};
     write_enable = decide & (sweep ? |(pick & valid & expired) : write);
   end
 

@@ -43,7 +43,7 @@ scheme = "qualified"
 from = ["u_mbist.fail"]
 to = ["u_tap.dr"]
 gated_by = ["u_tap.u_done_sync.q"]
-reason = "The failure flags are held from done until the next request, and the TAP captures them only while its synchronized copy of done is high."
+reason = "The failure flags change only as done rises at the end of a run, when done has been low for the whole run, far longer than the two tck edges that its synchronized copy takes to fall, and no reset changes them. The TAP captures them only while that copy is high."
 
 [[crossing]]
 scheme = "reset"
@@ -75,14 +75,11 @@ reason = "Scan flip-flops and chains are inserted after the floorplan. The RTL d
 [decks]
 extra_rules = false
 
-# release 1.3
-# The layout is release 1.2's routed one with a fix wired from its spare cells in the lower metal.
-# Release 1.2 kept release 1.1's die, core, ports and pins, which 'make supply-pins' also checks
-# against release 1.1's DEF.
+# The die, core, ports and pins are release 1.1's, which 'make supply-pins' also checks for the
+# supply pin straps.
 [frozen]
-start = "$flow/base/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["Metal5", "Via4", "TopMetal1", "TopVia1", "TopMetal2", "TopVia2"]
+start = "signoff/frozen/release_1_1_pins.def"
+keep = ["ports", "pins", "pin_order", "outline"]
 
 # faults
 # Each undoes part of release 1.1's precedence for a segment blocked while inside the block.
