@@ -62,7 +62,7 @@ A run ends with ``BENCH PASS`` when no check failed and at least one verdict was
 Reference model
 ---------------
 
-The model processes a frame when its last beat is accepted, at the cycle of that beat, and a management command when its beat is accepted. Counters count at the verdict's frame, and the scoreboard keeps a second set that follows the verdicts actually given, which bounds counter reads. An expiry decision compares the cycles since the entry's last write with the timeout in ticks of ``TICK`` cycles. It is live below ``timeout - 1`` ticks and expired from ``timeout`` ticks, each with 64 cycles of skew, and in between the run fails as a test error. The model has no sweep and does not apply the rule on starved sweep passes. A run that keeps records in every even slot for 64 ticks or more therefore looks only at entries that have expired by their own timeout, and writes no entry that it looks at again until the block has been idle for three ticks. A memory BIST run clears the model's tables when ``s_axis_tready`` rises again, and ``rst_fw_n`` resets the whole model. ``STATS_PER_PORT`` is learnt from the first register read of each run and must lie between 2 and 6.
+The model processes a frame when its last beat is accepted, at the cycle of that beat, and a management command when its beat is accepted. Counters count at the verdict's frame, and the scoreboard keeps a second set that follows the verdicts actually given, which bounds counter reads. An expiry decision compares the cycles since the entry's last write with the timeout in ticks of ``TICK`` cycles. It is live below ``timeout - 1`` ticks and expired from ``timeout`` ticks, each with 64 cycles of skew, and in between the run fails as a test error. The model has no sweep, and an entry is live or expired by its age alone, at any load. A segment that starts before ``expected`` has its old bytes skipped first, so they are never added to the body bytes that its connection context still has to skip. A memory BIST run clears the model's tables when ``s_axis_tready`` rises again, and ``rst_fw_n`` resets the whole model. ``STATS_PER_PORT`` is learnt from the first register read of each run and must lie between 2 and 6.
 
 Where the specification leaves a choice open, the model reads it as follows.
 
@@ -90,11 +90,11 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - Sixteen connection directions, two on each port, then 336 minimum SOME/IP-over-TCP segments from the eight ports in turn, back to back. Each carries one 16-byte message under an allow rule. Requests with advancing session IDs alternate with the responses that clear them, so every message uses all four tables. ``bus_in`` toggles throughout. No frame may be dropped, and the steady part must last at least 2,000 cycles.
      - The power workload
    * - ``+test=msgrate``
-     - Four TCP segments of 256 and two UDP datagrams of 128 back-to-back 16-byte messages, in which two requests of one client, their response and error, a notification and an untracked request follow each other every two cycles. Then segments and datagrams of 100 messages of 20 and 24 bytes. Last, the cases of the lookup-pipeline model in datagrams of back-to-back messages: ``lookup_backtoback_same_set`` (three requests on one pending set, the third refused with ``PENDING_FULL``, a request between a response and an error of one key, and a repeated session ID), ``lookup_backtoback_two_clients`` (clients 0x0055 and 0x0155, which share address 0x55 of the two session SRAMs, each after the other in both orders) and ``lookup_odd_completion`` (a repeated request, a second response and a request with its response, in 20- and 24-byte messages behind zero to three others, so that records complete in odd and even cycles).
-     - Stream and verdict, Where requests meet (one message every two clocks), review case R1
+     - Four TCP segments of 256 and two UDP datagrams of 128 back-to-back 16-byte messages, in which two requests of one client, their response and error, a notification and an untracked request follow each other every two cycles. Then segments and datagrams of 100 messages of 20 and 24 bytes. Last, the cases of the lookup-pipeline model in datagrams of back-to-back messages: ``lookup_backtoback_same_set`` (three requests on one pending set, the third refused with ``PENDING_FULL``, a request between a response and an error of one key, and a repeated session ID), ``lookup_backtoback_two_clients`` (clients 0x0055 and 0x0155, which share address 0x55 of the two session SRAMs, each after the other in both orders) and ``lookup_odd_completion`` (a repeated request, a second response and a request with its response, in 20- and 24-byte messages behind zero to three others, so that records complete in odd and even cycles). ``lookup_starved_sweep`` comes after the figures. With ``TICK`` at 1,024 cycles and the session and pending timeouts at 3 ticks, it sends sixteen UDP datagrams of 4,094 16-byte notifications under the untracked rule (IPv4 total length 65,532, 8,194 beats each) back to back at one beat every clock, for 128 ticks. After each datagram from the sixth on, two one-message datagrams of a new client follow under the allow rule. Either the second of two equal REQUEST_NO_RETURN messages must be denied with ``SESSION_ORDER``, or the response right behind a REQUEST must be kept with ``SCREENED``.
+     - Stream and verdict, Where requests meet (one message every two clocks), Pending table, Expiry, review case R1
    * - ``+test=mbist``
-     - IDCODE after ``trst_n`` and by instruction, an instruction and a data scan through Pause-IR and Pause-DR that leave Exit2 for Update, BYPASS for its own code and an undefined one. Traffic, then a memory BIST request under long frames. ``MBIST_STATUS`` must show busy, then done with no fail bit after the run of 50,000 to 90,000 cycles. ``s_axis_tready`` must fall between frames and the frames before it get their verdicts. A known message then gives ``NO_RULE`` and a known connection ``TCP_UNKNOWN``, registers keep their values, and traffic passes again after the rules are reloaded.
-     - Memory BIST, Test access port, review cases R6, R8, S6
+     - IDCODE after ``trst_n`` and by instruction, an instruction and a data scan through Pause-IR and Pause-DR that leave Exit2 for Update, BYPASS for its own code and an undefined one. Traffic, then a memory BIST request under long frames. ``MBIST_STATUS`` must show busy, then done with no fail bit after the run of 50,000 to 90,000 cycles. ``s_axis_tready`` must fall between frames and the frames before it get their verdicts. A known message then gives ``NO_RULE`` and a known connection ``TCP_UNKNOWN``, registers keep their values, and traffic passes again after the rules are reloaded. ``mbist_idle_ingress`` then makes three requests while no beat is offered, each after a ``trst_n`` pulse: 1,500 cycles after the fill that follows a reset of five cycles, 200 cycles after that run, and in the fill after a reset of seven cycles. The fill must end exactly 3,080 cycles after the release. Update-DR is taken at the falling ``tck`` edge in that state. ``s_axis_tready`` must fall within one ``tck`` period and 6 ``clk_fw`` cycles of it and rise again 64,590 to 64,591 cycles after it. A request from the fill may leave ``s_axis_tready`` high for up to 6 cycles, and its run must then last 64,579 to 64,591 cycles. ``MBIST_STATUS`` must read 0x4000 after each run. A run that has not started 1,000 cycles after its request fails the case and is then let go by one frame, so that the next case still runs.
+     - Memory BIST, Test access port, Where requests meet, review cases R6, R8, S6
    * - ``+test=reset_fw``
      - Three resets of four ``clk_fw`` cycles inside a frame of continuous traffic, the last one given again during the fill. A beat must be offered in the first cycle of ``s_axis_tready``. An IDCODE scan runs during the fill. Afterwards the tables, registers and counters are at their reset values, and ``bus_out`` is checked throughout.
      - Clocks and resets, review cases R7, R8
@@ -105,10 +105,10 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - ``trst_n`` for one ``tck`` cycle inside Shift-DR and inside Shift-IR under traffic, ``tms`` high while it rises, and an IDCODE scan from the first ``tck`` edge after it. Every frame must get its verdict and no memory BIST may start.
      - Clocks and resets, review case S6
    * - ``+test=reset_all``
-     - The three resets together inside a frame, then ``trst_n`` at ten points and ``rst_fw_n`` at fourteen points from 195 ns before to 75 ns after the Update-DR of a memory BIST request. A ``trst_n`` before Update-DR or a ``rst_fw_n`` after it must leave no run, and a request 100 ns before ``trst_n`` or three ``tck`` cycles after the release of ``rst_fw_n`` must start one. ``MBIST_STATUS`` must be idle after every trial. Then a request in the middle of the fill must start a run when the fill ends, and one after both resets must start a run.
+     - The three resets together inside a frame, then ``trst_n`` at ten points and ``rst_fw_n`` at fourteen points from 195 ns before to 75 ns after the Update-DR of a memory BIST request. A ``trst_n`` before Update-DR or a ``rst_fw_n`` after it must leave no run, and a request 100 ns before ``trst_n`` or three ``tck`` cycles after the release of ``rst_fw_n`` must start one. ``MBIST_STATUS`` must be idle after every trial. Then a request in the middle of the fill must start a run when the fill ends, and one after both resets must start a run. The run of a request that outlives a firewall reset can start before or after the frame that is discarded after the fill, so the status scans do not wait for that frame.
      - Clocks and resets, Memory BIST, review case R6
    * - ``+test=tcp``
-     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A SYN with a new ISN on the blocked connection, which must be dropped with ``TCP_BLOCKED`` like the segment behind it, and a reconnect from another source port, on which the cases up to the FIN run. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, then its retransmission, its successor, a new SYN and a segment behind that, each dropped with ``TCP_BLOCKED``, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a 60-byte SYN of a new direction followed back to back by a 9-beat segment of it at candidate 0. Two more SYNs of that direction with other ISNs, of 54 and 60 bytes, are each followed back to back by segments of 8 and 9 beats at the SYN's numbers. The entry must stay as it was, so these SYNs are dropped with ``TCP_SYN_LIVE`` and the segments behind them with ``TCP_AHEAD``, one with a denied message among them. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later). The SYN is inside the block when the blocked bit is set, and it and the segments behind it must be dropped with ``TCP_BLOCKED``. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index, its own SYN included. A SYN whose first candidate is that new index must then leave A in place, still blocked. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75. The other cases of the flow-context model take 5-tuples whose candidates avoid indices 107 and 75, so that both are free for this one. ``tcp_syn_live_out_of_window`` is review case S3: a SYN at 999 opens a direction with ``expected`` at 1,000, a SYN with ISN 5,000,000 must be dropped with ``TCP_SYN_LIVE``, and a 16-byte request at 1,000 under a deny rule must be parsed and dropped with ``RULE_DENY``, its retransmission with ``TCP_BLOCKED``. The frames are 24 cycles apart in one trial and back to back in the other. ``tcp_syn_repeated`` sends the SYN of a new direction again before any data, which must be kept with ``NO_NEW_BYTES``, and again after the first segment, which must be dropped with ``TCP_SYN_LIVE``. The next segment must pass, with 24 cycles between the frames and with none. A third trial sends a 54-byte SYN of a new direction at candidate 0 with an 8-beat segment right behind it, then the repeated SYN and the rest of the split header, which must pass. The counters are read after idling, before the 256 SYNs. ``tcp_blocked_inside`` then sends, on a fresh connection for every point, a denied segment and after 0 to 20 idle cycles a later segment of its direction that its lookup would drop with ``TCP_AHEAD`` or ``TCP_SYN_LIVE``, keep as a retransmission, parse, or take as an RST at ``expected``. Each is sent as a short segment of 7 or 8 beats and a long one of 21 to 23, so that its lookup and last beat fall before and after the denied segment's verdict, and all but the RST once more with a failed TCP checksum. An AHEAD segment and a retransmission with a failed checksum are also sent with a VLAN tag and with five TCP option words. Every one must be dropped with ``TCP_BLOCKED``, or with ``CHECKSUM`` when its checksum failed and it was looked up before the block. A segment after the RST must be dropped with ``TCP_BLOCKED``, and a response to the request in a long parsed segment must pass only when that segment was looked up before the block. ``tcp_lookup_holds`` holds 2 idle cycles before the beat with the destination port and 5 before the beat with the TCP flags, at the three distances around the lookup's bound. ``tcp_lookup_window`` sends the later segment that its lookup would drop with ``TCP_AHEAD``, short and long, with a good and a failed TCP checksum, behind 0, 1 and 2 VLAN tags, each without IPv4 options and with 4 bytes of them. Each is sent without idle cycles and with 1 to 8 idle cycles before the beat with the destination port, the beat with the flags or the beat that ends the window. Where the flags share the window's beat, that beat is held once. A group is sent only where some distance still puts the segment inside the block, at up to two distances inside the block and two outside it. A point whose beats' cycles put it on the other side of the bound from the one planned fails the run as a test error. The 208 groups hold 760 points, 344 of them inside the block. Tags and options of more than 16 bytes put the destination port in beat 7 or later, where no distance is inside the block. ``tcp_short_segments`` sends segments 8 bytes shorter than their IPv4 total length whose lookup gives ``TCP_AHEAD``, ``NO_NEW_BYTES``, a SYN of the live entry, a parsed request, an RST at ``expected``, a blocked entry and no entry, each of which must be dropped with ``BAD_HEADER``. The request's pending entry must answer a response, and the RST must leave the entry in place.
+     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A SYN with a new ISN on the blocked connection, which must be dropped with ``TCP_BLOCKED`` like the segment behind it, and a reconnect from another source port, on which the cases up to the FIN run. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, then its retransmission, its successor, a new SYN and a segment behind that, each dropped with ``TCP_BLOCKED``, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a 60-byte SYN of a new direction followed back to back by a 9-beat segment of it at candidate 0. Two more SYNs of that direction with other ISNs, of 54 and 60 bytes, are each followed back to back by segments of 8 and 9 beats at the SYN's numbers. The entry must stay as it was, so these SYNs are dropped with ``TCP_SYN_LIVE`` and the segments behind them with ``TCP_AHEAD``, one with a denied message among them. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later). The SYN is inside the block when the blocked bit is set, and it and the segments behind it must be dropped with ``TCP_BLOCKED``. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index, its own SYN included. A SYN whose first candidate is that new index must then leave A in place, still blocked. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75. The other cases of the flow-context model take 5-tuples whose candidates avoid indices 107 and 75, so that both are free for this one. ``tcp_syn_live_out_of_window`` is review case S3: a SYN at 999 opens a direction with ``expected`` at 1,000, a SYN with ISN 5,000,000 must be dropped with ``TCP_SYN_LIVE``, and a 16-byte request at 1,000 under a deny rule must be parsed and dropped with ``RULE_DENY``, its retransmission with ``TCP_BLOCKED``. The frames are 24 cycles apart in one trial and back to back in the other. ``tcp_syn_repeated`` sends the SYN of a new direction again before any data, which must be kept with ``NO_NEW_BYTES``, and again after the first segment, which must be dropped with ``TCP_SYN_LIVE``. The next segment must pass, with 24 cycles between the frames and with none. A third trial sends a 54-byte SYN of a new direction at candidate 0 with an 8-beat segment right behind it, then the repeated SYN and the rest of the split header, which must pass. The counters are read after idling, before the 256 SYNs. ``tcp_blocked_inside`` then sends, on a fresh connection for every point, a denied segment and after 0 to 20 idle cycles a later segment of its direction that its lookup would drop with ``TCP_AHEAD`` or ``TCP_SYN_LIVE``, keep as a retransmission, parse, or take as an RST at ``expected``. Each is sent as a short segment of 7 or 8 beats and a long one of 21 to 23, so that its lookup and last beat fall before and after the denied segment's verdict, and all but the RST once more with a failed TCP checksum. An AHEAD segment and a retransmission with a failed checksum are also sent with a VLAN tag and with five TCP option words. Every one must be dropped with ``TCP_BLOCKED``, or with ``CHECKSUM`` when its checksum failed and it was looked up before the block. A segment after the RST must be dropped with ``TCP_BLOCKED``, and a response to the request in a long parsed segment must pass only when that segment was looked up before the block. ``tcp_lookup_holds`` holds 2 idle cycles before the beat with the destination port and 5 before the beat with the TCP flags, at the three distances around the lookup's bound. ``tcp_lookup_window`` sends the later segment that its lookup would drop with ``TCP_AHEAD``, short and long, with a good and a failed TCP checksum, behind 0, 1 and 2 VLAN tags, each without IPv4 options and with 4 bytes of them. Each is sent without idle cycles and with 1 to 8 idle cycles before the beat with the destination port, the beat with the flags or the beat that ends the window. Where the flags share the window's beat, that beat is held once. A group is sent only where some distance still puts the segment inside the block, at up to two distances inside the block and two outside it. A point whose beats' cycles put it on the other side of the bound from the one planned fails the run as a test error. The 208 groups hold 760 points, 344 of them inside the block. Tags and options of more than 16 bytes put the destination port in beat 7 or later, where no distance is inside the block. ``tcp_short_segments`` sends segments 8 bytes shorter than their IPv4 total length whose lookup gives ``TCP_AHEAD``, ``NO_NEW_BYTES``, a SYN of the live entry, a parsed request, an RST at ``expected``, a blocked entry and no entry, each of which must be dropped with ``BAD_HEADER``. The request's pending entry must answer a response, and the RST must leave the entry in place. ``tcp_long_body`` opens a direction with a NOTIFICATION of length 0xFFFFFFFB, sends 4 of its body bytes, and then a segment that starts 18 bytes before ``expected`` with 12 new body bytes. It must be kept with ``SCREENED``, and the model must then have 0xFFFFFFE3 body bytes to skip. Body bytes at ``expected`` and a segment that starts 8 bytes before it follow, and both must be kept. The body bytes would read as a bad header if they were parsed. For lengths 0xFFFFFFF3, 0xFFFFFFF7, 0xFFFFFFFB and 0xFFFFFFFF, a segment with 8 new body bytes starts one byte short of, at and one byte past 2^32 less the body bytes to skip before ``expected``, on a direction of its own, and it and the next 8 body bytes must be kept.
      - TCP, review cases R2, R3, R4, S1, S2, S3
    * - ``+test=session``
      - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_zero`` sends a REQUEST and a REQUEST_NO_RETURN with session ID 0x0000 under the allow rule on an empty slot, on an expired entry, on a live entry of the same client at 40000, which 0x0000 would advance by 25,536, and on a live entry of another client. Each must be denied with ``SESSION_ORDER``, while the same messages under the untracked rule and the default allow pass. After each refused REQUEST a response with 0x0000 must be denied with ``UNMATCHED_RESPONSE``, which shows that no pending key was entered, and after each refusal the next request on the slot is judged against the slot as it was before. An error with 0x0000 is also unmatched, and a notification with it passes. A request at 0x9000 then passes on the empty slot and on the expired one, and on the live entry a replay of 20000 is still refused and 60000 passes. The live-entry case is repeated with 0x0000 two cycles behind the write of 40000, in one datagram. A bad message, a missing rule, a deny rule and the client range rank ahead of the zero test, and the zero test ranks ahead of a full pending set. Every label of these cases contains ``session 0x0000``. ``make bench-release-1.2`` runs ``+test=session`` on release 1.2's RTL, the present RTL with release 1.3's patch taken out, with the error limit raised, and keeps the log in ``build/sim_release_1_2``. It passes only when the run fails and every failed check names ``session 0x0000``, and it counts 22 failed verdicts there. Three faults each undo part of the rule in ``fw_lookup`` and fail the run: a zero test of the session ID's low byte alone, a rule for REQUEST but not REQUEST_NO_RETURN, and a rule that also applies under allow-untracked rules. On the RTL of release 1.2 with the zero test in the deciding cycle they failed 12, 11 and 8 verdicts, all in cases of session ID 0x0000 but for six older cases under the first, which send a session ID with a zero low byte (0x0100, 0x5000) or follow one. Rewritten for the registered test (``session_given``), each still fails the run: with the bench's default error limit, ``+test=session`` stopped after 10 errors under the first two, the first of them on the older case ``restart while live``, and ended with 8 under the third; the sign-off's faults check of run r29 failed the bench under each. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. ``tcp_syn_blocked_until_expiry``: after a denied segment, a SYN at ``expected - 1``, a SYN with a new ISN and a segment must be dropped with ``TCP_BLOCKED``, and once the entry has expired, four ticks later, a SYN must open a new entry whose segment passes. Timeouts of 0 and 127 then act as one and 64 ticks. A SYN of a direction whose entry is still live is dropped there with ``TCP_SYN_LIVE``, and five ticks later a segment at that SYN's number with ``TCP_AHEAD``, which shows the entry still live. With the connection timeout at 64 ticks, three directions, one of them with its entry at index 107, are idle three times for 50 ticks, and the segments after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks a segment is dropped with ``TCP_UNKNOWN``. During these spans a SYN writes an entry at index 245 in the cycle in which the coarse entry ages step, and a segment of its direction half a tick before 128 ticks later must be dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and two connections, one at index 13, must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
@@ -162,6 +162,13 @@ SRAM assertion
 
 The SRAM rule that ``A_MEN`` and ``A_BIST_MEN`` are low one cycle on each side of every ``A_BIST_EN`` change cannot be seen at the ports. An immediate assertion in ``fw_sram`` checks it on the wrapper's own inputs at every rising edge outside reset: when ``bist.enable`` differs from its value at the previous edge, ``enable`` and ``bist_select`` must be low at both edges. Verilator stops the run at a failed assertion. It passes in ``+test=mbist`` and the reset runs, and it fails on a controller that selects an SRAM in the cycle in which the BIST enable rises.
 
+Memory BIST unit bench
+----------------------
+
+``tests/unit/mbist/mbist_tb.sv`` connects ``fw_mbist``, ``fw_tap`` and twelve ``fw_sram`` with the kit's SRAM model, and it reaches inside them. A stand-in for the front end answers ``hold`` one cycle later. It checks the fill after a reset, IDCODE, BYPASS and a scan through Pause-DR, a run with its access counts and zeroed SRAMs, a request during a run, a reset during a run, a request in the fill, and requests dropped by ``rst_fw_n`` and ``trst_n``. At every rising ``tck`` edge at which the TAP's synchronized ``done`` was high at that edge and at the one before, the controller's fail flags must not have changed.
+
+A cell of SRAM 5 (word 0x5A, bit 37) is then set to 1 at every falling ``clk_fw`` edge while a run is made, which must end with ``MBIST_STATUS`` at 0x4020. ``rst_fw_n`` is asserted 2 to 112 ns before the ``tck`` edge that captures ``MBIST_STATUS``, in twelve trials of one failed run each, so that the capture is the first, second or third edge after the reset. Each capture must read 0x4020 or 0x0000, and the trials must see both.
+
 Failing cases
 -------------
 
@@ -207,6 +214,23 @@ Release 1.1 ranks a block of a segment's entry while the segment is inside the b
 
 The sweep of ``+lookup_sweep`` on untagged frames with a 20-byte IPv4 header, with 0, 1, 2 and 4 to 8 idle cycles before the beat with the destination port or the beat with the flags, placed the bound at 7 cycles after the first and 3 cycles after the second, on both RTLs. The window ends in the beat after the flags in those frames, so this is *w* + 2 there and nowhere else. Where the flags share the window's beat, as with one VLAN tag, or where idle cycles come before the window's beat alone, the rule of 3 cycles after the flags differs from *w* + 2 once the window's bound decides. ``+test=tcp`` run with a copy of the model that keeps that rule fails at 20 points of ``tcp_lookup_window`` and at no other, each with a failed TCP checksum and 4 or 5 idle cycles before the window's beat. ``+test=tcp +lookup_sweep`` now also holds idle cycles before the window's beat, and passes on the present RTL. ``tcp_lookup_window`` fails on release 1.0's RTL at each of its 344 points inside the block, with ``TCP_AHEAD`` where ``TCP_BLOCKED`` or ``CHECKSUM`` is expected, and at none outside it, so release 1.0's lookup has the same bound. ``make bench-release-1.0`` counts 369 failed verdicts there, every one of a segment inside the block. Three cases of ``tcp_short_segments`` (``TCP_AHEAD``, a blocked entry and no entry) failed against the earlier model, which ranked the lookup's drop ahead of a short frame. Three faults of the sign-off configuration each undo part of the new precedence in the RTL and must fail the bench. The other three undo part of release 1.3's rule for session ID 0x0000 (``+test=session``, above).
 
+``mbist_idle_ingress``, ``tcp_long_body``, ``lookup_starved_sweep`` and the stuck-cell trials of the unit bench were run on the RTL of commit 0af2e41 with the error limit raised, and each fails there. On the RTL of commit 18b2d75, which mends these four faults, all twelve runs and the unit bench pass. The earlier ``+test=reset_all`` fails on 18b2d75 with three errors, because two of its status scans waited for the frame that is discarded after the fill, and the run had already ended behind it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Case
+     - Failures on 0af2e41
+   * - ``mbist_idle_ingress``
+     - All three requests, ``s_axis_tready still high 1165 cycles after Update-DR, MBIST_STATUS 8000`` (3,752 cycles for the request from the fill)
+   * - ``tcp_long_body``
+     - 19 verdicts. The overlap of 18 bytes and every overlap of 2^32 less the body bytes to skip or more is dropped with ``BAD_MESSAGE`` (``NO_RULE`` for length 0xFFFFFFF7), and the next segment with ``TCP_BLOCKED``. The overlaps one byte shorter pass.
+   * - ``lookup_starved_sweep``
+     - 9 of the 11 pairs, from the one after 64 ticks on. The repeated request is kept with ``SCREENED`` and the response dropped with ``UNMATCHED_RESPONSE``.
+   * - Unit bench, stuck cell
+     - 20 errors. In every trial ``fail flags 020 changed to 000 while the tap's copy of done was high``, and ``MBIST_STATUS 4000`` in the eight trials with ``rst_fw_n`` 2 to 72 ns before the capture.
+
 Mutants
 -------
 
@@ -248,19 +272,20 @@ With the bench before ``TCP_SYN_LIVE``, on the RTL of commit 268e122 and again a
 Running
 -------
 
-``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The twelve runs take about ten seconds together, of which ``+test=session`` takes about five, ``+test=udp`` with the sweep case about two and ``+test=tcp`` about one and a half.
+``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The twelve runs take about 15 seconds together, of which ``+test=session`` takes about four, ``+test=mbist`` about three, and ``+test=tcp``, ``+test=msgrate`` and ``+test=udp`` about two each. ``+test=session`` ends at 2.95 ms of simulated time and ``+test=mbist`` at 2.0 ms, against the watchdog's 3 ms.
+
+``make unit-mbist`` builds and runs the unit bench of the memory BIST in ``build/unit/mbist`` and fails unless the bench prints ``PASS``. A watchdog ends the bench after 20 ms of simulated time, of which it uses about 8. It takes about 20 seconds from a clean build, of which the run takes about 3 seconds. ``make -C tests/unit/mbist run rtl=DIR build=DIR`` runs it on other RTL.
 
 Not tested
 ----------
 
 * A scan that leaves Exit2-IR or Exit2-DR for Shift. The Verilator build of the netlist that the mutant check simulates misses the change of ``tms`` in Exit2 and takes the Update branch, although the RTL and the netlist alone both return to Shift, so the pause scans go on to Update.
-* A fail bit of the memory BIST, which needs a faulty SRAM.
+* A fail bit of the memory BIST at the ports, which needs a faulty SRAM. The unit bench of the memory BIST has one.
 * Scan: ``test_mode`` and ``scan_en`` stay low.
 * Counters 2 to 5, among them counter 4, which counts ``TCP_SYN_LIVE`` with the other drops before lookup, since the default build has a ``STATS_PER_PORT`` of 2.
-* Screened frames longer than about 4,200 bytes, apart from the packed datagrams of 62,634 bytes in the sweep case, and counters near their wrap at 2^32.
+* Screened frames longer than about 4,200 bytes, apart from the packed datagrams of 62,634 bytes in the sweep case and of 65,546 bytes in ``lookup_starved_sweep``, and counters near their wrap at 2^32.
 * Expiry within a tick of its window, and a change of ``TICK`` while entries are live.
 * A SYN or RST with a bad TCP checksum, a SYN with payload on a live or blocked entry, a TCP frame shorter than its total length, RST with payload, IHL below 5 and TCP data offsets below 5.
-* Entries written during a starved sweep pass or before the sweep visits them after one, which count as expired however new. The model has no sweep.
 * Session and pending effects of a segment that was inside the block when its direction was blocked.
 * The lookup's bound with 16 bytes of VLAN tags and IPv4 options together, the longest layout in which a segment can still be inside the block.
 * Register writes within 16 cycles of a frame, and management commands with a nonzero table byte or policy addresses above bit 9.

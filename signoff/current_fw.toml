@@ -107,3 +107,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/session_zero_untracked.patch"
 fails = "bench"
+
+# Each restores one of the four faults that release 1.4 mends.
+[[fault]]
+patch = "tests/faults/bist_fence_waits_for_frame.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/skip_wraps_at_32_bits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/young_entries_stale.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/fail_flags_cleared_by_reset.patch"
+command = "make unit-mbist THREADS=2"
+says = "while the tap's copy of done was high"

@@ -13,6 +13,14 @@ package fw_bench_pkg;
   localparam int REGISTER_GAP = 20;
   localparam int MAX_ERRORS = 10;
 
+  // memory bist with an idle ingress
+  // The fence follows Update-DR within one tck period and 6 clk_fw cycles, 11 cycles in all.
+  localparam int FILL_EXACT = 3080;
+  localparam int RUN_FROM_UPDATE_MIN = 64590;
+  localparam int RUN_FROM_UPDATE_MAX = 64591;
+  localparam int FENCE_FROM_UPDATE = 11;
+  localparam int FENCE_AFTER_FILL = 6;
+
   // test access port
   localparam bit [3:0] IR_IDCODE = 4'h1;
   localparam bit [3:0] IR_MBIST_CTRL = 4'h8;
@@ -227,6 +235,7 @@ package fw_bench_pkg;
     bit bist_allowed = 1'b0;
     int bist_runs = 0;
     longint bist_clocks = 0;
+    longint ready_rise_cycle = 0;
     int fills = 0;
     bit offered_at_rise = 1'b0;
     longint frames_processed = 0;
@@ -361,6 +370,7 @@ package fw_bench_pkg;
             if (cycle - fill_start < FILL_CLOCKS || cycle - fill_start > FILL_CLOCKS + FILL_SLACK)
               fail($sformatf("s_axis_tready rose %0d cycles after rst_fw_n, expected the %0d-cycle fill", cycle - fill_start, FILL_CLOCKS));
             phase = PHASE_RUN;
+            ready_rise_cycle = cycle;
             discarding = 1'b1;
             fills++;
             offered_at_rise = pins.s_axis_tvalid;
@@ -387,6 +397,7 @@ package fw_bench_pkg;
           if (pins.s_axis_tready) begin
             bist_clocks = cycle - bist_start;
             bist_runs++;
+            ready_rise_cycle = cycle;
             phase = PHASE_RUN;
             discarding = 1'b1;
             model.clear_tables();
@@ -607,6 +618,7 @@ package fw_bench_pkg;
     bit tap_hold = 1'b0;
     bit tap_trial = 1'b0;
     bit [3:0] tap_instruction = IR_IDCODE;
+    realtime tap_fall_ns = 0.0;
 
     function tap_state_t tap_next(tap_state_t state, bit mode);
       case (state)
@@ -649,6 +661,7 @@ package fw_bench_pkg;
 
     task tap_step(bit mode, bit data_in, output bit data_out);
       @(negedge pins.tck);
+      tap_fall_ns = $realtime;
       pins.tms = tap_hold ? 1'b1 : mode;
       pins.tdi = data_in;
       @(posedge pins.tck);
@@ -1138,6 +1151,7 @@ package fw_bench_pkg;
       lookup_backtoback_same_set();
       lookup_backtoback_two_clients();
       lookup_odd_completion();
+      lookup_starved_sweep();
     endtask
 
     // cases of the lookup-pipeline model, each in one datagram of back-to-back messages
@@ -1228,6 +1242,65 @@ package fw_bench_pkg;
         end
       check_all(tags, reasons, "lookup_odd_completion");
     endtask
+
+    // Datagrams packed with 16-byte notifications take every even slot for 128 ticks, and the sweep
+    // moves only between them. An entry written among them must still expire by its age alone. A
+    // repeated request right behind its first is then refused, and a response right behind its
+    // request is allowed.
+    task lookup_starved_sweep();
+      int tags[$];
+      int reasons[$];
+      bytes_t filler;
+      bytes_t first;
+      bytes_t second;
+      flow_t flow;
+      bit [15:0] client;
+      bit [15:0] session;
+      int pair;
+      flow = client_flow(3, 16'd50003);
+
+      // tick 1,024 cycles, session and pending timeouts 3 ticks
+      configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0040_0303)});
+      drain();
+
+      // 16 datagrams of 8,194 beats, one of the pairs after each from the sixth on
+      for (int i = 0; i < 4094; i++)
+        append(filler, message(SERVICE_UNTRACKED, METHOD_UNTRACKED, 16'h0300, 16'h0001, TYPE_NOTIFICATION, 0));
+      pair = 0;
+      for (int i = 0; i < 16; i++) begin
+        frame_case(udp_frame(flow, filler, plain()), 3, REASON_SCREENED, tags, reasons, "starved sweep: packed notifications");
+        if (i < 5)
+          continue;
+        fresh_client(pair, client, session);
+        if (pair % 2 == 0) begin
+          first = udp_frame(flow, tracked(client, session, TYPE_REQUEST_NO_RETURN), plain());
+          frame_case(first, 3, REASON_SCREENED, tags, reasons,
+                     $sformatf("starved sweep: request without return of client %h after %0d ticks", client, 8 * (i + 1)));
+          frame_case(first, 3, REASON_SESSION_ORDER, tags, reasons,
+                     $sformatf("starved sweep: the same request right behind it, client %h", client));
+        end
+        else begin
+          first = udp_frame(flow, tracked(client, session, TYPE_REQUEST), plain());
+          second = udp_frame(flow, tracked(client, session, TYPE_RESPONSE), plain());
+          frame_case(first, 3, REASON_SCREENED, tags, reasons,
+                     $sformatf("starved sweep: request of client %h after %0d ticks", client, 8 * (i + 1)));
+          frame_case(second, 3, REASON_SCREENED, tags, reasons,
+                     $sformatf("starved sweep: its response right behind it, client %h", client));
+        end
+        pair++;
+      end
+      check_all(tags, reasons, "starved sweep");
+    endtask
+
+    // a client whose session slot and pending set are empty in the model
+    function void fresh_client(int number, output bit [15:0] client, output bit [15:0] session);
+      bit [7:0] set;
+      client = 16'(16'h0A40 + number);
+      session = 16'h0100;
+      set = client[7:0] ^ session[7:0];
+      if (model.sessions[client[8:0]].valid || model.pending[set][0].valid || model.pending[set][1].valid)
+        fail($sformatf("test setup: session slot or pending set of client %h in use", client));
+    endfunction
 
     // tcp rules
 
@@ -1515,6 +1588,7 @@ package fw_bench_pkg;
 
       tcp_blocked_inside();
       tcp_short_segments();
+      tcp_long_body();
 
       // 256 syns with random 5-tuples into an empty table
       pulse_fw_reset(4);
@@ -2424,6 +2498,76 @@ package fw_bench_pkg;
       check_all(tags, reasons, "tcp_short_segments, blocked and unknown");
     endtask
 
+    // A length near 2^32 leaves nearly 2^32 body bytes to skip. A segment that starts before the
+    // expected number adds its old bytes to that count, which must not wrap at 2^32.
+    task tcp_long_body();
+      int tags[$];
+      int reasons[$];
+      direction_t d;
+      bytes_t stream;
+      bytes_t payload;
+      bit [31:0] start;
+      bit [31:0] lengths[$];
+      bit [31:0] to_skip;
+      int boundary;
+      int position;
+
+      // 0xFFFFFFF3 body bytes, 4 of them, then 18 old bytes and 12 new ones
+      d = direction(free_flow(), 3, 32'h4400_0000);
+      syn_case(d, 0, REASON_SCREENED, tags, reasons, "long body: syn");
+      start = d.sequence_number;
+      stream = raw_message(SERVICE_ALLOW, METHOD_ALLOW, 32'hFFFF_FFFB, 16'h01A0, 16'h0001, 8'd1, TYPE_NOTIFICATION, 64);
+      segment_case(d, slice(stream, 0, 16), REASON_SCREENED, tags, reasons, "long body: header");
+      segment_case(d, slice(stream, 16, 4), REASON_SCREENED, tags, reasons, "long body: 4 body bytes");
+      d.sequence_number = start + 2;
+      segment_case(d, slice(stream, 2, 30), REASON_SCREENED, tags, reasons, "long body: 18 old and 12 new bytes");
+      check_all(tags, reasons, "tcp_long_body, overlap");
+      model_remaining(d, 32'hFFFF_FFE3, "after the overlap");
+
+      // more body bytes, which would read as a bad header
+      segment_case(d, slice(stream, 32, 16), REASON_SCREENED, tags, reasons, "long body: 16 body bytes at expected");
+      d.sequence_number = start + 40;
+      segment_case(d, slice(stream, 40, 24), REASON_SCREENED, tags, reasons, "long body: 8 old and 16 new bytes");
+      check_all(tags, reasons, "tcp_long_body, body goes on");
+      model_remaining(d, 32'hFFFF_FFC3, "after the body went on");
+
+      // overlaps one short of, at and one past 2^32 less the body bytes to skip
+      lengths = '{32'hFFFF_FFF3, 32'hFFFF_FFF7, 32'hFFFF_FFFB, 32'hFFFF_FFFF};
+      foreach (lengths[i]) begin
+        to_skip = lengths[i] - 32'd8;
+        boundary = int'(32'h0 - to_skip);
+        for (int overlap = boundary - 1; overlap <= boundary + 1; overlap++) begin
+          d = direction(free_flow(), 3, 32'h4500_0000 + 32'h0100_0000 * (4 * i + overlap - boundary + 1));
+          syn_case(d, 0, REASON_SCREENED, tags, reasons, "long body sweep: syn");
+          start = d.sequence_number;
+          stream = raw_message(SERVICE_ALLOW, METHOD_ALLOW, lengths[i], 16'h01A1, 16'h0001, 8'd1, TYPE_NOTIFICATION, 16);
+          segment_case(d, slice(stream, 0, 16), REASON_SCREENED, tags, reasons,
+                       $sformatf("long body sweep: header of length %h", lengths[i]));
+          payload.delete();
+          for (int k = 0; k < overlap + 8; k++) begin
+            position = 16 - overlap + k;
+            payload.push_back((position < 0) ? 8'h00 : stream[position]);
+          end
+          d.sequence_number = start + 16 - overlap;
+          segment_case(d, payload, REASON_SCREENED, tags, reasons,
+                       $sformatf("long body sweep: length %h, %0d old and 8 new bytes", lengths[i], overlap));
+          segment_case(d, slice(stream, 24, 8), REASON_SCREENED, tags, reasons,
+                       $sformatf("long body sweep: length %h, overlap %0d, 8 body bytes at expected", lengths[i], overlap));
+        end
+        check_all(tags, reasons, "tcp_long_body, sweep");
+      end
+    endtask
+
+    function void model_remaining(direction_t d, bit [31:0] remaining, string where);
+      int index;
+      index = model.find_flow(signature_of(d.flow));
+      if (index < 0)
+        fail($sformatf("model: no entry for the long body %s", where));
+      else if (model.flows[index].remaining != remaining || model.flows[index].held_count != 0)
+        fail($sformatf("model: %h body bytes to skip and %0d held %s, expected %h and none", model.flows[index].remaining,
+                       model.flows[index].held_count, where, remaining));
+    endfunction
+
     // candidates 1 to 3 distinct, unused, not reserved and apart from those of other
     function bit free_candidates_but_first(flow_t flow, flow_t other);
       for (int k = 1; k < 4; k++) begin
@@ -2990,8 +3134,7 @@ package fw_bench_pkg;
                    REASON_SCREENED, tags, reasons, $sformatf("sweep: lower session of client %h after 130 ticks", client[i]));
       check_all(tags, reasons, "sweep, starved");
 
-      // Entries written right after the starved passes can count as expired until the sweep has been
-      // round the tables again, which takes two ticks when idle.
+      // a new client after three idle ticks
       wait_cycles(3 * 1024);
       frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0420, 16'h0001, TYPE_REQUEST, 0), plain()), 4,
                  REASON_SCREENED, tags, reasons, "sweep: request after the sweep has caught up");
@@ -3430,6 +3573,123 @@ package fw_bench_pkg;
       mbist_status(status);
       if (status !== 16'h4000)
         fail($sformatf("MBIST_STATUS %h after the run, expected done", status));
+
+      mbist_idle_ingress();
+    endtask
+
+    // memory bist with no beat offered
+
+    // Update-DR acts on the falling tck edge in that state. Its cycle is the count of clk_fw falling
+    // edges up to it, as for a release of rst_fw_n.
+    task idle_request(output realtime update_ns, output longint update_cycle);
+      pulse_tap_reset();
+      tap_idle(1);
+      mbist_request();
+      update_ns = tap_fall_ns;
+      update_cycle = longint'($floor(update_ns / period_ns + 1.0e-6));
+    endtask
+
+    task idle_run(string what, realtime update_ns, longint update_cycle, bit from_fill, longint release_cycle = 0);
+      int runs;
+      int count;
+      longint fall_clocks;
+      realtime fall_ns;
+      bit [15:0] status;
+      runs = bist_runs;
+      if (from_fill) begin
+        if (phase != PHASE_FILL)
+          fail($sformatf("test setup: %s: Update-DR after the fill", what));
+        wait_ready();
+        if (ready_rise_cycle - release_cycle != FILL_EXACT)
+          fail($sformatf("%s: s_axis_tready rose %0d cycles after the release of rst_fw_n, expected %0d", what,
+                         ready_rise_cycle - release_cycle, FILL_EXACT));
+      end
+
+      count = 0;
+      while (phase == PHASE_RUN && count < 1000) begin
+        @(negedge pins.clk_fw);
+        count++;
+      end
+      if (stimulus.size() != 0 || presented.valid)
+        fail($sformatf("test setup: %s: a beat was offered", what));
+      if (phase == PHASE_RUN) begin
+        mbist_status(status);
+        fail($sformatf("%s: s_axis_tready still high %0d cycles after Update-DR, MBIST_STATUS %h", what,
+                       cycle - update_cycle, status));
+        send(other_frame(16'h0800, 60), 0, "frame letting a held run go");
+        count = 0;
+        while (bist_runs == runs && count < 100000) begin
+          @(negedge pins.clk_fw);
+          count++;
+        end
+        return;
+      end
+      else if (from_fill) begin
+        fall_clocks = bist_start - ready_rise_cycle;
+        if (fall_clocks > FENCE_AFTER_FILL)
+          fail($sformatf("%s: s_axis_tready fell %0d cycles after it rose at the end of the fill, expected at most %0d",
+                         what, fall_clocks, FENCE_AFTER_FILL));
+      end
+      else begin
+        fall_ns = real'(bist_start) * period_ns - period_ns / 2.0 - update_ns;
+        if (fall_ns > 40.0 + 6.0 * period_ns)
+          fail($sformatf("%s: s_axis_tready fell %0.2f ns after Update-DR, expected within one tck period and 6 clk_fw cycles",
+                         what, fall_ns));
+      end
+
+      count = 0;
+      while (bist_runs == runs && count < 100000) begin
+        @(negedge pins.clk_fw);
+        count++;
+      end
+      if (bist_runs == runs) begin
+        fail($sformatf("%s: the run did not end", what));
+        return;
+      end
+      if (from_fill) begin
+        $display("%s: run of %0d clk_fw cycles from the fall of s_axis_tready", what, bist_clocks);
+        if (bist_clocks < RUN_FROM_UPDATE_MIN - FENCE_FROM_UPDATE || bist_clocks > RUN_FROM_UPDATE_MAX)
+          fail($sformatf("%s: s_axis_tready low for %0d cycles, expected %0d to %0d", what, bist_clocks,
+                         RUN_FROM_UPDATE_MIN - FENCE_FROM_UPDATE, RUN_FROM_UPDATE_MAX));
+      end
+      else begin
+        $display("%s: run of %0d clk_fw cycles from Update-DR", what, ready_rise_cycle - update_cycle);
+        if (ready_rise_cycle - update_cycle < RUN_FROM_UPDATE_MIN || ready_rise_cycle - update_cycle > RUN_FROM_UPDATE_MAX)
+          fail($sformatf("%s: s_axis_tready rose %0d cycles after Update-DR, expected %0d to %0d", what,
+                         ready_rise_cycle - update_cycle, RUN_FROM_UPDATE_MIN, RUN_FROM_UPDATE_MAX));
+      end
+      mbist_status(status);
+      if (status !== 16'h4000)
+        fail($sformatf("%s: MBIST_STATUS %h after the run, expected 4000", what, status));
+    endtask
+
+    // A request must start its run while the ingress discards after a fill or a run and no frame
+    // comes. A run held at the fence is let go by one frame, so that the cases after it still run.
+    task mbist_idle_ingress();
+      realtime update_ns;
+      longint update_cycle;
+      longint release_cycle;
+      drain();
+
+      pulse_fw_reset(5);
+      release_cycle = cycle;
+      wait_ready();
+      if (ready_rise_cycle - release_cycle != FILL_EXACT)
+        fail($sformatf("s_axis_tready rose %0d cycles after the release of rst_fw_n, expected %0d",
+                       ready_rise_cycle - release_cycle, FILL_EXACT));
+      wait_cycles(1500);
+      idle_request(update_ns, update_cycle);
+      idle_run("bist request with the ingress idle after the fill", update_ns, update_cycle, 1'b0);
+
+      wait_cycles(200);
+      idle_request(update_ns, update_cycle);
+      idle_run("second bist request with no frame after the first run", update_ns, update_cycle, 1'b0);
+
+      pulse_fw_reset(7);
+      release_cycle = cycle;
+      wait_cycles(400);
+      idle_request(update_ns, update_cycle);
+      idle_run("bist request during the fill with no frame after it", update_ns, update_cycle, 1'b1, release_cycle);
     endtask
 
     // resets
@@ -3603,9 +3863,12 @@ package fw_bench_pkg;
       tap_trial = 1'b0;
       tap_reset_by_tms();
 
-      // after a firewall reset the fence needs a frame end before it can stop the stream
-      if (!tap_side)
-        start_up();
+      // The run of a request that outlived a firewall reset can start before or after the frame that
+      // is discarded after the fill, so that frame is not waited for.
+      if (!tap_side) begin
+        wait_ready();
+        send(other_frame(16'h0800, 60), 0, "discarded after the fill");
+      end
       wait_cycles(300);
       started = phase == PHASE_BIST || bist_runs != runs;
       if (trace)
@@ -3666,7 +3929,8 @@ package fw_bench_pkg;
       pulse_fw_reset(4);
       wait_cycles(1000);
       mbist_request();
-      start_up();
+      wait_ready();
+      send(other_frame(16'h0800, 60), 0, "discarded after the fill");
       wait_cycles(300);
       if (phase != PHASE_BIST)
         fail("memory bist request made during the fill not taken when the fill ended");

@@ -87,6 +87,13 @@ module mbist_tb;
     );
   end
 
+  // watchdog
+  initial begin
+    #20_000_000;
+    $display("FAIL watchdog: the run did not finish");
+    $finish;
+  end
+
   // front end stand-in
   always_ff @(posedge clk) begin
     held <= hold;
@@ -130,6 +137,30 @@ module mbist_tb;
     last_enable <= bist.enable;
     last_ready <= tables_ready;
     last_select <= bist_select;
+  end
+
+  // fail flags unchanged while the tap's copy of done is high
+  logic                  done_copy_before = 1'b0;
+  logic [SRAM_COUNT-1:0] fail_before = '0;
+
+  always @(posedge tck) begin
+    if (u_tap.u_done_sync.q && done_copy_before && fail !== fail_before) begin
+      $display("ERROR at %0t: fail flags %h changed to %h while the tap's copy of done was high", $time, fail_before, fail);
+      errors++;
+    end
+    done_copy_before = u_tap.u_done_sync.q;
+    fail_before = fail;
+  end
+
+  // stuck-at-1 cell, set again after every write while armed
+  localparam int STUCK_SRAM = 5;
+  localparam logic [15:0] STUCK_STATUS = 16'h4000 | 16'(1 << STUCK_SRAM);
+  logic stuck = 1'b0;
+
+  always @(negedge clk) begin
+    if (stuck) begin
+      g_sram[STUCK_SRAM].u_sram.u_macro.i_SRAM_1P_behavioral_bm_bist.memory[8'h5A][37] = 1'b1;
+    end
   end
 
   // test access port
@@ -251,6 +282,8 @@ module mbist_tb;
   logic [31:0] captured;
   logic [15:0] status;
   longint      take_cycle;
+  real         lead;
+  int          shown_done;
 
   initial begin
     // reset and fill
@@ -366,6 +399,44 @@ module mbist_tb;
     wait_ready();
     repeat (200) @(posedge tck);
     check(!busy, "request cut by trst_n starts no run");
+
+    // A failed run, then rst_fw_n 2 to 112 ns ahead of an MBIST_STATUS capture, which is then the
+    // first, second or third tck edge after it. A capture that shows done must show the fail bit.
+    shown_done = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_ready();
+      stuck = 1'b1;
+      start_bist();
+      while (!done) begin
+        @(posedge clk);
+      end
+      stuck = 1'b0;
+      read_status(status);
+      check(status == STUCK_STATUS, $sformatf("status %h after a run with a stuck cell, expected %h", status, STUCK_STATUS));
+
+      // the capture edge is the third tck rising edge from here
+      lead = 2.0 + 10.0 * trial;
+      fork
+        begin
+          #(120.0 - lead);
+          rst_n = 1'b0;
+          repeat (5) @(posedge clk);
+          @(negedge clk);
+          rst_n = 1'b1;
+          release_cycle = cycle;
+        end
+      join_none
+      tap_dr(32'h0, 16, captured);
+      $display("rst_fw_n %0.0f ns before the capture: MBIST_STATUS %h", lead, captured[15:0]);
+      check(captured[15:0] == 16'h0000 || captured[15:0] == STUCK_STATUS,
+            $sformatf("MBIST_STATUS %h with rst_fw_n %0.0f ns before the capture, expected 0000 or %h", captured[15:0], lead,
+                      STUCK_STATUS));
+      if (captured[14]) begin
+        shown_done++;
+      end
+      wait fork;
+    end
+    check(shown_done > 0 && shown_done < 12, "captures on both sides of the end of done");
 
     if (errors == 0) begin
       $display("PASS");

@@ -129,6 +129,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 | `make place` | Synthesis through detailed placement in `build/flow` |
 | `make xcheck` | Four-state reset check in Icarus |
 | `make sim`, `make sim-one TEST=tcp` | The testbench on the RTL in Verilator |
+| `make unit-mbist` | The unit bench of the memory BIST controller and TAP, with a stuck SRAM cell (in CI) |
 | `make model` | The Murphi models (needs Debian's `rumur`; not in CI) |
 | `make scan-flush` | Shifts a marker through every scan chain of the placed or final netlist |
 | `make gds` | The layout in `build/flow`, from synthesis to `build/flow/final.gds` |
