@@ -144,8 +144,15 @@ module fw_lookup
   // of a set visited since the previous epoch began is younger than 192 ticks, and its 8-bit
   // stamp gives its age. A set not visited since then holds no entry younger than 65 ticks, so
   // all of it has expired. An operation takes its flag at entry. The visit of the decision just
-  // ahead of it comes later and is added when it moves to its own decision.
-  assign epoch_end = tick & now[5:0] == 6'd63;
+  // ahead of it comes later and is added when it moves to its own decision. The epoch ends a
+  // cycle after its last tick, from a register, since the flags are many loads.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      epoch_end <= 1'b0;
+    end else begin
+      epoch_end <= tick & now[5:0] == 6'd63;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -217,13 +224,18 @@ module fw_lookup
   end
 
   // tick counter
-  always_comb begin
-    tick_limit = tick_cycles - 24'd1;
-    if (tick_cycles < 24'd1024) begin
-      tick_limit = 24'd1023;
+  // The limit is registered, which takes its subtraction off the path to the visit flags.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tick_limit <= 24'h0F_FFFF;
+    end else if (tick_cycles < 24'd1024) begin
+      tick_limit <= 24'd1023;
+    end else begin
+      tick_limit <= tick_cycles - 24'd1;
     end
-    tick = tick_count >= tick_limit;
   end
+
+  assign tick = tick_count >= tick_limit;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
