@@ -7,6 +7,7 @@ release_1_3_patch = eco/release_1_3.patch
 release_1_0_commit = 0778611
 release_1_1_commit = 3184359
 release_1_2_commit = be1952a
+release_1_3_commit = df12b45
 
 # release 1.3
 # Its layout is release 1.2's routed one with a metal-only ECO. Release 1.2's layout is built in the
@@ -41,7 +42,7 @@ release-patch:
 	  echo; git diff $(release_1_0_commit) $(release_1_1_commit) -- rtl; } > $(release_1_1_patch)
 	{ echo "Release 1.3's change to the RTL of release 1.2 (commit $(release_1_2_commit)), written by 'make release-patch'."; \
 	  echo "The layout flow applies it in reverse to a copy of rtl/ to rebuild release 1.2's layout, the start of the ECO."; \
-	  echo; git diff $(release_1_2_commit) HEAD -- rtl; } > $(release_1_3_patch)
+	  echo; git diff $(release_1_2_commit) $(release_1_3_commit) -- rtl; } > $(release_1_3_patch)
 
 # release 1.1's cases on release 1.0's RTL
 # The tcp run must fail there, on the cases of a segment blocked while inside the block, and the
