@@ -138,3 +138,43 @@ Second review
      - ``trst_n`` resets the TAP directly, and ``tms`` is high while it rises.
      - ``+test=reset_tap``, ``+test=mbist``
      - passes
+
+Faults found after release 1.3
+------------------------------
+
+These were found in the design of release 1.3 and are mended in release 1.4. Each test below fails on the RTL of commit 0af2e41 and passes on release 1.4's (verification notes, Failing cases).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 27 17 10
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - State
+   * - F1
+     - A memory BIST request while the ingress discards after ``s_axis_tready`` rises, with no frame offered, never runs: the fence waited for a frame end, ``s_axis_tready`` stayed high and ``MBIST_STATUS`` read 0x8000 until ``rst_fw_n``. A production test with idle ports could not run the memory BIST.
+     - serious
+     - The fence closes whenever no frame is open at the ingress, also during a discard.
+     - ``+test=mbist`` (``mbist_idle_ingress``), fault ``bist_fence_waits_for_frame``
+     - passes on the RTL of commit ab4f829 and later, fails on 0af2e41
+   * - F2
+     - A TCP segment that starts inside a message whose body bytes still to skip plus the overlap reach 2^32 is dropped with ``BAD_MESSAGE`` and blocks its direction, because the skip was formed in 32 bits.
+     - serious
+     - The skip and the totals behind it are formed in 33 bits, and the parser counts down 33 bits.
+     - ``+test=tcp`` (``tcp_long_body``), fault ``skip_wraps_at_32_bits``
+     - passes on the RTL of commit ab4f829 and later, fails on 0af2e41
+   * - F3
+     - After a failed run, ``rst_fw_n`` cleared the fail flags while the TAP's copy of ``done`` stayed high for two ``tck`` edges, so a capture could read 0x4000, a run that passed.
+     - serious
+     - The fail flags have no reset and change only as ``done`` rises at the end of a run.
+     - ``make unit-mbist`` (stuck SRAM cell, resets before the capture, a property on the flags), fault ``fail_flags_cleared_by_reset``
+     - passes on the RTL of commit ab4f829 and later, fails on 0af2e41
+   * - F4
+     - Under records in almost every even slot for 64 ticks, a session or pending entry written a tick ago counted as expired, so a replayed request was allowed and a response to a live request was denied.
+     - serious
+     - Expiry by age alone: a 16-bit session stamp, and for the pending table an 8-bit stamp with visit flags of each set over two epochs of 64 ticks.
+     - ``+test=msgrate`` (``lookup_starved_sweep``), fault ``young_entries_stale``
+     - passes on the RTL of commit ab4f829 and later, fails on 0af2e41

@@ -2624,6 +2624,7 @@ package fw_bench_pkg;
       policy_commands(commands, 1, 16'h6666, 16'h0106, rule(16'h6666, 8'h01, 2'd1, 16'h0000, 16'hFFFF) & 64'h7FFF_FFFF_FFFF_FFFF);
       policy_commands(commands, 2, 16'h6666, 16'h0106, rule(16'h6666, 8'h01, 2'd3, 16'h0000, 16'hFFFF));
       policy_commands(commands, 3, 16'h6666, 16'h0106, rule(16'h6666, 8'h01, 2'd1, 16'h0000, 16'hFFFF));
+      policy_commands(commands, 0, 16'h4848, 16'h8048, rule(16'h4848, 8'h80, 2'd1, 16'h7F80, 16'h807F));
       manage(commands, 8, 0, "way order rules");
       drain();
       wait_cycles(2200);
@@ -2646,6 +2647,16 @@ package fw_bench_pkg;
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h81D0, 16'h0001, TYPE_REQUEST, REASON_SCREENED, tags, reasons, "client bit 15");
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h01D0, 16'h0001, TYPE_RESPONSE, REASON_UNMATCHED_RESPONSE, tags, reasons, "client bit 15 clear");
       udp_message(SERVICE_ALLOW, METHOD_ALLOW, 16'h81D0, 16'h0001, TYPE_RESPONSE, REASON_SCREENED, tags, reasons, "client bit 15 response");
+
+      // a range across bit 15 of the client, each client outside it with an inside twin in bit 15
+      udp_message(16'h4848, 16'h8048, 16'h7F80, 16'h0001, TYPE_NOTIFICATION, REASON_SCREENED, tags, reasons, "range across bit 15, client_low");
+      udp_message(16'h4848, 16'h8048, 16'h807F, 16'h0001, TYPE_NOTIFICATION, REASON_SCREENED, tags, reasons, "range across bit 15, client_high");
+      udp_message(16'h4848, 16'h8048, 16'h7F7F, 16'h0001, TYPE_NOTIFICATION, REASON_CLIENT_RANGE, tags, reasons, "range across bit 15, below");
+      udp_message(16'h4848, 16'h8048, 16'h8080, 16'h0001, TYPE_NOTIFICATION, REASON_CLIENT_RANGE, tags, reasons, "range across bit 15, above");
+      udp_message(16'h4848, 16'h8048, 16'h8050, 16'h0001, TYPE_NOTIFICATION, REASON_SCREENED, tags, reasons, "range across bit 15, inside with bit 15");
+      udp_message(16'h4848, 16'h8048, 16'h7F90, 16'h0001, TYPE_NOTIFICATION, REASON_SCREENED, tags, reasons, "range across bit 15, inside without bit 15");
+      udp_message(16'h4848, 16'h8048, 16'h0050, 16'h0001, TYPE_NOTIFICATION, REASON_CLIENT_RANGE, tags, reasons, "range across bit 15, 0x8050 less bit 15");
+      udp_message(16'h4848, 16'h8048, 16'hFF90, 16'h0001, TYPE_NOTIFICATION, REASON_CLIENT_RANGE, tags, reasons, "range across bit 15, 0x7F90 with bit 15");
       check_all(tags, reasons, "policy actions");
 
       // default action
@@ -3143,6 +3154,37 @@ package fw_bench_pkg;
       frame_case(udp_frame(flow, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0420, 16'h0001, TYPE_REQUEST_NO_RETURN, 0), plain()), 4,
                  REASON_SESSION_ORDER, tags, reasons, "sweep: repeated session");
       check_all(tags, reasons, "sweep, caught up");
+    endtask
+
+    // Entries written a few ticks before the tick count passes a multiple of 128 and read a few
+    // ticks after it. The bench cannot see the tick count, so a new client writes both tables every
+    // 3 ticks for 132 ticks and is looked up again 6 ticks later, with timeouts of 10 ticks. Every
+    // tick count is then inside one of these 6-tick spans, with a tick to spare on both sides.
+    task expiry_across_stamp_wrap();
+      int tags[$];
+      int reasons[$];
+      bit [15:0] client;
+      longint step_start;
+      configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0004_0A0A)});
+      drain();
+
+      for (int step = 0; step < 46; step++) begin
+        step_start = cycle;
+        if (step < 44) begin
+          client = 16'(16'h0680 + step);
+          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client, 16'h2345, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                      $sformatf("stamp wrap: request of client %h", client));
+        end
+        if (step >= 2) begin
+          client = 16'(16'h0680 + step - 2);
+          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client, 16'h2345, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                      $sformatf("stamp wrap: session of client %h repeated 6 ticks on", client));
+          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client, 16'h2345, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                      $sformatf("stamp wrap: response of client %h 6 ticks on", client));
+        end
+        check_all(tags, reasons, "stamp wrap");
+        wait_cycles(int'(step_start + 3 * 1024 - cycle));
+      end
     endtask
 
     // udp, headers and malformed messages
@@ -4228,6 +4270,7 @@ package fw_bench_pkg;
         "udp": begin
           test_udp();
           test_sweep(1'b1);
+          expiry_across_stamp_wrap();
         end
         "mgmt": test_mgmt();
         "random": test_random();
