@@ -117,7 +117,7 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - Runs at the end of ``+test=udp``, since a bench may have twelve runs at most, after eight ticks that let the earlier entries expire. ``TICK`` of 1,024 cycles and pending and session timeouts of 6 ticks. One datagram carries requests of eight clients whose session slots lie 64 apart and whose pending sets lie 32 apart. Seventeen UDP datagrams of 3,912 16-byte notifications (7,830 beats each) follow back to back at one beat every clock, so that records take every even slot for 130 ticks. The response of each client must then be denied with ``UNMATCHED_RESPONSE``, and a request of each client with the session ID one below its last must be allowed. The sweep still advances by a few slots between datagrams, which is why the entries are spread over the tables. After three idle ticks a request of another client, its response and a repeat of its session ID must give ``SCREENED``, ``SCREENED`` and ``SESSION_ORDER``.
      - Pending table (starved sweep passes), Session order, Expiry
    * - ``+test=udp``
-     - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options (a SYN and a segment with a VLAN tag and TCP options on the connection blocked by the bad message, both dropped with ``TCP_BLOCKED``, then IPv4 and TCP options on a new connection), ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12. ``expiry_across_stamp_wrap`` comes last, after the sweep case. With ``TICK`` at 1,024 cycles and the session and pending timeouts at 10 ticks, a new client sends a REQUEST under the allow rule every 3 ticks for 132 ticks. Six ticks after each request, a REQUEST_NO_RETURN of that client with the same session ID must be denied with ``SESSION_ORDER``, and its response must be kept with ``SCREENED``. The bench cannot see the tick count, but every tick count of the case lies inside one of these 6-tick spans with a tick to spare, so at least one entry is written before the count passes a multiple of 128 and read after it, where the high part of the entry's stamp is one below that of the present count.
+     - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options (a SYN and a segment with a VLAN tag and TCP options on the connection blocked by the bad message, both dropped with ``TCP_BLOCKED``, then IPv4 and TCP options on a new connection), ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12. ``expiry_across_stamp_wrap`` comes last, after the sweep case. With ``TICK`` at 1,024 cycles and the session and pending timeouts at 12 ticks, a new client sends a REQUEST under the allow rule every 3 ticks for 138 ticks. Nine ticks after each request, a REQUEST_NO_RETURN of that client with the same session ID must be denied with ``SESSION_ORDER``, and its response must be kept with ``SCREENED``. The clients are 0x0680 plus the step number in even steps and 0x0780 plus the step number in odd steps, so that successive clients lie in the two halves of the session table (``client[8]``), which are tested apart. The bench cannot see the tick count, and it fails the run if a step takes a tick or more. Every change of the tick count then comes at least a tick after the request and no later than the lookup of two or three successive clients, so each half has an entry that is written before the count passes a multiple of 128 and read after it, where the high part of the entry's stamp is one below that of the present count.
      - Frame classification, SOME/IP messages, Expiry, review cases R12, S4
    * - ``+test=mgmt``
      - Reads of every register, writes read back, a new ``PORT_RANGE`` and default action in use, refused commands (undefined addresses, counters beyond ``STATS_PER_PORT``, writes to read-only registers, undefined opcodes), an end command, a partial last beat, and a management frame from port 3. Policy writes between back-to-back frames that must see the old and the new rule, after a long frame of messages. ``lookup_policy_write_between_records``: eight management frames, each with a policy write of one rule between two frames of messages of that rule, with 0 to 3 idle cycles after it and in some a read behind the write. A counter read after each of one, two and three dropped frames of one port. Three one-beat frames from each port back to back, whose verdicts come in consecutive cycles. Counter reads after idling, where the range is exact, and under traffic.
@@ -240,7 +240,7 @@ On release 1.2 the mutant check catches 27 of 30 in the general draw in runs r22
 
 The SYN at index 245 is timed from the write of ``TICK``. The flow context ends its running tick 9 cycles after the last beat of that frame and then every 1,024 cycles, and its coarse ages step in the last cycle of every 64th of these ticks. The entry is written 8 cycles after the SYN's last beat, so the SYN ends 1 + 63 × 1,024 cycles after the ``TICK`` frame, or a multiple of 64 ticks later. Before commit 6182310 registered the tick's last count, the tick ended 8 cycles after the ``TICK`` frame. The case aimed for that delay then wrote the entry one cycle before the step, still passed, and let the mutant that holds ``age_step`` low in the write of ``aging`` survive. These delays are the RTL's and not the specification's, and no output shows whether the write meets the step, because an entry written up to 64 ticks before the step expires at the same time. A change of them is therefore found only by the mutant check. The bench fails the run as a test error if the SYN's last beat is not accepted in the planned cycle.
 
-In the general draw on the bench of commit affab11 the mutant check caught 25 of 30. One survivor holds low the test in ``fw_session`` for an entry whose stamp has a high part one below that of the present tick count, so that an entry written shortly before the count passes a multiple of 128 and read shortly after it is taken for expired. ``expiry_across_stamp_wrap`` in ``+test=udp`` is aimed at it. On a copy of the RTL with that term set to 0, ``+test=udp`` fails at clients 0x06A4 and 0x06A5, whose repeated session IDs are kept with ``SCREENED`` where ``SESSION_ORDER`` is expected, and the other eleven runs pass. The range across bit 15 in ``+test=session`` fails on a copy that stores ``client[15]`` inverted in ``issued``, as the older client range cases there do. The mutant of the check inverts the register's output instead, which the hold path loads back (see the table below), and all twelve runs pass on a copy made that way.
+In the general draw on the bench of commit affab11 the mutant check caught 25 of 30. One survivor holds low the test in ``fw_session`` for an entry whose stamp has a high part one below that of the present tick count, so that an entry written shortly before the count passes a multiple of 128 and read shortly after it is taken for expired. ``expiry_across_stamp_wrap`` in ``+test=udp`` is aimed at it. The test is made three times, for the write request held for the bypass and for each half of the session table, and a mutant can cut the term in one of them only. On copies of the RTL made that way, ``+test=udp`` fails in the first half at client 0x06A4 and in the second half at clients 0x07A3 and 0x07A5, whose repeated session IDs are kept with ``SCREENED`` where ``SESSION_ORDER`` is expected. The copy with the term cut for the bypass passes, and that use of the test is left uncovered. A lookup reaches the bypass only in the decision slot right after the write, two cycles later, so the count would have to pass the multiple of 128 between those two cycles, and the bench cannot place that without knowing the tick phase to the cycle. The range across bit 15 in ``+test=session`` fails on a copy that stores ``client[15]`` inverted in ``issued``, as the older client range cases there do. The mutant of the check inverts the register's output instead, which the hold path loads back (see the table below), and all twelve runs pass on a copy made that way.
 
 The remaining survivors change no output that the specification fixes.
 

@@ -3158,31 +3158,35 @@ package fw_bench_pkg;
 
     // Entries written a few ticks before the tick count passes a multiple of 128 and read a few
     // ticks after it. The bench cannot see the tick count, so a new client writes both tables every
-    // 3 ticks for 132 ticks and is looked up again 6 ticks later, with timeouts of 10 ticks. Every
-    // tick count is then inside one of these 6-tick spans, with a tick to spare on both sides.
+    // 3 ticks for 138 ticks and is looked up again 9 ticks later, with timeouts of 12 ticks. A step
+    // must end within a tick. Every change of the tick count then comes at least a tick after the
+    // request and no later than the lookup of two or three successive clients, and these alternate
+    // between the two halves of the session table (client[8]) because each half has its own test.
     task expiry_across_stamp_wrap();
       int tags[$];
       int reasons[$];
-      bit [15:0] client;
+      bit [15:0] client[46];
       longint step_start;
-      configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0004_0A0A)});
+      configure('{command(OP_WRITE, REG_TICK, 32'd1024), command(OP_WRITE, REG_TIMEOUT, 32'h0004_0C0C)});
       drain();
 
-      for (int step = 0; step < 46; step++) begin
+      foreach (client[i])
+        client[i] = 16'((i % 2 == 0 ? 16'h0680 : 16'h0780) + i);
+
+      for (int step = 0; step < 49; step++) begin
         step_start = cycle;
-        if (step < 44) begin
-          client = 16'(16'h0680 + step);
-          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client, 16'h2345, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
-                      $sformatf("stamp wrap: request of client %h", client));
-        end
-        if (step >= 2) begin
-          client = 16'(16'h0680 + step - 2);
-          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client, 16'h2345, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
-                      $sformatf("stamp wrap: session of client %h repeated 6 ticks on", client));
-          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client, 16'h2345, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
-                      $sformatf("stamp wrap: response of client %h 6 ticks on", client));
+        if (step < 46)
+          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client[step], 16'h2345, TYPE_REQUEST, REASON_SCREENED, tags, reasons,
+                      $sformatf("stamp wrap: request of client %h", client[step]));
+        if (step >= 3) begin
+          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client[step - 3], 16'h2345, TYPE_REQUEST_NO_RETURN, REASON_SESSION_ORDER, tags, reasons,
+                      $sformatf("stamp wrap: session of client %h repeated 9 ticks on", client[step - 3]));
+          udp_message(SERVICE_ALLOW, METHOD_ALLOW, client[step - 3], 16'h2345, TYPE_RESPONSE, REASON_SCREENED, tags, reasons,
+                      $sformatf("stamp wrap: response of client %h 9 ticks on", client[step - 3]));
         end
         check_all(tags, reasons, "stamp wrap");
+        if (cycle - step_start >= 1024)
+          fail($sformatf("stamp wrap: step %0d took %0d cycles, a tick or more", step, cycle - step_start));
         wait_cycles(int'(step_start + 3 * 1024 - cycle));
       end
     endtask
