@@ -120,8 +120,8 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - Messages in one datagram, an empty datagram, a minimum datagram padded to 60 bytes and a pure ACK padded to 60 bytes. Fragments with more-fragments or an offset, bad header checksums, 160 headers with random addresses, identification and TTL of which half carry a random checksum error, total lengths past the frame and below the headers, one that cuts a message. Bad messages of length 7, version 2, type 0x20, a body or a header past the datagram, and a bad message before and after a denied one. One, two and three VLAN tags, IPv4 options up to IHL 15, TCP options (a SYN and a segment with a VLAN tag and TCP options on the connection blocked by the bad message, both dropped with ``TCP_BLOCKED``, then IPv4 and TCP options on a new connection), ports at and beyond the edges of ``PORT_RANGE``, IPv6, ARP, an ARP frame of 131,200 bytes, longer than the 16,383 beats that the beat counts hold, ICMP, a tagged management frame, and frames of ports 8 and 12. ``expiry_across_stamp_wrap`` comes last, after the sweep case. With ``TICK`` at 1,024 cycles and the session and pending timeouts at 12 ticks, a new client sends a REQUEST under the allow rule every 3 ticks for 138 ticks. Nine ticks after each request, a REQUEST_NO_RETURN of that client with the same session ID must be denied with ``SESSION_ORDER``, and its response must be kept with ``SCREENED``. The clients are 0x0680 plus the step number in even steps and 0x0780 plus the step number in odd steps, so that successive clients lie in the two halves of the session table (``client[8]``), which are tested apart. The bench cannot see the tick count, and it fails the run if a step takes a tick or more. Every change of the tick count then comes at least a tick after the request and no later than the lookup of two or three successive clients, so each half has an entry that is written before the count passes a multiple of 128 and read after it, where the high part of the entry's stamp is one below that of the present count.
      - Frame classification, SOME/IP messages, Expiry, review cases R12, S4
    * - ``+test=mgmt``
-     - Reads of every register, writes read back, a new ``PORT_RANGE`` and default action in use, refused commands (undefined addresses, counters beyond ``STATS_PER_PORT``, writes to read-only registers, undefined opcodes), an end command, a partial last beat, and a management frame from port 3. Policy writes between back-to-back frames that must see the old and the new rule, after a long frame of messages. ``lookup_policy_write_between_records``: eight management frames, each with a policy write of one rule between two frames of messages of that rule, with 0 to 3 idle cycles after it and in some a read behind the write. A counter read after each of one, two and three dropped frames of one port. Three one-beat frames from each port back to back, whose verdicts come in consecutive cycles. Counter reads after idling, where the range is exact, and under traffic.
-     - Management, Registers, Where requests meet
+     - Reads of every register, writes read back, a new ``PORT_RANGE`` and default action in use, refused commands (undefined addresses, counters beyond ``STATS_PER_PORT``, writes to read-only registers, undefined opcodes), an end command, a partial last beat, and a management frame from port 3. Policy writes between back-to-back frames that must see the old and the new rule, after a long frame of messages. ``lookup_policy_write_between_records``: eight management frames, each with a policy write of one rule between two frames of messages of that rule, with 0 to 3 idle cycles after it and in some a read behind the write. A counter read after each of one, two and three dropped frames of one port. Three one-beat frames from each port back to back, whose verdicts come in consecutive cycles. Counter reads after idling, where the range is exact, and under traffic. ``bypass_across_stamp_wrap`` comes last. After a reset of ``rst_fw_n``, ``TICK`` is set to 1,024 cycles and the rules are loaded. One datagram then carries two equal REQUEST_NO_RETURN messages of client 0x0A33 under the allow rule, placed so that the session decision of the first falls in one of the last two cycles before the lookup's tick count reaches 128 and that of the second, two cycles later, in one of the first two cycles after it. The second reads the first's entry from the write request held for the bypass, with the high part of the entry's stamp one below that of the count, and must be denied with ``SESSION_ORDER``.
+     - Management, Registers, Where requests meet, Session order, Expiry
    * - ``+test=random +seed=1``
      - 1,300 random frames with random gaps and beats withheld in mid-frame: TCP on six directions with random segment lengths, retransmissions, keepalives, segments ahead, RST, bad checksums and reconnects, UDP with up to five random messages, padded and tagged frames, fragments, IPv6, ARP, policy rewrites, register and counter reads, management frames from other ports and changes of the default action. A direction whose SYN meets its own live or blocked entry moves to another client port. Counters are read at the end.
      - Everything above in combination
@@ -240,7 +240,9 @@ On release 1.2 the mutant check catches 27 of 30 in the general draw in runs r22
 
 The SYN at index 245 is timed from the write of ``TICK``. The flow context ends its running tick 9 cycles after the last beat of that frame and then every 1,024 cycles, and its coarse ages step in the last cycle of every 64th of these ticks. The entry is written 8 cycles after the SYN's last beat, so the SYN ends 1 + 63 × 1,024 cycles after the ``TICK`` frame, or a multiple of 64 ticks later. Before commit 6182310 registered the tick's last count, the tick ended 8 cycles after the ``TICK`` frame. The case aimed for that delay then wrote the entry one cycle before the step, still passed, and let the mutant that holds ``age_step`` low in the write of ``aging`` survive. These delays are the RTL's and not the specification's, and no output shows whether the write meets the step, because an entry written up to 64 ticks before the step expires at the same time. A change of them is therefore found only by the mutant check. The bench fails the run as a test error if the SYN's last beat is not accepted in the planned cycle.
 
-In the general draw on the bench of commit affab11 the mutant check caught 25 of 30. One survivor holds low the test in ``fw_session`` for an entry whose stamp has a high part one below that of the present tick count, so that an entry written shortly before the count passes a multiple of 128 and read shortly after it is taken for expired. ``expiry_across_stamp_wrap`` in ``+test=udp`` is aimed at it. The test is made three times, for the write request held for the bypass and for each half of the session table, and a mutant can cut the term in one of them only. On copies of the RTL made that way, ``+test=udp`` fails in the first half at client 0x06A4 and in the second half at clients 0x07A3 and 0x07A5, whose repeated session IDs are kept with ``SCREENED`` where ``SESSION_ORDER`` is expected. The copy with the term cut for the bypass passes, and that use of the test is left uncovered. A lookup reaches the bypass only in the decision slot right after the write, two cycles later, so the count would have to pass the multiple of 128 between those two cycles, and the bench cannot place that without knowing the tick phase to the cycle. The range across bit 15 in ``+test=session`` fails on a copy that stores ``client[15]`` inverted in ``issued``, as the older client range cases there do. The mutant of the check inverts the register's output instead, which the hold path loads back (see the table below), and all twelve runs pass on a copy made that way.
+In the general draw on the bench of commit affab11 the mutant check caught 25 of 30. One survivor holds low the test in ``fw_session`` for an entry whose stamp has a high part one below that of the present tick count, so that an entry written shortly before the count passes a multiple of 128 and read shortly after it is taken for expired. ``expiry_across_stamp_wrap`` in ``+test=udp`` is aimed at it. The test is made three times, for the write request held for the bypass and for each half of the session table, and a mutant can cut the term in one of them only. On copies of the RTL made that way, ``+test=udp`` fails in the first half at client 0x06A4 and in the second half at clients 0x07A3 and 0x07A5, whose repeated session IDs are kept with ``SCREENED`` where ``SESSION_ORDER`` is expected. The copy with the term cut for the bypass passes ``+test=udp``. A lookup reaches the bypass only in the decision slot right after the write, two cycles later, so the count must pass the multiple of 128 between those two cycles. ``bypass_across_stamp_wrap`` in ``+test=mgmt`` places its datagram there, and on that copy the run fails with ``verdict tag 222 drop 0 SCREENED, expected tag 222 drop 1 SESSION_ORDER``. ``+test=mgmt`` passes on the other two copies. The case is not in ``+test=udp`` because the next multiple of 128 ticks there would come after 3.1 ms, past the watchdog.
+
+The datagram of ``bypass_across_stamp_wrap`` is timed from the write of ``TICK``. The reset clears the lookup's tick count and sets ``TICK`` to 2^20 cycles, and the write comes after the fill, so it ends the running tick at once. The command reaches ``fw_mgmt`` 7 cycles after its beat *W* is accepted, ``tick_cycles`` 2 cycles later and the registered tick limit of ``fw_lookup`` one cycle after that. The count steps at the end of that cycle, reads 1 from *W* + 11 and 128 from *W* + 11 + 127 × 1,024. A message whose record ends in a frame's last beat *L* is decided in the next odd slot, in cycle *L* + 12 or *L* + 13, and a message two beats earlier two cycles before it. The datagram ends in *W* + 127 × 1,024 − 1, 12 cycles before the count reaches 128, so the two decisions lie on either side of that cycle at both parities of the slots. Both parities were tried, by moving the ``TICK`` write one cycle later, on the RTL and on the copy without the bypass term. As for the SYN at index 245, these delays are the RTL's, no output shows whether the decisions meet the step, and a change of them is found only by the mutant check. The bench fails the run as a test error if the datagram's last beat is not accepted in the planned cycle. The range across bit 15 in ``+test=session`` fails on a copy that stores ``client[15]`` inverted in ``issued``, as the older client range cases there do. The mutant of the check inverts the register's output instead, which the hold path loads back (see the table below), and all twelve runs pass on a copy made that way.
 
 The remaining survivors change no output that the specification fixes.
 
@@ -274,7 +276,7 @@ With the bench before ``TCP_SYN_LIVE``, on the RTL of commit 268e122 and again a
 Running
 -------
 
-``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The twelve runs take about 19 seconds together, of which ``+test=session`` takes about four and a half, ``+test=mbist`` and ``+test=udp`` about three and a half each, and ``+test=tcp`` and ``+test=msgrate`` about two each. ``+test=session`` ends at 2.96 ms of simulated time, ``+test=udp`` at 2.3 ms and ``+test=mbist`` at 2.0 ms, against the watchdog's 3 ms.
+``make sim`` builds the bench on the RTL of ``design.json`` with Verilator and runs every entry of its ``plusargs`` into ``build/sim``, one log each, with a line per run giving its result, time and figures. ``make sim-one TEST=tcp`` runs one test with the plusargs that ``design.json`` gives it, and ``ARGS=+trace`` adds more. The twelve runs take about 19 seconds together, of which ``+test=session`` takes about four and a half, ``+test=mbist`` and ``+test=udp`` about three and a half each, and ``+test=tcp`` and ``+test=msgrate`` about two each. ``+test=mgmt`` takes about two seconds, most of it in the 128 idle ticks of ``bypass_across_stamp_wrap``. ``+test=session`` ends at 2.96 ms of simulated time, ``+test=udp`` at 2.3 ms, ``+test=mbist`` at 2.0 ms and ``+test=mgmt`` at 1.04 ms, against the watchdog's 3 ms.
 
 ``make unit-mbist`` builds and runs the unit bench of the memory BIST in ``build/unit/mbist`` and fails unless the bench prints ``PASS``. A watchdog ends the bench after 20 ms of simulated time, of which it uses about 8. It takes about 20 seconds from a clean build, of which the run takes about 3 seconds. ``make -C tests/unit/mbist run rtl=DIR build=DIR`` runs it on other RTL.
 

@@ -3479,6 +3479,46 @@ package fw_bench_pkg;
       drain();
     endtask
 
+    // Two equal REQUEST_NO_RETURN messages of a new client in one datagram, whose session decisions
+    // two cycles apart lie on either side of the cycle in which the lookup's tick count reaches 128.
+    // The second reads the first's entry from the write request held for the bypass, with the high
+    // part of its stamp one below that of the count.
+    task bypass_across_stamp_wrap();
+      bytes_t payload;
+      int tick_tag;
+      longint boundary;
+      longint last_cycle;
+      pulse_fw_reset(4);
+      start_up();
+      configure('{command(OP_WRITE, REG_TICK, 32'd1024)});
+      tick_tag = last_tag;
+      load_base_rules();
+      drain();
+
+      // The reset clears the tick count and sets TICK to 2^20 cycles, and the write comes after the
+      // fill, so it ends the running tick at once. The TICK command reaches the management block 7
+      // cycles after its beat and the lookup's tick limit 3 cycles later, and the count steps at the
+      // end of that cycle and every 1,024 cycles after it. A message whose record ends in the frame's
+      // last beat decides 12 or 13 cycles after it, in the next odd slot, and the message before it
+      // two cycles earlier. These delays are the RTL's, and no port shows whether the frame met them.
+      boundary = frame_end[tick_tag] + 11 + 127 * 1024;
+      last_cycle = boundary - 12;
+      append(payload, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0A33, 16'h0042, TYPE_REQUEST_NO_RETURN, 0));
+      append(payload, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0A33, 16'h0042, TYPE_REQUEST_NO_RETURN, 0));
+      aim(udp_frame(client_flow(2, 16'd50310), payload, plain()), 2, last_cycle,
+          "bypass_across_stamp_wrap: repeated session at 128 ticks");
+      idle(int'(boundary + 64 - cycle));
+      drain();
+      if (aimed.size() != 0 || aimed_tags.size() != 1)
+        fail("test setup: bypass_across_stamp_wrap frame was not sent");
+      else begin
+        if (frame_end[aimed_tags[0]] != last_cycle)
+          fail($sformatf("test setup: bypass_across_stamp_wrap frame ended in cycle %0d, aimed at %0d",
+                         frame_end[aimed_tags[0]], last_cycle));
+        expect_reason(aimed_tags[0], REASON_SESSION_ORDER, "bypass_across_stamp_wrap");
+      end
+    endtask
+
     // A policy write between two back-to-back frames whose messages use the rule. The gap after the
     // management frame and the commands behind the write vary.
     task lookup_policy_write_between_records();
@@ -4276,7 +4316,10 @@ package fw_bench_pkg;
           test_sweep(1'b1);
           expiry_across_stamp_wrap();
         end
-        "mgmt": test_mgmt();
+        "mgmt": begin
+          test_mgmt();
+          bypass_across_stamp_wrap();
+        end
         "random": test_random();
         "sweep": test_sweep(1'b0);
         default: fail($sformatf("unknown test %s", test_name));
