@@ -397,49 +397,10 @@ small ones, with the same 555 gates and 291 tie cells; the worst register lay
 (run r24b) has the same islands, and its worst register lies 147.7 um from an
 island (``u_bus.bus_out[36]``) and 765.7 um from a full island.
 
-Release 1.3's fix (runs r29 and r32) uses 19 spare cells in 12 small islands (21, 26,
-28, 32, 46, 52, 62, 65, 71, 72, 78 and 85) of the south band: 12 NOR gates, 5
-NAND gates, an inverter and a flip-flop. Each used cell's island is listed in
-``reports/eco_spares.rpt`` with its distance to every cell it joins. After the
-fix the islands hold these spare cells:
-
-.. list-table:: Spare cells after release 1.3
-   :header-rows: 1
-
-   * - Cell
-     - In the islands
-     - Used by release 1.3
-     - Left
-   * - ``sg13g2_inv_2``
-     - 111
-     - 1
-     - 110
-   * - ``sg13g2_nand2_2``
-     - 90
-     - 5
-     - 85
-   * - ``sg13g2_nor2_2``
-     - 90
-     - 12
-     - 78
-   * - ``sg13g2_sdfrbpq_1``
-     - 90
-     - 1
-     - 89
-   * - ``sg13g2_a21oi_1``, ``sg13g2_mux2_1``, ``sg13g2_xor2_1``, ``sg13g2_buf_8``
-     - 21 each
-     - 0
-     - 21 each
-   * - ``sg13g2_buf_2``
-     - 90
-     - 0
-     - 90
-
-The islands that gave a NOR gate have none left, so a later fix near the
-operation registers of ``u_back.u_lookup`` (x 1,090 to 1,500 um, y 30 to 520
-um) finds its nearest NOR gates further away, and islands 26, 46, 52, 65 and 78
-have neither a NAND nor a NOR gate left. Island 62, beside the session order
-decision, has given its flip-flop, inverter and NOR gate.
+In release 1.4's layout (run r34) the stage placed 92 islands, 15 proportional,
+12 in the channels and 65 small ones, with 595 spare gates, 1.30 % of 45,869
+logic cells. No spare cell is in use. Release 1.3's fix used 19 of release
+1.2's spare cells (run record r32).
 
 Timing repair
 -------------
@@ -635,9 +596,10 @@ A fix after hand-off is made in metal alone, from the spare cells, on the
 routed layout of its release, and every other net keeps its wiring. Wire type
 ``FIXED`` and dont_touch do not keep the detailed router off a net: the
 functional ECO of release 1.1 changed the wiring of 19 nets that it was not
-given, 11 of them clock nets (run record r14). Release 1.3's fix is the first
-metal-only fix. Its stage ends ``make final`` and runs five scripts in the
-flow folder, on release 1.2's layout in the folder ``base``:
+given, 11 of them clock nets (run record r14). Release 1.3's fix was the
+first metal-only fix. Its stage, which runs at release 1.3's commit 0af2e41
+with ``LAYOUT=eco``, ends ``make final`` and runs five scripts in the flow
+folder, on release 1.2's layout in the folder ``base``:
 
 #. ``flow/spare_taps.tcl`` refuses a start whose ``final.def`` does not have
    release 1.2's SHA-256 digest (``eco/release_1_2_final_def.sha256``,

@@ -278,10 +278,9 @@ Release 1.1 was made as a functional ECO on the routed layout of release 1.0. It
 
 Release 1.2 has the function of release 1.1, and its layout is made anew from the synthesis of that RTL. It adds the spare cells of the section above, keeps the Metal5 supply straps clear of the SRAM pin edges, and corrects the specification's statement of when a segment's lookup sees a block, which the design already met (interface specification, TCP, Blocked segments). The outline, the ports, the pins with their order and shapes, and the TopMetal1 supply pin straps are those of release 1.1, so the chip's abstract, pin planning and trunk taps are unchanged: the sign-off's ``[frozen]`` check and ``make supply-pins`` find them equal in release 1.2's layout (run r24b). The abstract (``current_fw.lef``) of the earlier layout of release 1.2, run r18, was release 1.1's of run r14, byte for byte; that of run r24b was not compared with them, since neither file was kept. Cell placement, the clock tree, the timing views and the power figures are new and are given in the figures of this note.
 
-Release 1.3 refuses a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule with ``SESSION_ORDER`` (interface specification, Session order). A client that sends requests without session handling, with session ID 0x0000, must therefore be served by an allow-untracked rule or the default allow, and the switch CPU must load the policy table accordingly. Its layout is release 1.2's routed layout with a fix in metal alone: 19 spare cells of 12 islands make the zero test of the session ID, register it in the spare flip-flop ``spare_62_flop`` and turn off the three picks of the session order decision when it is 0x0000 (floorplan notes, Metal-only fixes). No cell is added, removed, moved or resized, the clock tree and the fill are release 1.2's, and the wiring of every other net is kept. The outline, the ports, the pins and the supply pin straps are release 1.2's, and the abstract (``current_fw.lef``) was written again from the ECO's layout. The figures of this note are those of run r32, which signed the layout off. The masks that the fix changes are those of the table below, from a comparison of release 1.2's and run r32's streams layer by layer (``make mask-changes``).
+Release 1.3 refuses a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 under an allow rule with ``SESSION_ORDER`` (interface specification, Session order). A client that sends requests without session handling, with session ID 0x0000, must therefore be served by an allow-untracked rule or the default allow, and the switch CPU must load the policy table accordingly. Its layout is release 1.2's routed layout with a fix in metal alone: 19 spare cells of 12 islands make the zero test of the session ID, register it in the spare flip-flop ``spare_62_flop`` and turn off the three picks of the session order decision when it is 0x0000 (floorplan notes, Metal-only fixes). No cell is added, removed, moved or resized, the clock tree and the fill are release 1.2's, and the wiring of every other net is kept. The outline, the ports, the pins and the supply pin straps are release 1.2's, and the abstract (``current_fw.lef``) was written again from the ECO's layout. Run r32 signed that layout off, and its masks differed from release 1.2's in Metal1 to Metal4 and Via1 to Via3 alone.
 
-.. include:: integration_masks.rst
-   :start-line: 5
+Release 1.4 mends four faults of release 1.3 (interface specification, Memory BIST, TCP and Pending table). A memory BIST request now runs on an idle ingress, within one ``tck`` period and 6 ``clk_fw`` cycles of Update-DR, the fail flags read after ``rst_fw_n`` are the last run's, the skip of an overlapping TCP segment no longer wraps at 2^32, and entries expire by their age alone at any load. Its layout is made anew from synthesis, so every mask changes. The outline, the ports, the pins with their order and shapes, and the TopMetal1 supply pin straps are release 1.1's, so the chip's abstract, pin planning and trunk taps are unchanged. Cell placement, the clock tree, the timing views and the power figures are new.
 
 Hand-off views
 --------------

@@ -6,11 +6,26 @@ Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ether
 
 The picture shows run r32, release 1.3, coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. Release 1.3's spares in use and the nets of its fix are drawn in magenta in the south band.
 
+## Release 1.4
+
+Release 1.4 mends four faults of release 1.3's RTL in one change and builds its layout anew from synthesis. No feature is added. Each fault has a test that fails on release 1.3's RTL (commit 0af2e41) and passes on release 1.4's, and a fault of the sign-off configuration that puts the old RTL back and must fail it (review rows F1 to F4, verification notes, Failing cases).
+
+- A memory BIST request made while the ingress discards after `s_axis_tready` rises, with no frame offered, never ran: the fence in `fw_ingress` waited for a frame end, so `s_axis_tready` stayed high and `MBIST_STATUS` read 0x8000 until `rst_fw_n`. The fence now closes whenever no frame is open. `s_axis_tready` then falls within one `tck` period and 6 `clk_fw` cycles of Update-DR and rises again 64,590 to 64,591 cycles after it (`+test=mbist`, `mbist_idle_ingress`).
+- The skip of a TCP segment that starts before `expected` was formed in 32 bits in `fw_flow_ctx`, so it wrapped once the body bytes still to skip plus the overlap reached 2^32, and the parser read body bytes as a header. The totals and the skip are now 33 bits, and so is the parser's count (`+test=tcp`, `tcp_long_body`).
+- `rst_fw_n` cleared the BIST fail flags while the TAP's copy of `done` was still high for two `tck` edges, so a failed run could read 0x4000. The flags now have no reset and change only as `done` rises at the end of a run, which is also what the sign-off's crossing entry for them states (`make unit-mbist`, a stuck SRAM cell).
+- Under records in almost every even slot, a session or pending entry written a tick earlier counted as expired once the sweep's pass was 64 ticks old, so a replayed request was allowed and a response to a live request denied. Expiry is now by age alone at any load. A session entry carries a 16-bit stamp in spare SRAM bits. A pending entry drops its valid bit (session ID 0x0000 marks an empty way) for an 8-bit stamp, every decision that inserts, clears or sweeps also clears the other way when it has expired, and 512 flags in `fw_lookup` record which sets were visited in the current and the previous epoch of 64 ticks (design plan, Lookup; `+test=msgrate`, `lookup_starved_sweep`; the stamp's wrap in `+test=udp` and `+test=mgmt`). The interface specification no longer carries the exception for a starved sweep.
+
+The specification also gains the rules that a reader had to guess, in Frame classification, Ports, Sequence rules, Lookup, Connection entries, Expiry, Registers, Counters, Management, Where requests meet and Memory BIST, and the integration notes lose a sentence on the drop analysis that described an older grid.
+
+`make signoff` now builds the layout from synthesis of the RTL, as it did for release 1.2 (`LAYOUT` is `full`). The die, core, ports, pins with their order and the TopMetal1 supply pin straps are release 1.1's, which `[frozen]` and `make supply-pins` check. The spare islands are placed again and none is in use. Release 1.3's metal-only ECO (`flow/spare_*.tcl`, `flow/spare_*.py`, `mk/spare_eco.mk`, `eco/release_1_2_final_def.sha256`, `make base`, `eco-refuses`, `eco-paths` and `mask-changes`) and the targets `bench-release-1.0` and `bench-release-1.2` stay in the tree for release 1.3's commit 0af2e41, where they run; they are outside the build and CI of this commit, and release 1.3's patch no longer comes out of the present RTL.
+
+The mend adds about 500 flops, and the floorplan stage's effective utilization rose from 0.501 to 0.513.
+
 ## Release 1.3
 
 Release 1.3 adds one rule. Under an allow (1) rule, a REQUEST or REQUEST_NO_RETURN with session ID 0x0000 is denied with `SESSION_ORDER` whatever its slot holds, and it writes no table (interface specification, Session order). SOME/IP puts 0x0000 in a request sent without session handling, whose order cannot be checked, and release 1.2 took it as any other value: on a client's entry at 40000 a request with 0x0000 advanced by 25,536 and was written, after which a replay of 20000, which the entry had refused, was allowed. The RTL change is `eco/release_1_3.patch` in `fw_lookup`: the zero test is found from the issued operation's session ID and registered with the deciding register (`session_given`), so that the decision reads one register for it and the test has a cycle of its own. The model and the session run follow the rule, `make bench-release-1.2` fails on release 1.2's RTL in 22 verdicts, all of the new cases, and three faults that undo part of the rule fail the bench.
 
-Release 1.3 is the design and flow of commit df12b45; its figures are those of runs r32 and r33, `make signoff THREADS=7` on that commit in the main checkout and in a fresh clone whose build folder started empty (run record r32). Commit df12b45 keeps the fix's wires two tracks from the release 1.2 nets that lost margin to them in the first layout of the fix, run r29 on commit 436ce61 (run record r29); cells, spares, connections and rerouted nets are r29's. Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27, r29 and r32). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, with an obstruction two tracks wide around nine of release 1.2's nets (the worst setup path's `_015081_` and `_015083_`, the worst hold path's capture branch `clknet_7_81_0_fw_clk_regs`, the `clk_bus` input and `tck` with its nets ahead of the registers), and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r32 is that of r33 and of the trial e11 run by hand, byte for byte (run record r32), as r29's was that of trial e7d.
+Release 1.3 is the design and flow of commit df12b45, and its records end at commit 0af2e41, where its ECO stage runs (`LAYOUT=eco`); its figures are those of runs r32 and r33, `make signoff THREADS=7` on that commit in the main checkout and in a fresh clone whose build folder started empty (run record r32). Commit df12b45 keeps the fix's wires two tracks from the release 1.2 nets that lost margin to them in the first layout of the fix, run r29 on commit 436ce61 (run record r29); cells, spares, connections and rerouted nets are r29's. Its layout is release 1.2's routed layout with a fix in metal alone, made by the ECO stage of `make final` (floorplan notes, Metal-only fixes; run records e4, r27, r29 and r32). The stage refuses a start whose `final.def` is not release 1.2's (`make eco-refuses`). The gates were derived from the synthesized netlists: release 1.2's netlist has no `order_ok` net, because the mapper folded the request test and the picks into the terms of `_091644_`, `_091946_` and `_091956_`, so the fix turns those three picks off when `session_given` is 0, and no gate joins the late order path. 19 spare cells of 12 small islands make the fix: an OR tree of 10 NOR and 5 NAND gates on the issued session bits near their registers, the flip-flop `spare_62_flop` beside the picks as `session_given`, with its scan multiplexer as the enable, an inverter, and the picks' two NOR gates. The 53 rerouted nets are the fix's own: 16 taps of the issued session bits, the two nets that lose the picks' pins, a net of `u_back.odd` and one of the reset for the flop, 14 tie nets and 19 new nets, none a clock net. Every other net was held as special wiring while the changed nets were routed on Metal1 to Metal4, with an obstruction two tracks wide around nine of release 1.2's nets (the worst setup path's `_015081_` and `_015083_`, the worst hold path's capture branch `clknet_7_81_0_fw_clk_regs`, the `clk_bus` input and `tck` with its nets ahead of the registers), and their wiring was spliced into release 1.2's DEF. The stage's `final.def` of r32 is that of r33 and of the trial e11 run by hand, byte for byte (run record r32), as r29's was that of trial e7d.
 
 r32 and r33 passed every sign-off check, 32 with the record among them, and every own check (`signoff: PASS build/signoff_flow`), and wrote the same `final.def`. `[frozen]` passed with no cell added, removed, resized or moved, the placement, base layers and clock tree of release 1.2, no change from Via4 up, and `nets_rerouted` 53. Equiv and rtl against the synthesis of release 1.3's RTL and the RTL, gatesim with the new cases on the final netlist, faults, DRC, LVS, routing, antennas, electrical, IR and power passed. r33's clone is that of run r31, a fresh clone of commit 0cfaddd whose build folder started empty: r31 built release 1.2's layout from synthesis of the RTL with release 1.3's patch taken out, to release 1.2's `final.def` byte for byte (the digest that the ECO stage checks), then r29's ECO to r29's `final.def` byte for byte, and passed sign-off (32 checks) and every own check; r31 was started in one working session and resumed in the next from its stages' digests, and no stage was copied from another run (run record r29, Run r31). r33 kept that base by its digests and ran the new ECO stage. The masks that the fix changes are Metal1 to Metal4 and Via1 to Via3; Via4 and the masks above it, and every base layer up to Cont, are release 1.2's (`make mask-changes`, integration notes, Releases). `make handoff` and `make handoff-fails` passed on r32's folder, and `doc/integration_figures.rst` and the picture were made from it; the hand-off's abstract has release 1.2's 544 pins, obstruction and size.
 
@@ -87,19 +102,22 @@ Hold fell by 1.7 ps against release 1.1. The worst hold path of release 1.2 runs
 
 ## State
 
-The RTL was frozen at commit 3ec6673, and the die and core are fixed from its netlist. Two RTL changes have followed: commit 6182310 registers the connection context's tick count limit (run r6), and release 1.1's change of the precedence for a segment blocked while inside the block (commit 2721bcc, `eco/release_1_1.patch`). Release 1.2 changed no RTL. Release 1.3 adds the registered zero test of the session ID in `fw_lookup` (`eco/release_1_3.patch`).
+The RTL was frozen at commit 3ec6673, and the die and core are fixed from its netlist. Two RTL changes have followed: commit 6182310 registers the connection context's tick count limit (run r6), and release 1.1's change of the precedence for a segment blocked while inside the block (commit 2721bcc, `eco/release_1_1.patch`). Release 1.2 changed no RTL. Release 1.3 adds the registered zero test of the session ID in `fw_lookup` (`eco/release_1_3.patch`). Release 1.4 mends four faults (commits 18b2d75 and ab4f829).
 
 Closed: the specification, plan and integration notes; the review table with a test or run for every finding; Murphi models of the table pipelines (`make model`); the full RTL, frozen; the reference model and the testbench, whose twelve runs pass on the RTL and on the synthesized and final netlists; coverage and mutants; equivalence, RTL match, structure and crossings of the netlists; the flow from synthesis to GDS with the fitted parasitics; setup and hold in func, mbist and shift at every corner, every transition and load; DRC, LVS, routing, antennas, grid, power and IR; sign-off of releases 1.0 (r12, r13), 1.1 (r14, r15) and 1.2 (r24b, r25) with an empty pending list; the hand-off views with a read-back check for each (`make handoff`, `make handoff-fails`). For release 1.2: the spare islands with their distance check; the row straps out of the SRAM pin bands and each SRAM's straps clear of its pin edge, with the strap gap check passing (narrowest gap 7.00 um); the global-route probe with raised adjustments passing without overflow; release 1.1's pins, outline and supply pin straps kept (`[frozen]`, `make supply-pins`); the bus clock muxes' `tck` inputs balanced after the tree; the lookup bound derived from the plan, with the model and bench following it; four repair rounds after routing; `net_pins` kept in `flow/eco.tcl` alone, since `flow/func_eco.tcl` is no longer part of the flow. Every own check of `make signoff` passed on r24b: current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance and the global-route probe.
 
 For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29, then r32 and r33 with the fix's wires kept off the nets that lost margin), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r32's layout and the failure cases on it (run record r32); the hand-off views, the integration figures and the picture from r32's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29, e11 and r32) and by r33; `make signoff` from a clean checkout with an empty build folder, base and ECO in one run, passing every sign-off check and every own check (r31, on r29's ECO), whose clone then ran r33 on the present ECO.
 
-Open for release 1.3, each listed with its reason:
+For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess.
 
-- Setup is 1.3 ps and hold 0.009 ps below release 1.2's, on release 1.2's own worst paths: no changed net is coupled to them, and the fix's wires near the setup path add under 0.12 fF of ground capacitance to 21 of its nets (Release 1.3, above; run record r32). No run brought either figure back to release 1.2's.
-- `tck`'s mean arrival at the registers is 2 ps later than in release 1.2 at the slow corner (2.923 against 2.921 ns in func; r29 2.929 ns), with 0.71 fF of coupling left between its input net and the fix's wires near the pins that the keep-out leaves free; `clk_bus` arrives as in release 1.2 (1.608 ns; r29 1.624 ns) (`doc/integration_figures.rst`). The sign-off's clock, skew and port checks pass.
-- `spare_62_flop`, the register `session_given`, is on no scan chain, since its scan multiplexer serves as its enable, so one functional flop of 6,708 is not scanned. The scan flush names it (`scan_flush: 1 spare flops in functional use outside the chains`), and the integration notes tell the chip's pattern set to treat it as such.
-- `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case, added beside it, raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar (1,518.0 mW on r29's reports), and the check fails on it as it should (3.200 % and 3.825 % over 1.6 %); the case of a missing msgrate report fails it too.
-- The scratch route leaves markers that the spliced layout does not have (five in r29 and in r32), and why the router rates held special wiring differently from regular wiring was not found (run records e4 and r29).
+Open for release 1.4, each listed with its reason:
+
+- The layout of release 1.4 is not yet signed off. Run r35, `make signoff THREADS=7` in a fresh clone of this design and flow with an empty build folder, had reached detailed routing when this state was recorded: placement repair ended at -0.005 ns, the tree's repair at -0.243 ns and global routing without overflow after 14 extra iterations (run record r35). The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
+- `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
+- The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
+- The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
+- The unit bench of the front end (`tests/unit/front`) fails its `block` case on the RTL of release 1.3 and of release 1.4 alike; it has no make target and is not in CI, and the cause was not looked into.
+- Release 1.3's own open items (its setup 1.3 ps below release 1.2's, `tck` 2 ps later, `spare_62_flop` outside the scan chains, the scratch route's false markers) belonged to its metal-only fix and do not carry over to a layout made anew (run record r32).
 
 Open, none of them a sign-off check:
 
@@ -118,7 +136,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what the checks use, then runs `make ci` |
-| `make signoff` | The whole flow in `build/signoff_flow`, then `signoff run`, power and drop on `+test=msgrate`, and the own checks (current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance, global-route probe); `FLOW_DIR=build/NAME` signs off another flow folder |
+| `make signoff` | The whole flow from synthesis in `build/signoff_flow`, then `signoff run`, power and drop on `+test=msgrate`, and the own checks (current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance, global-route probe); `FLOW_DIR=build/NAME` signs off another flow folder |
 | `make signoff-record`, `make signoff-release` | `signoff run --record` on the signed-off flow folder, which writes `runs/signoff.csv`, and `signoff run --release` in a folder of its own |
 | `make picture` | The routed layout's picture, copied to `runs/layout.png` |
 | `make handoff FLOW_DIR=build/NAME` | Hand-off views of a signed-off flow folder: GDS, LEF, netlists, SPEF and Liberty for each corner, SDC for each mode, the power figures behind the grid, each read back by a check |
@@ -133,19 +151,19 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 | `make model` | The Murphi models (needs Debian's `rumur`; not in CI) |
 | `make scan-flush` | Shifts a marker through every scan chain of the placed or final netlist |
 | `make gds` | The layout in `build/flow`, from synthesis to `build/flow/final.gds` |
-| `make bench-release-1.0` | The tcp run on release 1.0's RTL (both later patches taken out), which passes only when the run fails, and only on the cases of segments inside the block |
-| `make bench-release-1.2` | The session run on release 1.2's RTL, which passes only when the run fails, and only on the cases of session ID 0x0000 |
-| `make release-patch` | Writes `eco/release_1_1.patch` and `eco/release_1_3.patch` from the history, by commit (`git diff 0778611 3184359 -- rtl`, `git diff be1952a HEAD -- rtl`) |
-| `make base` | Release 1.2's layout in `build/flow/base` (`FLOW_DIR=build/NAME` for another folder), the start of release 1.3's ECO |
-| `make eco-refuses` | The ECO's first session on a copy of release 1.2's `final.def` with one coordinate changed, passing only when it refuses the start |
-| `make eco-paths` | The worst paths through the decision gate of release 1.3's fix and through the spares in use, on the sign-off's parasitics |
-| `make mask-changes RUN=NAME`, `make mask-changes-fails` | Compares release 1.2's and release 1.3's streams layer by layer into `doc/integration_masks.rst`, and the comparison on a damaged copy, passing only when it names exactly the damaged layers |
+| `make bench-release-1.0` | At commit 0af2e41: the tcp run on release 1.0's RTL (both later patches taken out), which passes only when the run fails, and only on the cases of segments inside the block |
+| `make bench-release-1.2` | At commit 0af2e41: the session run on release 1.2's RTL, which passes only when the run fails, and only on the cases of session ID 0x0000 |
+| `make release-patch` | Writes `eco/release_1_1.patch` and `eco/release_1_3.patch` from the history, by commit (`git diff 0778611 3184359 -- rtl`, `git diff be1952a df12b45 -- rtl`) |
+| `make base` | At commit 0af2e41 (`LAYOUT=eco`): release 1.2's layout in `build/flow/base` (`FLOW_DIR=build/NAME` for another folder), the start of release 1.3's ECO |
+| `make eco-refuses` | At commit 0af2e41: the ECO's first session on a copy of release 1.2's `final.def` with one coordinate changed, passing only when it refuses the start |
+| `make eco-paths` | At commit 0af2e41: the worst paths through the decision gate of release 1.3's fix and through the spares in use, on the sign-off's parasitics |
+| `make mask-changes RUN=NAME`, `make mask-changes-fails` | At commit 0af2e41: compares release 1.2's and release 1.3's streams layer by layer into `doc/integration_masks.rst`, and the comparison on a damaged copy, passing only when it names exactly the damaged layers |
 | `make pins-def RELEASE_1_1_DB=FILE` | Writes `signoff/frozen/release_1_1_pins.def`, release 1.1's die, rows, pins and SRAMs, from its routed database |
 | `make strap-gaps`, `make supply-pins`, `make spare-distance`, `make grt-probe` | The own checks of release 1.2 on the sign-off's flow folder, each with a `-fails` target that passes only when the check fails on a broken copy |
 
 ### Rebuilding the releases
 
-A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.3's layout, signed off in runs r32 and r33, from a clean checkout of this commit:
+A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.4's layout, from a clean checkout of this commit:
 
 ```
 make signoff THREADS=7
@@ -154,7 +172,9 @@ make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=7
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-`make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result. It needs no history and no earlier build folder; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing). A folder `build/signoff_flow/base` that already holds release 1.2's layout with its digests is kept.
+`make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, streams the GDS and signs off the result. It needs no history and no earlier build folder.
+
+Release 1.3, signed off in runs r32 and r33, from a clean checkout of commit 0af2e41 (whose design and flow are those of commit df12b45), with the same four lines. There `make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing).
 
 Release 1.2, from a clean checkout of commit be1952a, with the same four lines. Its `make signoff` builds release 1.2's layout alone, from synthesis. Run r25 took 3 h 51 min to GDS at 7 threads from an empty build folder, beside another run of 7 threads, of which detailed routing took about 1 h 30 min and the four repair rounds about 1 h 20 min.
 
