@@ -8,14 +8,23 @@ MODEL_TIMEOUT ?= 300
 MODEL_SWITCH ?=
 MODEL_EDIT ?=
 
-MODEL_RUNS := lookup lookup_sets messages flow_context
+MODEL_RUNS := lookup lookup_sets lookup_stamps lookup_stamps_sets lookup_stamps_refresh messages flow_context
 
 model_source_lookup := lookup
 model_source_lookup_sets := lookup
+model_source_lookup_stamps := lookup
+model_source_lookup_stamps_sets := lookup
+model_source_lookup_stamps_refresh := lookup
 model_source_messages := messages
 model_source_flow_context := flow_context
 
-model_edit_lookup_sets := s/^  CLIENTS: 2;/  CLIENTS: 1;/; s/^  SETS: 1;/  SETS: 2;/; s/^  TIMEOUT: 1;/  TIMEOUT: 2;/
+model_edit_lookup_sets := s/^  CLIENTS: 2;/  CLIENTS: 1;/; s/^  SETS: 1;/  SETS: 2;/; s/^  TIMEOUT: 1;/  TIMEOUT: 2;/; \
+                          s/^  UNSET_SESSION: false;/  UNSET_SESSION: true;/
+model_edit_lookup_stamps := s/^  CLIENTS: 2;/  CLIENTS: 1;/; s/^  UNSET_SESSION: false;/  UNSET_SESSION: true;/; \
+                            s/^  WRAP: false;/  WRAP: true;/; s/^  TICK_SPACING: 1;/  TICK_SPACING: 2;/
+model_edit_lookup_stamps_sets := s/^  CLIENTS: 2;/  CLIENTS: 1;/; s/^  SETS: 1;/  SETS: 2;/; \
+                                 s/^  WRAP: false;/  WRAP: true;/; s/^  TICK_SPACING: 1;/  TICK_SPACING: 2;/
+model_edit_lookup_stamps_refresh := $(model_edit_lookup_stamps); s/^  TIMEOUT: 1;/  TIMEOUT: 2;/; s/^  STAMPS: 5;/  STAMPS: 8;/
 
 model_edits = $(if $(model_edit_$*),-e '$(model_edit_$*)') \
               $(if $(MODEL_SWITCH),-e 's/^  $(MODEL_SWITCH): false;/  $(MODEL_SWITCH): true;/') \
@@ -24,7 +33,8 @@ model_edits = $(if $(model_edit_$*),-e '$(model_edit_$*)') \
 .PHONY: model $(MODEL_RUNS:%=model-%)
 
 # one verifier at a time, each with MODEL_THREADS threads
-model: model-lookup .WAIT model-lookup_sets .WAIT model-messages .WAIT model-flow_context
+model: model-lookup .WAIT model-lookup_sets .WAIT model-lookup_stamps .WAIT model-lookup_stamps_sets \
+       .WAIT model-lookup_stamps_refresh .WAIT model-messages .WAIT model-flow_context
 
 $(MODEL_RUNS:%=model-%): model-%:
 	mkdir -p $(MODEL_BUILD)

@@ -35,3 +35,28 @@ channel, 65 coverage), 595 spare gates, 1.30 % of 45869 logic cells``.
      - 
      - -0.430 ns (``u_back.u_stats`` counters); no overflow after 14 extra iterations
 
+Routing and sign-off
+--------------------
+
+Detailed routing ended with no violation and no antenna violation, and the four repair rounds
+followed. The repair's own report gave setup +0.050 ns and hold +0.051 ns at the end. ``signoff
+run`` then ended::
+
+   FAIL  electrical   25 of 28 items passed
+         fail fanout/shift/slow_1p08V_125C: 1 pins over; worst place36610/X 9 (at most 8)
+   FAIL  record       17 of 23 items passed
+         fail cell_area_um2: 1.0763e+06, recorded as 1.0095e+06 (within 2.02e+04)
+         fail excepted_endpoints: 15014, recorded as 14004 (within 0.02)
+         fail power_mw: 116.53, recorded as 105.98 (within 2.12)
+   SIGNOFF FAIL current_fw (not signed off): 29 passed; failed: electrical, record
+
+The fanout miss is also at the typical and fast corners. The own checks gave::
+
+   utilization: FAIL 61.69 % of the core, over the 60.0 % planned for the routed core
+   current_density: FAIL Metal1    1.254  0.228 mA over 0.26 um at (627.62, 721.98) on VSS, test=msgrate
+   spare_distance: FAIL worst distance 150.3 um, over 150 um
+
+The msgrate run's power and drop passed. The fanout, current density and spare distance misses
+were not examined, the utilization follows from the mend's area, and the record is to be renewed
+once the rest passes. A fresh clone of commit fd813d8 failed ``bash .ci/run`` with an empty
+``HOME`` at the spare distance check on the placed layout.

@@ -532,14 +532,14 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 
    * - r35
      - d5ec6cc
-     - release 1.4, the tick limit and the epoch's end registered, from an empty folder; in progress at detailed routing
-     - -0.430 (global route)
-     - 
-     - 
+     - release 1.4, the tick limit and the epoch's end registered, from an empty folder: SIGNOFF FAIL, 29 passed, electrical (one fanout of 9) and record failed; own checks utilization, current density and spare distance failed
+     - +0.050 (repair rounds)
      - 0
-     - 
-     - 
-     - 
+     - +0.051
+     - 0
+     - 0
+     - 65,249
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.3, written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures, and taken into this checkout from there; the record run ended SIGNOFF PASS with 31 checks, its own comparison left out. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 

@@ -1,25 +1,41 @@
 const
   CLIENTS: 2;
   SESSIONS: 2;
+  UNSET_SESSION: false;
   IN_ORDER_MAX: 1;
   TIMEOUT: 1;
   SETS: 1;
   WAYS: 2;
+
+  -- pending stamps and visit epochs, in ticks
+  -- With WRAP false a pending age saturates at the time-out, as if the stamp never wrapped,
+  -- and the visit flags are left out.
+  WRAP: false;
+  STAMPS: 5;
+  EPOCH: 1;
+  TICK_SPACING: 1;
 
   -- switches, false in the correct configuration
   NO_BYPASS: false;
   UNQUALIFIED_BYPASS: false;
   ODD_ENTRY: false;
   LATE_POLICY_WRITE: false;
+  KEEP_EXPIRED_WAY: false;
+  BYPASS_WITHOUT_FILL: false;
+  NO_VISIT_AHEAD: false;
+  NO_ENTRY_VISIT: false;
 
 type
   client_t: 0..CLIENTS-1;
-  session_t: 0..SESSIONS-1;
+  session_t: 0..SESSIONS;
   age_t: 0..TIMEOUT;
+  stamp_age_t: 0..STAMPS-1;
   set_t: 0..SETS-1;
   way_t: 0..WAYS-1;
   stage_t: 1..4;
   gap_t: 1..2;
+  phase_t: 0..EPOCH-1;
+  spacing_t: 0..TICK_SPACING-1;
 
   kind_t: enum { Lookup, Sweep, Manage };
   message_t: enum { Request, RequestNoReturn, Response };
@@ -31,14 +47,15 @@ type
     age: age_t;
   end;
 
+  -- session 0 marks an empty way
   pending_entry_t: record
-    valid: boolean;
     client: client_t;
     session: session_t;
-    age: age_t;
+    age: stamp_age_t;
   end;
 
   pending_set_t: array [way_t] of pending_entry_t;
+  way_flags_t: array [way_t] of boolean;
 
   record_t: record
     message: message_t;
@@ -52,6 +69,7 @@ type
     sweep_set: set_t;
     policy_rule: boolean;
     policy: boolean;
+    stale: boolean;
     session_data: session_entry_t;
     pending_data: pending_set_t;
   end;
@@ -61,13 +79,16 @@ type
     session_index: client_t;
     session_data: session_entry_t;
     pending_index: set_t;
-    pending_enable: array [way_t] of boolean;
-    pending_data: pending_set_t;
+    pending_enable: way_flags_t;
+    pending_fill: way_flags_t;
+    pending_entry: pending_entry_t;
   end;
 
 var
   odd: boolean;
   gap: gap_t;
+  since_tick: spacing_t;
+  phase: phase_t;
   holding_valid: boolean;
   holding: record_t;
   sweep_pointer: set_t;
@@ -79,6 +100,11 @@ var
   stage_valid: array [stage_t] of boolean;
   stage: array [stage_t] of operation_t;
   write_request: write_request_t;
+  visit: boolean;
+  visit_set: set_t;
+  epoch_end: boolean;
+  visited_current: array [set_t] of boolean;
+  visited_previous: array [set_t] of boolean;
 
   reference_policy: boolean;
   reference_session: array [client_t] of session_entry_t;
@@ -95,16 +121,28 @@ begin
   return entry.valid & entry.age < TIMEOUT;
 end;
 
-function live_pending(entry: pending_entry_t): boolean;
-begin
-  return entry.valid & entry.age < TIMEOUT;
-end;
-
 function in_order(last: session_t; session: session_t): boolean;
 var distance: 0..SESSIONS-1;
 begin
   distance := (session + SESSIONS - last) % SESSIONS;
   return distance >= 1 & distance <= IN_ORDER_MAX;
+end;
+
+function filled(entry: pending_entry_t): boolean;
+begin
+  return entry.session != 0;
+end;
+
+-- the reference holds the true age, saturated at the time-out
+function reference_live(entry: pending_entry_t): boolean;
+begin
+  return filled(entry) & entry.age < TIMEOUT;
+end;
+
+-- the pipeline age wraps at STAMPS, as the stamp subtraction does
+function pipeline_live(entry: pending_entry_t; stale: boolean): boolean;
+begin
+  return filled(entry) & !stale & entry.age < TIMEOUT;
 end;
 
 procedure clear_session(var entry: session_entry_t);
@@ -117,7 +155,6 @@ end;
 
 procedure clear_pending(var entry: pending_entry_t);
 begin
-  entry.valid := false;
   entry.client := 0;
   entry.session := 0;
   entry.age := 0;
@@ -130,9 +167,21 @@ begin
   end;
 end;
 
-procedure age_pending(var entry: pending_entry_t);
+procedure age_reference(var entry: pending_entry_t);
 begin
-  if entry.valid & entry.age < TIMEOUT then
+  if filled(entry) & entry.age < TIMEOUT then
+    entry.age := entry.age + 1;
+  end;
+end;
+
+procedure age_pipeline(var entry: pending_entry_t);
+begin
+  if !filled(entry) then
+    return;
+  end;
+  if WRAP then
+    entry.age := (entry.age + 1) % STAMPS;
+  elsif entry.age < TIMEOUT then
     entry.age := entry.age + 1;
   end;
 end;
@@ -140,10 +189,12 @@ end;
 -- one decision, shared by the pipeline and the reference
 procedure decide(operation: operation_t;
                  policy: boolean;
+                 live: way_flags_t;
                  var session_entry: session_entry_t;
                  var pending_set: pending_set_t;
                  var session_enable: boolean;
-                 var pending_enable: array [way_t] of boolean);
+                 var pending_enable: way_flags_t;
+                 var pending_fill: way_flags_t);
 var
   request: record_t;
   allowed: boolean;
@@ -153,11 +204,16 @@ begin
   session_enable := false;
   for way: way_t do
     pending_enable[way] := false;
+    pending_fill[way] := false;
+  end;
+
+  if operation.kind = Manage then
+    return;
   end;
 
   if operation.kind = Sweep then
     for way: way_t do
-      if pending_set[way].valid & !live_pending(pending_set[way]) then
+      if filled(pending_set[way]) & !live[way] then
         clear_pending(pending_set[way]);
         pending_enable[way] := true;
       end;
@@ -165,18 +221,14 @@ begin
     return;
   end;
 
-  if operation.kind = Manage then
-    return;
-  end;
-
   request := operation.request;
   allowed := policy;
+  found := false;
 
   -- response
   if request.message = Response then
-    found := false;
     for way: way_t do
-      if !found & live_pending(pending_set[way])
+      if !found & live[way]
          & pending_set[way].client = request.client
          & pending_set[way].session = request.session then
         found := true;
@@ -187,49 +239,59 @@ begin
       clear_pending(pending_set[chosen]);
       pending_enable[chosen] := true;
     end;
-    return;
-  end;
-
-  -- session order
-  if live_session(session_entry) then
-    allowed := allowed & session_entry.tag = request.client
-               & in_order(session_entry.last, request.session);
-  end;
-
-  -- pending insert or refresh
-  if allowed & request.message = Request then
-    found := false;
-    for way: way_t do
-      if !found & live_pending(pending_set[way])
-         & pending_set[way].client = request.client
-         & pending_set[way].session = request.session then
-        found := true;
-        chosen := way;
-      end;
-    end;
-    for way: way_t do
-      if !found & !live_pending(pending_set[way]) then
-        found := true;
-        chosen := way;
-      end;
-    end;
-    if found then
-      pending_set[chosen].valid := true;
-      pending_set[chosen].client := request.client;
-      pending_set[chosen].session := request.session;
-      pending_set[chosen].age := 0;
-      pending_enable[chosen] := true;
-    else
+  else
+    -- session order, session 0 never advances
+    if request.session = 0 then
       allowed := false;
+    elsif live_session(session_entry) then
+      allowed := allowed & session_entry.tag = request.client
+                 & in_order(session_entry.last, request.session);
+    end;
+
+    -- pending insert or refresh
+    if allowed & request.message = Request then
+      for way: way_t do
+        if !found & live[way]
+           & pending_set[way].client = request.client
+           & pending_set[way].session = request.session then
+          found := true;
+          chosen := way;
+        end;
+      end;
+      for way: way_t do
+        if !found & !live[way] then
+          found := true;
+          chosen := way;
+        end;
+      end;
+      if found then
+        pending_set[chosen].client := request.client;
+        pending_set[chosen].session := request.session;
+        pending_set[chosen].age := 0;
+        pending_enable[chosen] := true;
+        pending_fill[chosen] := true;
+      else
+        allowed := false;
+      end;
+    end;
+
+    if allowed then
+      session_entry.valid := true;
+      session_entry.tag := request.client;
+      session_entry.last := request.session;
+      session_entry.age := 0;
+      session_enable := true;
     end;
   end;
 
-  if allowed then
-    session_entry.valid := true;
-    session_entry.tag := request.client;
-    session_entry.last := request.session;
-    session_entry.age := 0;
-    session_enable := true;
+  -- other way
+  if allowed & found & !KEEP_EXPIRED_WAY then
+    for way: way_t do
+      if way != chosen & filled(pending_set[way]) & !live[way] then
+        clear_pending(pending_set[way]);
+        pending_enable[way] := true;
+      end;
+    end;
   end;
 end;
 
@@ -258,12 +320,18 @@ procedure clock(arriving: boolean; arrival: record_t; manage: boolean; policy_ru
 var
   entering_valid: boolean;
   entering: operation_t;
+  entering_set: set_t;
   data_session: session_entry_t;
   data_pending: pending_set_t;
+  live: way_flags_t;
   enable_session: boolean;
-  enable_pending: array [way_t] of boolean;
+  enable_pending: way_flags_t;
+  fill_pending: way_flags_t;
   next_request: write_request_t;
   decided: boolean;
+  visiting: boolean;
+  deciding_set: set_t;
+  recorded: boolean;
   late_write: boolean;
 begin
   -- entry
@@ -289,9 +357,26 @@ begin
     end;
   end;
 
+  -- stale flag at entry
+  if entering_valid & entering.kind != Manage then
+    entering_set := pending_index(entering);
+    entering.stale := WRAP & !(visited_current[entering_set] | visited_previous[entering_set]
+                               | (visit & visit_set = entering_set & !NO_ENTRY_VISIT));
+  end;
+
   -- decision in M+3
   decided := false;
-  undefine next_request;
+  visiting := false;
+  deciding_set := 0;
+  next_request.session_enable := false;
+  next_request.session_index := 0;
+  clear_session(next_request.session_data);
+  next_request.pending_index := 0;
+  for way: way_t do
+    next_request.pending_enable[way] := false;
+    next_request.pending_fill[way] := false;
+  end;
+  clear_pending(next_request.pending_entry);
   if stage_valid[3] then
     decided := true;
     data_session := stage[3].session_data;
@@ -306,7 +391,11 @@ begin
       if stage[3].kind != Manage & write_request.pending_index = pending_index(stage[3]) then
         for way: way_t do
           if write_request.pending_enable[way] then
-            data_pending[way] := write_request.pending_data[way];
+            if write_request.pending_fill[way] | BYPASS_WITHOUT_FILL then
+              data_pending[way] := write_request.pending_entry;
+            else
+              clear_pending(data_pending[way]);
+            end;
           end;
         end;
       end;
@@ -318,39 +407,51 @@ begin
       assert data_session = reference_session[session_index(stage[3])] "session read data differs from the reference";
     end;
     if stage[3].kind != Manage then
-      assert data_pending = reference_pending[pending_index(stage[3])] "pending read data differs from the reference";
+      deciding_set := pending_index(stage[3]);
+      for way: way_t do
+        live[way] := pipeline_live(data_pending[way], stage[3].stale);
+        assert data_pending[way].client = reference_pending[deciding_set][way].client
+               & data_pending[way].session = reference_pending[deciding_set][way].session
+               "pending read data differs from the reference";
+        assert live[way] = reference_live(reference_pending[deciding_set][way])
+               "pending entry live in the pipeline and expired in the reference, or the reverse";
+        if live[way] then
+          assert data_pending[way].age = reference_pending[deciding_set][way].age
+                 "pending age differs from the reference";
+        end;
+      end;
     end;
 
     -- pipeline decision
-    decide(stage[3], stage[3].policy, data_session, data_pending, enable_session, enable_pending);
-    next_request.session_enable := enable_session;
-    next_request.session_index := 0;
-    clear_session(next_request.session_data);
+    decide(stage[3], stage[3].policy, live, data_session, data_pending,
+           enable_session, enable_pending, fill_pending);
     if enable_session then
+      next_request.session_enable := true;
       next_request.session_index := session_index(stage[3]);
       next_request.session_data := data_session;
     end;
-    next_request.pending_index := 0;
     if exists way: way_t do enable_pending[way] end then
-      next_request.pending_index := pending_index(stage[3]);
-    end;
-    for way: way_t do
-      next_request.pending_enable[way] := enable_pending[way];
-      if enable_pending[way] then
-        next_request.pending_data[way] := data_pending[way];
-      else
-        clear_pending(next_request.pending_data[way]);
+      next_request.pending_index := deciding_set;
+      next_request.pending_enable := enable_pending;
+      next_request.pending_fill := fill_pending;
+      if exists way: way_t do fill_pending[way] end then
+        next_request.pending_entry.client := stage[3].request.client;
+        next_request.pending_entry.session := stage[3].request.session;
       end;
     end;
+    visiting := stage[3].kind = Sweep | exists way: way_t do enable_pending[way] end;
 
     -- reference decision
     if stage[3].kind = Manage then
       reference_policy := stage[3].policy_rule;
     else
-      decide(stage[3], reference_policy,
+      for way: way_t do
+        live[way] := reference_live(reference_pending[deciding_set][way]);
+      end;
+      decide(stage[3], reference_policy, live,
              reference_session[session_index(stage[3])],
-             reference_pending[pending_index(stage[3])],
-             enable_session, enable_pending);
+             reference_pending[deciding_set],
+             enable_session, enable_pending, fill_pending);
     end;
   end;
 
@@ -383,17 +484,31 @@ begin
     end;
     for way: way_t do
       if write_request.pending_enable[way] then
-        pending_sram[write_request.pending_index][way] := write_request.pending_data[way];
+        if write_request.pending_fill[way] then
+          pending_sram[write_request.pending_index][way] := write_request.pending_entry;
+        else
+          clear_pending(pending_sram[write_request.pending_index][way]);
+        end;
       end;
     end;
   end;
 
+  -- visit of the decision just ahead, end of M+2
+  if stage_valid[2] & stage[2].kind != Manage & !NO_VISIT_AHEAD then
+    if visit & visit_set = pending_index(stage[2]) then
+      stage[2].stale := false;
+    end;
+  end;
+
   -- write-request register, end of M+3
-  if decided then
+  if decided | odd then
     write_request := next_request;
+  end;
+  if decided then
     undefine stage[3].request;
     undefine stage[3].sweep_set;
     undefine stage[3].policy;
+    undefine stage[3].stale;
     undefine stage[3].session_data;
     undefine stage[3].pending_data;
     if !LATE_POLICY_WRITE then
@@ -401,16 +516,40 @@ begin
     end;
   end;
 
+  -- visit flags, recorded at the even edge after the visit register
+  -- The epoch ends one edge after its last tick, from a register, as in the RTL.
+  recorded := visit & !odd;
+  if epoch_end then
+    for set: set_t do
+      visited_previous[set] := visited_current[set];
+      visited_current[set] := recorded & visit_set = set;
+    end;
+  elsif recorded then
+    visited_current[visit_set] := true;
+  end;
+
+  -- visit register, end of odd cycles
+  if odd & WRAP then
+    visit := visiting;
+    visit_set := deciding_set;
+    if !visiting then
+      visit_set := 0;
+    end;
+  end;
+
   -- time
+  epoch_end := WRAP & tick & phase = EPOCH - 1;
   if tick then
+    phase := (phase + 1) % EPOCH;
+    since_tick := 0;
     for client: client_t do
       age_session(session_sram[client]);
       age_session(reference_session[client]);
     end;
     for set: set_t do
       for way: way_t do
-        age_pending(pending_sram[set][way]);
-        age_pending(reference_pending[set][way]);
+        age_pipeline(pending_sram[set][way]);
+        age_reference(reference_pending[set][way]);
       end;
     end;
     for index := 1 to 2 do
@@ -419,14 +558,14 @@ begin
           age_session(stage[index].session_data);
         end;
         for way: way_t do
-          age_pending(stage[index].pending_data[way]);
+          age_pipeline(stage[index].pending_data[way]);
         end;
       end;
     end;
     age_session(write_request.session_data);
-    for way: way_t do
-      age_pending(write_request.pending_data[way]);
-    end;
+    age_pipeline(write_request.pending_entry);
+  elsif since_tick < TICK_SPACING - 1 then
+    since_tick := since_tick + 1;
   end;
 
   -- shift
@@ -468,7 +607,7 @@ end;
 -- inputs
 ruleset message: message_t; client: client_t; session: session_t; tick: boolean do
   rule "record"
-    gap = 2
+    gap = 2 & (UNSET_SESSION | session != 0) & (!tick | since_tick = TICK_SPACING - 1)
   ==>
   var arrival: record_t;
   begin
@@ -481,6 +620,8 @@ end;
 
 ruleset tick: boolean do
   rule "no record, sweep"
+    !tick | since_tick = TICK_SPACING - 1
+  ==>
   var arrival: record_t;
   begin
     undefine arrival;
@@ -489,6 +630,8 @@ ruleset tick: boolean do
 
   ruleset policy_rule: boolean do
     rule "no record, management"
+      !tick | since_tick = TICK_SPACING - 1
+    ==>
     var arrival: record_t;
     begin
       undefine arrival;
@@ -501,6 +644,8 @@ startstate
 begin
   odd := false;
   gap := 2;
+  since_tick := TICK_SPACING - 1;
+  phase := 0;
   holding_valid := false;
   undefine holding;
   sweep_pointer := 0;
@@ -511,6 +656,8 @@ begin
     clear_session(reference_session[client]);
   end;
   for set: set_t do
+    visited_current[set] := false;
+    visited_previous[set] := false;
     for way: way_t do
       clear_pending(pending_sram[set][way]);
       clear_pending(reference_pending[set][way]);
@@ -520,12 +667,16 @@ begin
     stage_valid[index] := false;
     undefine stage[index];
   end;
+  visit := false;
+  visit_set := 0;
+  epoch_end := false;
   write_request.session_enable := false;
   write_request.session_index := 0;
   clear_session(write_request.session_data);
   write_request.pending_index := 0;
   for way: way_t do
     write_request.pending_enable[way] := false;
-    clear_pending(write_request.pending_data[way]);
+    write_request.pending_fill[way] := false;
   end;
+  clear_pending(write_request.pending_entry);
 end;

@@ -112,7 +112,7 @@ For release 1.4: the four mends with their specification, plan and integration t
 
 Open for release 1.4, each listed with its reason:
 
-- The layout of release 1.4 is not yet signed off. Run r35, `make signoff THREADS=7` in a fresh clone of this design and flow with an empty build folder, had reached detailed routing when this state was recorded: placement repair ended at -0.005 ns, the tree's repair at -0.243 ns and global routing without overflow after 14 extra iterations (run record r35). The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
+- The layout of release 1.4 is not signed off. Run r35, `make signoff THREADS=7` in a fresh clone of design and flow commit d5ec6cc with an empty build folder, built the layout to GDS with no DRC marker after routing, and its sign-off passed 29 checks (timing, DRC, LVS, gatesim, rtl, mutants, faults and the rest) and failed two: `electrical`, one pin over the fanout limit (`place36610/X`, 9 for 8) in shift at every corner, and `record`, whose figures moved with the new RTL (cell area 1.0763e+06 against 1.0095e+06 um², excepted endpoints 15,014 against 14,004, power 116.53 against 105.98 mW), so `make signoff-record` must run once the rest passes. Own checks failed: utilization 61.69 % of the core against the planned 60 % (the mend's 512 visit flags and stamps raise the floorplan stage's effective utilization from 0.501 to 0.513), current density 1.254 of the bar on a Metal1 rail piece at (627.62, 721.98) on VSS in the msgrate run, and spare distance, the worst register 150.3 um from an island against 150 um (`u_bus.bus_out[36]`), which also fails CI's placed-layout check. None of these was worked on yet (run record r35). The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
