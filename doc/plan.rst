@@ -175,7 +175,7 @@ An even slot that no record uses takes a sweep operation, which reads the next s
 
 Records can take almost every even slot for a long time, so the sweep may not reach an entry before its stamp wraps, and expiry is decided without it. A session entry has a 16-bit stamp in the SRAM word's spare bits. The sweep gets at least two slots in every frame, since the frame's headers carry no message, so it visits every slot within about 2,100 ticks at any load, far inside the stamp's 65,536.
 
-A pending entry has no spare bit. Its valid bit is dropped, since no request with session ID 0x0000 enters the table and that value marks an empty way, and its stamp has 8 bits. A decision that inserts, clears or sweeps is a visit of its set: it also clears the other way when that has expired, so that the set keeps no expired entry. The lookup keeps two flags for each of the 256 sets, visited in the current and in the previous epoch of 64 ticks, 512 flops in all. Every entry of a set visited since the previous epoch began is younger than 192 ticks, and its stamp gives its age. A set not visited since then holds no entry younger than 65 ticks, so all of it has expired. An operation reads its set's flags as it enters and carries the result as a stale flag to the decision, where it is ORed into the expiry test of the bypass entry and of every way. The visit of the decision just ahead of it, which comes later, is added when the operation moves to its decision.
+A pending entry has no spare bit. Its valid bit is dropped, since no request with session ID 0x0000 enters the table and that value marks an empty way, and its stamp has 8 bits. A decision that inserts, clears or sweeps is a visit of its set: it also clears the other way when that has expired, so that the set keeps no expired entry. The lookup keeps two flags for each of the 256 sets, visited in the current and in the previous epoch of 64 ticks, 512 flops in all. Every entry of a set visited since the previous epoch began is younger than 194 ticks, counting the cycle by which the epoch end and the visit flags follow the tick, and its stamp gives its age. A set not visited since then holds no entry younger than 65 ticks, so all of it has expired. An operation reads its set's flags as it enters and carries the result as a stale flag to the decision, where it is ORed into the expiry test of the bypass entry and of every way. The visit of the decision just ahead of it, which comes later, is added when the operation moves to its decision.
 
 A policy write from the management unit goes to the policy SRAM in the cycle *t* + 9 of its command beat, in any cycle, without waiting for a slot. Management commands arrive one a beat, twice the even-slot rate, so a queue for slots would have no bound. The write is still ordered with messages exactly, because the beats of a management frame carry no message header: records of earlier frames have read the policy SRAMs by *t* + 7 of the command beat, and a record of a later frame reads them at *t* + 16 at the earliest. An assertion in the policy table fires if a read and a write ever meet.
 
