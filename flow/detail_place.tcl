@@ -1,4 +1,5 @@
 source flow/setup.tcl
+source flow/repair.tcl
 read_db $flow_dir/7_spares.odb
 source flow/rc.tcl
 read_sdc constraints/current_fw_func.sdc
@@ -85,6 +86,7 @@ puts "detail_place: $input_buffers SRAM inputs buffered at the pin"
 # sg13g2_buf_1 output at 300.01 fF against its 300, on a net that no later repair changed.
 estimate_parasitics -placement
 repair_design -cap_margin 5
+split_fanout place
 
 # legal placement
 # The bus registers, held through global placement, now move to legal sites with the rest.

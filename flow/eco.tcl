@@ -278,6 +278,7 @@ report_figures latches
 # slew, capacitance and fanout
 # The margins cover the nets that the repair changes, whose wires are estimated.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+split_fanout eco_$::env(ECO_ROUND)
 report_figures design
 
 # setup

@@ -171,3 +171,60 @@ proc delay_late_registers {rounds target {estimate 1}} {
     puts "delay_late_registers: $name $count"
   }
 }
+
+# fanout
+# repair_design can leave a net over the Liberty fanout limit of 8: run r35 kept scan_en's
+# place36610/X at 9 SCE pins from global placement to GDS, through every repair and each repair
+# round after routing, where the func mode holds scan_en by case analysis. Every driver still
+# over the limit, in any mode loaded, hands the half of its loads farthest east (then north) to a
+# new buffer at their centre, until none is over. A round that finds the same drivers again
+# stops with a warning, for the sign-off's electrical check to judge.
+proc split_fanout {label {buffer_cell sg13g2_buf_2}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set split 0
+  set seen {}
+  for {set round 0} {$round < 4} {incr round} {
+    with_output_to_variable report {report_check_types -violators -max_fanout}
+    set drivers {}
+    foreach line [split $report \n] {
+      if {[string match *VIOLATED* $line]} {
+        lappend drivers [lindex $line 0]
+      }
+    }
+    if {![llength $drivers]} break
+    if {$drivers eq $seen} {
+      puts "split_fanout: WARNING $label: the drivers [join $drivers {, }] stay over the fanout limit"
+      break
+    }
+    set seen $drivers
+    foreach name $drivers {
+      set net [[sta::sta_to_db_pin [sta::find_pin $name]] getNet]
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $x $y [$iterm getInst] [[$iterm getMTerm] getName]]
+      }
+      set loads [lsort -integer -index 0 [lsort -integer -index 1 $loads]]
+      set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+      set pins {}
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $moved {
+        lassign $load x y inst mterm
+        lappend pins [get_pins [string map {[ \[ ] \]} [$inst getName]]/$mterm]
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $moved]
+      insert_buffer -buffer_cell $buffer_cell -load_pins $pins \
+        -buffer_name split_fanout_${label}_$split -net_name split_fanout_${label}_net_$split \
+        -location [list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]]
+      puts "split_fanout: $label: $name, $count of [llength $loads] loads to split_fanout_${label}_$split"
+      incr split
+    }
+  }
+  puts "split_fanout: $label: $split buffers"
+  return $split
+}

@@ -342,8 +342,10 @@ proc proportional {count} {
 }
 
 # The farthest register outside the covering radius gets a small island until none is left. The
-# radius leaves 15 um of the check's 150 um to the moves of legalization.
-set radius [expr {135 * $dbu}]
+# radius leaves 20 um of the check's 150 um to the moves of legalization: the bus registers are
+# held where global placement left them until detailed placement, and in run r35 one of them
+# moved 15.1 um there, to 150.3 um from its island.
+set radius [expr {130 * $dbu}]
 proc cover {islands} {
   set nearest {}
   foreach register $::registers {
