@@ -66,10 +66,10 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 set bucket [expr {10 * $dbu}]
 
-proc add_shape {net layer x0 y0 x1 y1} {
+proc add_shape {net layer x0 y0 x1 y1 {pin 0}} {
   global shapes bucket
   set index [llength $shapes($net,$layer)]
-  lappend shapes($net,$layer) [list $x0 $y0 $x1 $y1]
+  lappend shapes($net,$layer) [list $x0 $y0 $x1 $y1 $pin]
   for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
     for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
       lappend ::cells($net,$layer,$i,$j) $index
@@ -150,7 +150,7 @@ foreach net [$block getNets] {
           lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
         }
         add_shape $name [[$box getTechLayer] getName] [expr {$left + $x0}] [expr {$bottom + $y0}] \
-          [expr {$left + $x1}] [expr {$bottom + $y1}]
+          [expr {$left + $x1}] [expr {$bottom + $y1}] 1
       }
     }
   }
@@ -160,29 +160,50 @@ if {![llength $nets]} {
 }
 
 # A wire element takes the width, across its direction, of the widest shape that holds both of its
-# nodes, else its middle. The solver moves the nodes of a via onto nearby nodes, so a via row counts
-# toward the nearest via of its layers within 10 um, whose cuts share its current.
+# nodes, else its middle. The solver joins each cell to the grid by one element from a node on the
+# rail to a node inside one of the cell's supply pin shapes. Where only a cell's pin shape holds
+# both nodes and a grid shape holds one of them, the element is that join: the cell's current
+# enters the rail along the cell's own supply pin, which overlaps the rail, and is spread over all
+# of the cell's pin fingers, while the solver puts it into one. The metal inside a cell is the
+# library's, not the grid's, so the join is judged at the width of the grid shape that it enters,
+# across that shape's own direction. In run r35 the worst Metal1 element was such a join into one
+# 0.26 um finger of the clock buffer clkbuf_3_0_0_bus_clk (sg13g2_buf_16, twelve fingers).
+# The procedure returns the width and whether the element is a join.
 proc wire_width {net layer x0 y0 x1 y1} {
   global shapes bucket
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   set key $net,$layer,[expr {$x / $bucket}],[expr {$y / $bucket}]
   if {![info exists ::cells($key)]} {
-    return 0
+    return {0 0}
   }
   set along_x [expr {abs($x1 - $x0) > abs($y1 - $y0)}]
   set both 0
+  set both_grid 0
   set middle 0
+  set entered 0
   foreach index $::cells($key) {
-    lassign [lindex $shapes($net,$layer) $index] left bottom right top
+    lassign [lindex $shapes($net,$layer) $index] left bottom right top pin
     set across [expr {$along_x ? $top - $bottom : $right - $left}]
-    if {$left <= min($x0, $x1) && $right >= max($x0, $x1) && $bottom <= min($y0, $y1) && $top >= max($y0, $y1)} {
+    set holds0 [expr {$left <= $x0 && $right >= $x0 && $bottom <= $y0 && $top >= $y0}]
+    set holds1 [expr {$left <= $x1 && $right >= $x1 && $bottom <= $y1 && $top >= $y1}]
+    if {$holds0 && $holds1} {
       set both [expr {max($both, $across)}]
+      if {!$pin} {
+        set both_grid 1
+      }
     } elseif {$left <= $x && $right >= $x && $bottom <= $y && $top >= $y} {
       set middle [expr {max($middle, $across)}]
     }
+    if {!$pin && ($holds0 || $holds1)} {
+      set own [expr {$right - $left > $top - $bottom ? $top - $bottom : $right - $left}]
+      set entered [expr {max($entered, $own)}]
+    }
   }
-  return [expr {$both ? $both : $middle}]
+  if {$both && !$both_grid && $entered} {
+    return [list $entered 1]
+  }
+  return [list [expr {$both ? $both : $middle}] 0]
 }
 
 proc find_via {net bottom x0 y0 x1 y1} {
@@ -248,7 +269,7 @@ foreach run $runs {
       set milliamps [expr {abs($current) * 1000.0 * $scale}]
 
       if {$layer0 eq $layer1} {
-        set width [wire_width $net $layer0 $x0 $y0 $x1 $y1]
+        lassign [wire_width $net $layer0 $x0 $y0 $x1 $y1] width join
         if {$width == 0} {
           stop "$path: no $net shape on $layer0 holds $line"
         }
@@ -257,8 +278,13 @@ foreach run $runs {
         }
         set microns [expr {double($width) / $dbu}]
         set ratio [expr {$milliamps / $microns / ($derate * $limit($layer0))}]
-        judge $layer0 $ratio [format "%.3f mA over %.2f um at (%.2f, %.2f) on %s, %s" \
+        set text [format "%.3f mA over %.2f um at (%.2f, %.2f) on %s, %s" \
           $milliamps $microns [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] $net $workload($run)]
+        if {$join} {
+          incr joins($layer0)
+          append text ", a cell's join"
+        }
+        judge $layer0 $ratio $text
       } else {
         set cut [[[$tech findLayer $layer0] getUpperLayer] getName]
         set via [find_via $net $layer0 $x0 $y0 $x1 $y1]
@@ -289,6 +315,12 @@ foreach run $runs {
         $net $workload($run)]
     }
   }
+}
+
+# joins of cells to the grid, judged at the width of the grid shape they enter
+foreach layer [lsort [array names joins]] {
+  puts [format "current_density: %s: %d elements are cells' joins, judged at the grid shape's width" \
+    $layer $joins($layer)]
 }
 
 # worst element of each layer, as a share of the derated limit
