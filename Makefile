@@ -64,7 +64,7 @@ $(FLOW_DIR)/7_spares.digest: $(FLOW_DIR)/7_scan_chains.digest FORCE
 	$(call refresh,$< flow/spares.tcl)
 
 $(FLOW_DIR)/8_detail_place.digest: $(FLOW_DIR)/7_spares.digest FORCE
-	$(call refresh,$< flow/detail_place.tcl)
+	$(call refresh,$< flow/repair.tcl flow/detail_place.tcl)
 
 $(FLOW_DIR)/9_place_repair.digest: $(FLOW_DIR)/8_detail_place.digest FORCE
 	$(call refresh,$< flow/repair.tcl flow/place_repair.tcl $(func_sdc))

@@ -342,10 +342,11 @@ proc proportional {count} {
 }
 
 # The farthest register outside the covering radius gets a small island until none is left. The
-# radius leaves 20 um of the check's 150 um to the moves of legalization: the bus registers are
-# held where global placement left them until detailed placement, and in run r35 one of them
-# moved 15.1 um there, to 150.3 um from its island.
-set radius [expr {130 * $dbu}]
+# radius leaves 25 um of the check's 150 um to the moves of legalization, which moves the islands
+# and the bus registers, held where global placement left them until detailed placement: in run
+# r36's placement, bus_out[36] moved 15.1 um and its island 6.6 um, which took them 150.3 um
+# apart at a radius of 130 um.
+set radius [expr {125 * $dbu}]
 proc cover {islands} {
   set nearest {}
   foreach register $::registers {

@@ -10,7 +10,7 @@ eco_check = $(FLOW_DIR)/eco_repaired
 eco_corners = slow_1p08V_125C fast_1p32V_m40C
 
 $(FLOW_DIR)/14_eco.digest: $(FLOW_DIR)/13_detail_route.digest FORCE
-	$(call refresh,$< flow/eco_prepare.tcl flow/eco.tcl flow/route_markers.tcl flow/eco_markers.tcl $(mode_sdc))
+	$(call refresh,$< flow/repair.tcl flow/eco_prepare.tcl flow/eco.tcl flow/route_markers.tcl flow/eco_markers.tcl $(mode_sdc))
 
 $(FLOW_DIR)/15_eco.digest: $(FLOW_DIR)/14_eco.digest FORCE
 	$(call refresh,$<)
