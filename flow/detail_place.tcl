@@ -89,9 +89,10 @@ repair_design -cap_margin 5
 split_fanout place
 
 # legal placement
-# The bus registers, held through global placement, now move to legal sites with the rest.
+# The bus registers, held through global placement, now move to legal sites with the rest. The
+# spare and tie cells of the islands, on legal sites already, stay FIRM.
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[$inst getPlacementStatus] eq "FIRM"} {
+  if {[$inst getPlacementStatus] eq "FIRM" && ![string match spare_* [$inst getName]]} {
     $inst setPlacementStatus PLACED
   }
 }

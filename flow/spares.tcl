@@ -342,11 +342,11 @@ proc proportional {count} {
 }
 
 # The farthest register outside the covering radius gets a small island until none is left. The
-# radius leaves 25 um of the check's 150 um to the moves of legalization, which moves the islands
-# and the bus registers, held where global placement left them until detailed placement: in run
-# r36's placement, bus_out[36] moved 15.1 um and its island 6.6 um, which took them 150.3 um
-# apart at a radius of 130 um.
-set radius [expr {125 * $dbu}]
+# spare cells stay where they land (FIRM), and the radius leaves 20 um of the check's 150 um to
+# the moves of the bus registers, held where global placement left them until detailed
+# placement: in run r36's placement, bus_out[36] moved 15.1 um and its island, then still free
+# to move, 6.6 um, which took them 150.3 um apart at a radius of 130 um.
+set radius [expr {130 * $dbu}]
 proc cover {islands} {
   set nearest {}
   foreach register $::registers {
@@ -522,9 +522,11 @@ foreach island $islands {
 }
 
 # Supplies are joined first, since global_connect passes over dont_touch cells. The tree builder
-# stops at a dont_touch flop (ODB-0370), so the flops are left free.
+# stops at a dont_touch flop (ODB-0370), so the flops are left free. Every spare and tie cell is
+# FIRM, so that legalization moves the logic round the islands and not the islands.
 global_connect
 foreach inst [concat $spare_cells $tie_cells] {
+  $inst setPlacementStatus FIRM
   if {[[$inst getMaster] isSequential]} continue
   $inst setDoNotTouch 1
 }
