@@ -1,5 +1,5 @@
-# The core is sized for 50 % at the floorplan, and scan, repair and the clock tree were planned
-# to add up to a fifth of the cell area, so the routed core may reach 60 %.
+# The core is sized for 50 % at the floorplan, and the plan allows the routed core ten points
+# more, 60 %, for scan, the clock tree, repair, the port buffers and the spare islands.
 set limit_pct 60.0
 
 read_db $::env(CHECKED_DB)
