@@ -313,7 +313,7 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
      - The current of every supply wire and via in the solver's output of both runs, scaled to 1.25 times the larger of the two powers, is at most 70 % of the average DC limit of its layer in the technology LEF (per um of width for wires, per cut for vias). The solver joins each cell to its rail by one element into one of the cell's supply pin shapes; such a join is judged at the width of the grid shape it enters, since the cell's current enters the rail along the cell's own pin and spreads over all of its fingers, and the metal inside the cell is the library's. The worst element of each layer is printed, and the number of joins.
      - One TopMetal1 element of VDD at 1 A, and one Metal1 element of VSS that joins a cell to its rail at 10 mA
    * - ``utilization``
-     - Cell area without fill and SRAM area over the core area of the routed layout, at most 60 %. The core is sized for 50 % at the floorplan (held by ``check-floorplan``), and the plan allows ten points more for scan, the clock tree, repair, the port buffers and the spare islands.
+     - Cell area without fill and SRAM area over the core area of the routed layout, at most 60 %. The core is sized for 50 % at the floorplan (held by ``check-floorplan``), and the check allows ten points more for scan, the clock tree, repair, the port buffers and the spare islands; no document above the check sets a routed bar.
      - Every standard cell placed twice
    * - ``power-modes``
      - Power and the drop on each supply net of both runs, side by side. Each drop is scaled to the larger of the two powers and held to the sign-off's bar of 1.6 %, which is 2 % at 1.25 times the power (review case R10).

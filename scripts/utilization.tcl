@@ -1,4 +1,4 @@
-# The core is sized for 50 % at the floorplan, and the plan allows the routed core ten points
+# The core is sized for 50 % at the floorplan, and this check holds the routed core to ten points
 # more, 60 %, for scan, the clock tree, repair, the port buffers and the spare islands.
 set limit_pct 60.0
 
