@@ -287,8 +287,9 @@ Spare cells
 -----------
 
 The block carries islands of spare cells, so that a later fix can be made in
-the metal layers alone. They are added after the scan chains are stitched and
-are legalized with the other cells in detailed placement. A full island holds
+the metal layers alone. They are added after the scan chains are stitched, on
+free legal sites, and stay where they land (FIRM): detailed placement moves the
+other cells round them. A full island holds
 every cell of the mix. A small island holds the cells of the commonest fixes
 and a register, and is placed only to bring every register near a spare.
 
@@ -364,7 +365,7 @@ Islands come from three sources, in this order:
 #. A full island in the channel of each SRAM, 10 um off the middle of its pin
    edge, where a fix of a table's read or write path would be made.
 #. Small islands for coverage. The register farthest from every island gets
-   one, until every register lies within 135 um of an island.
+   one, until every register lies within 130 um of an island.
 
 The proportional share is the largest for which the spare gates of all three
 sources stay within 1.3 % of the logic cells (standard cells other than tie
@@ -378,8 +379,10 @@ Every register (flop or latch, spares excluded) must lie within 150 um of the
 nearest island's centre, measured in a straight line to the mean of the
 island's cell centres. This is of the order of the longest wire that a metal
 fix can add from a spare's small driver without a repeater at 133 MHz, and
-keeps the new wiring to a few routing GCells. The 15 um between the covering
-radius and the bound takes up the moves of legalization. The spare distance
+keeps the new wiring to a few routing GCells. The 20 um between the covering
+radius and the bound takes up the moves of the bus registers, which global
+placement holds where the bus stage puts them and detailed placement legalizes
+(15.1 um for ``u_bus.bus_out[36]`` in run r36). The spare distance
 check (``make spare-distance``) holds the sign-off layout to this bound and to
 each island's mix, and fails when a spare input is driven by anything but a
 tie cell or a spare output drives a net. It also gives the worst distance from
@@ -397,9 +400,12 @@ small ones, with the same 555 gates and 291 tie cells; the worst register lay
 (run r24b) has the same islands, and its worst register lies 147.7 um from an
 island (``u_bus.bus_out[36]``) and 765.7 um from a full island.
 
-In release 1.4's layout (run r34) the stage placed 92 islands, 15 proportional,
-12 in the channels and 65 small ones, with 595 spare gates, 1.30 % of 45,869
-logic cells. No spare cell is in use. Release 1.3's fix used 19 of release
+In release 1.4's layout (run r36) the stage placed 99 islands, 3 proportional,
+12 in the channels and 84 small ones, with 570 spare gates, 1.24 % of 45,869
+logic cells, and 312 tie cells. After detailed placement the worst register
+lies 143.2 um from an island (``u_bus.bus_out[36]``) and 753.7 um from a full
+island. With islands that legalization could move and a radius of 135 um, run
+r35 ended at 150.3 um. No spare cell is in use. Release 1.3's fix used 19 of release
 1.2's spare cells (run record r32).
 
 Timing repair
