@@ -1,0 +1,122 @@
+r36: release 1.4, the misses of r35 mended
+==========================================
+
+Run r35 (run record r34 and r35) failed the sign-off's ``electrical`` check on one fanout and
+the own checks of current density and spare distance. This record gives the cause of each, the
+change, the probes that judged the change, and run r36, which built the layout again.
+
+Causes in r35
+-------------
+
+Fanout. ``place36610/X``, a buffer of ``scan_en`` that global placement's repair made, drove
+the scan enables of nine bus registers (``u_bus.bus_out[101]`` to ``[109]``) from
+``7_spares.odb`` to ``final.odb``. Detailed placement's ``repair_design``, with ``scan_en``
+free, left it (``RSZ-0035 Found 116 fanout violations``, 159 buffers inserted elsewhere), and
+each repair round after routing reported it (``eco design pins_over fanout 1``) and left it too;
+there the functional mode, which holds ``scan_en`` at 0, is the session's first.
+
+Current density. The worst Metal1 element, 1.254 of the bar at (627.62, 721.98) on VSS in the
+msgrate run, was the solver's element from a rail node to a node inside one Metal1 pin finger
+(0.26 um wide) of ``clkbuf_3_0_0_bus_clk``, an ``sg13g2_buf_16`` of the bus clock tree whose
+VSS pin has twelve such fingers and a strip along the rail. The solver puts the cell's whole
+current, 0.170 mA before the scaling of 1.339, into that one element; the rail pieces on either
+side carry the same current over 0.44 um. The check took the finger's width.
+
+Spare distance. ``u_bus.bus_out[36]``, one of the bus registers that global placement holds
+where the bus stage puts them, moved 15.1 um at detailed placement (from y 457.38 to 442.26 um),
+and ended 150.3 um from island 30; the spare stage had measured it inside its covering radius of
+135 um.
+
+Changes
+-------
+
+- ``flow/repair.tcl`` gains ``split_fanout``: every driver still over the fanout limit, in any
+  mode loaded, hands the half of its loads farthest east (then north) to a new ``sg13g2_buf_2``
+  at their centre. Detailed placement calls it after its ``repair_design`` and each repair round
+  after routing after its own. On r35's ``7_spares.odb``, detailed placement then printed
+  ``split_fanout: place: place36610/X, 5 of 9 loads to split_fanout_place_0`` and found no other
+  driver over the limit.
+- ``scripts/current_density.tcl`` judges an element that only a cell's pin shape holds whole,
+  with a grid shape holding one of its nodes, at the width of that grid shape: the cell's current
+  enters the rail along the cell's own supply pin and spreads over its fingers, and the metal
+  inside the cell is the library's. On r35's current files the check then read Metal1 0.934 of
+  the bar, 0.288 mA over the 0.44 um rail at (1617.05, 721.98) on VSS in the msgrate run, next
+  to a via stack, and printed 115,686 Metal1 and 3,808 Metal4 elements as joins; the Metal4
+  figure rose from 0.081 to 0.105, now taken at a 2.00 um via pad. The failing case plants
+  10 mA on a Metal1 join, and the check failed it (``current_density: FAIL Metal1 40.584
+  12.500 mA over 0.44 um at (18.05, 918.54) on VSS, test=msgrate, a cell's join``), beside the
+  1 A on TopMetal1 of before.
+- The spare stage's covering radius went from 135 to 130 um, and the spare and tie cells are
+  FIRM from that stage on, so that legalization moves the logic round the islands. Detailed
+  placement frees the held bus registers and leaves the ``spare_*`` cells FIRM.
+
+Probes of the spare change, each from the first start of r36 (below):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Radius, islands
+     - Spare stage
+     - Worst register after detailed placement
+   * - 130 um, free to move
+     - 99 islands (3 proportional, 12 channel, 84 coverage), 570 gates, 1.24 %
+     - 150.3 um, ``bus_out[36]`` to island 20, which had moved 6.6 um up
+   * - 125 um, free to move
+     - stopped: ``no proportional share keeps the spare gates within 596``
+     - 
+   * - 130 um, FIRM
+     - 99 islands, 570 gates, 1.24 %
+     - 143.2 um, ``bus_out[36]`` to island 20 at (2245.80, 587.32)
+
+Run r36
+-------
+
+``make -k signoff THREADS=12`` in a fresh clone with an empty build folder, its processes held
+to 12 of the 15 cores. The first start was at commit ac4ea06 (the fanout split and a radius of
+130 um with free islands) and was stopped before routing; the clone was then given commit
+b07a093 (FIRM islands) and ``make`` was started again in it, so that synthesis to the scan
+chains, whose inputs are the same at both commits, were kept by their digests and the spare
+stage and all after it were built again. Later commits change only documents and the current
+density check, which no stage reads.
+
+``bash .ci/run`` with an empty ``HOME`` passed on a fresh clone of commit b07a093 (45 minutes on
+three cores), its spare distance check on the placed layout at 143.2 um.
+
+.. list-table:: Worst setup slack by stage, slow corner, functional mode
+   :header-rows: 1
+
+   * - Stage
+     - r35
+     - r36
+   * - Placement repair
+     - -0.005 ns
+     - -0.005 ns
+   * - Tree repair
+     - -0.243 ns
+     - -0.316 ns (``u_back.u_stats`` counters)
+   * - Global route, after its repair
+     - -0.430 ns
+     - -0.539 ns (``u_back.u_stats`` counters); no overflow
+   * - Global route, end of the stage (after antennas and fill)
+     - -0.647 ns
+     - -1.536 ns
+
+The stage's own estimate at its end, after antenna repair and fill, was -1.536 ns against r35's
+-0.647 ns. A probe routed ``12_global_route.odb`` again from its placement in a session of its
+own, with the stage's layer adjustments, and read -2.607 ns on the path from
+``u_back.u_pending.request_entry[30]`` to ``u_back.u_session.request_enable``: the flop
+(``sg13g2_sdfrbpq_1``) drives 0.408 pF at a slew of 2.556 ns there, over its Liberty limit of
+300 fF. That probe's routes are not the stage's, so it shows where the stage's estimate can go,
+not the stage's own path.
+
+Repair rounds
+-------------
+
+Detailed routing ended with no violation after one round of antenna repair (eight nets), with
+no antenna violation left. The first repair round read -1.085 ns of setup on sign-off's
+parasitics (r35: -0.343 ns), 5 slew, 14 fanout and 6 capacitance pins over their limits, and
+-0.017 ns of hold in shift at the fast corner. Sizing the drivers took setup to -0.330 ns,
+``repair_design`` (27 buffers) to -0.872 ns with a total of -189.7 ns, and the setup repair and
+61 delay buffers at 39 registers back to -0.113 ns (``u_back.u_session.request_enable``, the
+same path); ``split_fanout`` found no driver over the limit after ``repair_design``. Hold
+repair added 78 buffers and ended at +0.051 ns. The round took 29 minutes at 12 threads.

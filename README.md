@@ -112,7 +112,8 @@ For release 1.4: the four mends with their specification, plan and integration t
 
 Open for release 1.4, each listed with its reason:
 
-- The layout of release 1.4 is not signed off. Run r35, `make signoff THREADS=7` in a fresh clone of design and flow commit d5ec6cc with an empty build folder, built the layout to GDS with no DRC marker after routing, and its sign-off passed 29 checks (timing, DRC, LVS, gatesim, rtl, mutants, faults and the rest) and failed two: `electrical`, one pin over the fanout limit (`place36610/X`, 9 for 8) in shift at every corner, and `record`, whose figures moved with the new RTL (cell area 1.0763e+06 against 1.0095e+06 um², excepted endpoints 15,014 against 14,004, power 116.53 against 105.98 mW), so `make signoff-record` must run once the rest passes. Own checks failed: utilization 61.69 % of the core against the planned 60 % (the mend's 512 visit flags and stamps raise the floorplan stage's effective utilization from 0.501 to 0.513), current density 1.254 of the bar on a Metal1 rail piece at (627.62, 721.98) on VSS in the msgrate run, and spare distance, the worst register 150.3 um from an island against 150 um (`u_bus.bus_out[36]`), which also fails CI's placed-layout check. None of these was worked on yet (run record r35). The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
+- The layout of release 1.4 is not signed off yet. Run r35 (`make signoff THREADS=7`, fresh clone of design and flow commit d5ec6cc, empty build folder) built it to GDS with no DRC marker after routing and passed 29 sign-off checks; it failed `electrical` (one fanout of 9 on a `scan_en` buffer in shift), `record` (figures moved with the new RTL) and the own checks of utilization, current density and spare distance (run record r35). The causes and their mends are in run record r36: the flow now splits a driver that repair leaves over the fanout limit, the spare islands are FIRM where they land and cover every register within 130 um (worst register 143.2 um from an island after placement, and CI passes on a fresh clone of commit b07a093), and the current density check judges the solver's join of a cell to its rail at the rail's width, not at one finger of the cell's pin (r35's Metal1 figure then reads 0.934 of the bar). Run r36, `make -k signoff THREADS=12` in a fresh clone of commit b07a093, was still in its repair rounds after routing when this was written: at the end of the first round setup was -0.113 ns (`u_back.u_session.request_enable`), against +0.050 ns at the end of r35's first round, and hold +0.051 ns. The record (`make signoff-record`), the release bars, the hand-off views, the integration figures and the picture wait for a layout that passes. The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
+- Utilization: r35's routed core was 61.69 % against the own check's bar of 60 %, with no document above the check setting a routed bar; the mend's 512 visit flags and stamps raised the floorplan stage's effective utilization from 0.501 to 0.513 on the frozen die. The bar stays, and the check is expected to fail on r36 too. A probe on r36's placement found that the clock tree's buffers are almost all `sg13g2_buf_16` (1,637 of 1,672, 75,056 um²); given `sg13g2_buf_2`, `sg13g2_buf_4` and `sg13g2_buf_8`, the tree builder took `sg13g2_buf_8` for 1,347 of 1,674 and the tree's buffers came to 46,494 um², 0.8 points of the core less, with the registers' mean insertion delay at the slow corner 3.014 ns against 2.860 ns. That alone does not bring the core under 60 %, and it was not tried through routing.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
@@ -124,7 +125,7 @@ Open, none of them a sign-off check:
 
 - The spare gates come to 1.29 % of the logic cells against about 1 %, since covering the registers of the strips, channels and bands within 150 um takes about 70 small islands. A register lies at most 765.7 um from a full island, the kind with a multiplexer, an XOR and a strong buffer.
 - The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,293 layer GCells with the raised adjustments, against 714 at the west column's east edge), so the margin there is the smallest (run record r25).
-- The worst current density element is 0.931 of its bar, a Metal1 rail piece in the pin band below the pending table's first way, against 0.757 in release 1.1 (Targets and results).
+- The worst current density element of release 1.2 (r24b) was 0.931 of its bar on Metal1, a 0.26 um element that the check then took at the width of one finger of a cell's pin; the check now judges such a join of a cell to its rail at the rail's width (run record r36), and r35's worst Metal1 element read that way is 0.934 of the bar, a 0.44 um rail piece beside a via stack in the channel between the east column's two policy SRAMs.
 - The setup margin is +0.072 ns at the slow corner, on the statistics counters' adders (`u_back.u_stats`); the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
 - The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist, and 19 of 20 in r27, r29 and r32 on release 1.3's RTL: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. In r32 it set that mutant aside, proved one that holds `live` in `fw_header` at 1 equivalent, and listed `early_valid` without a reset as the survivor, as in the verification notes. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
@@ -167,21 +168,21 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.4's layout, from a clean checkout of this commit:
 
 ```
-make signoff THREADS=7
-make signoff-release THREADS=7
-make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=7
+make signoff THREADS=12
+make signoff-release THREADS=12
+make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=12
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-`make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, streams the GDS and signs off the result. It needs no history and no earlier build folder.
+Run r36 used 12 threads, held to 12 of the machine's 15 cores; the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, streams the GDS and signs off the result. It needs no history and no earlier build folder.
 
-Release 1.3, signed off in runs r32 and r33, from a clean checkout of commit 0af2e41 (whose design and flow are those of commit df12b45), with the same four lines. There `make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing).
+Release 1.3, signed off in runs r32 and r33, from a clean checkout of commit 0af2e41 (whose design and flow are those of commit df12b45), with the same four lines at `THREADS=7`. There `make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing).
 
-Release 1.2, from a clean checkout of commit be1952a, with the same four lines. Its `make signoff` builds release 1.2's layout alone, from synthesis. Run r25 took 3 h 51 min to GDS at 7 threads from an empty build folder, beside another run of 7 threads, of which detailed routing took about 1 h 30 min and the four repair rounds about 1 h 20 min.
+Release 1.2, from a clean checkout of commit be1952a, with the same four lines at `THREADS=7`. Its `make signoff` builds release 1.2's layout alone, from synthesis. Run r25 took 3 h 51 min to GDS at 7 threads from an empty build folder, beside another run of 7 threads, of which detailed routing took about 1 h 30 min and the four repair rounds about 1 h 20 min.
 
-Release 1.1, from a clean checkout of commit a64aeda (whose design and flow are those of commit 3184359), with the same four lines. There `make signoff` first builds release 1.0's layout in `build/signoff_flow/base` from a copy of `rtl/` with `eco/release_1_1.patch` taken out again, then runs the functional ECO on it. Run r15 took 2 h 20 min to GDS at 7 threads.
+Release 1.1, from a clean checkout of commit a64aeda (whose design and flow are those of commit 3184359), with the same four lines at `THREADS=7`. There `make signoff` first builds release 1.0's layout in `build/signoff_flow/base` from a copy of `rtl/` with `eco/release_1_1.patch` taken out again, then runs the functional ECO on it. Run r15 took 2 h 20 min to GDS at 7 threads.
 
-Release 1.0, from a clean checkout of commit 8ac5d69 (whose design and flow are those of commit 0778611), with the same four lines. Run r13 took 1 h 55 min to GDS at 7 threads.
+Release 1.0, from a clean checkout of commit 8ac5d69 (whose design and flow are those of commit 0778611), with the same four lines at `THREADS=7`. Run r13 took 1 h 55 min to GDS at 7 threads.
 
 Each release gave the same routed DEF in two runs at 7 threads (r12 and r13, r14 and r15, r24b and r25). Other thread counts were not tried, and the placer's and router's results can depend on the count.
 
