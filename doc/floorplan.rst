@@ -588,6 +588,14 @@ step is a session of its own (``flow/eco_markers.tcl``), and the obstructions
 are taken out before the database is written. Setup repair adds no buffer, because buffers added on estimated wires
 formed a chain of 30 cells that missed by 1.6 ns once routed (run record e1).
 
+A fifth round follows on the fourth's routed database and sign-off's
+extraction of it (``flow/eco_sinks.tcl``). Each endpoint still short of setup
+at the slow corner whose D pin is one of several loads of a buffer is moved to
+the buffer's input net, and the two nets are routed again; no cell is added,
+removed, resized or moved. The repair rounds keep every buffer, and in run
+r36 they left one counter bit, ``u_back.u_stats.g_kind[1].g_port[7].count[29]``,
+0.125 ns short behind the last of eight loads of a buffer (run record r36).
+
 A round prints the number of nets whose wires it takes out itself. That count
 misses nets whose wires the repair has already taken out: in the second and
 third rounds of run r22 it was 0, although the nets of the resized inverter and

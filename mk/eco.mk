@@ -41,10 +41,27 @@ $(eval $(call eco_round,2,$(FLOW_DIR)/14_eco.odb))
 $(eval $(call eco_round,3,$(FLOW_DIR)/15_eco.odb))
 $(eval $(call eco_round,4,$(FLOW_DIR)/16_eco.odb))
 
-eco: $(FLOW_DIR)/17_eco.odb
+# critical sinks
+# A fifth round on the fourth's routed database moves each endpoint still short of setup whose D
+# hangs on a buffer with other loads to the buffer's input net (flow/eco_sinks.tcl).
+$(FLOW_DIR)/18_eco.digest: $(FLOW_DIR)/17_eco.digest FORCE
+	$(call refresh,$< flow/eco_prepare.tcl flow/eco_sinks.tcl flow/route_markers.tcl $(func_sdc))
+
+$(FLOW_DIR)/eco_input_5/signoff/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/17_eco.odb $(FLOW_DIR)/18_eco.digest
+	mkdir -p $(FLOW_DIR)/eco_input_5
+	rm -f $(FLOW_DIR)/eco_input_5/final.odb
+	ECO_ROUND=5 $(call openroad,eco_prepare,eco_prepare_5)
+	ln -sfn $(abspath $(FLOW_DIR)/1_synth.v) $(FLOW_DIR)/eco_input_5/1_synth.v
+	signoff run signoff/current_fw.toml -j $(THREADS) --only parasitics -D flow=$(FLOW_DIR)/eco_input_5 \
+	  --out $(FLOW_DIR)/eco_input_5/signoff
+
+$(FLOW_DIR)/18_eco.odb: $(FLOW_DIR)/eco_input_5/signoff/parasitics/slow_1p08V_125C.spef
+	$(call openroad,eco_sinks)
+
+eco: $(FLOW_DIR)/18_eco.odb
 
 # timing, routing and antennas of the repaired database
-eco-check: $(FLOW_DIR)/17_eco.odb
+eco-check: $(FLOW_DIR)/18_eco.odb
 	mkdir -p $(eco_check)
 	ln -sfn $(abspath $<) $(eco_check)/final.odb
 	ln -sfn $(abspath $(FLOW_DIR)/1_synth.v) $(eco_check)/1_synth.v

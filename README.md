@@ -174,7 +174,7 @@ make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=12
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-Run r36 used 12 threads, held to 12 of the machine's 15 cores; the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, streams the GDS and signs off the result. It needs no history and no earlier build folder.
+Run r36 used 12 threads, held to 12 of the machine's 15 cores; the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing and the fifth round of critical sinks, streams the GDS and signs off the result. It needs no history and no earlier build folder.
 
 Release 1.3, signed off in runs r32 and r33, from a clean checkout of commit 0af2e41 (whose design and flow are those of commit df12b45), with the same four lines at `THREADS=7`. There `make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing).
 
