@@ -120,3 +120,20 @@ parasitics (r35: -0.343 ns), 5 slew, 14 fanout and 6 capacitance pins over their
 61 delay buffers at 39 registers back to -0.113 ns (``u_back.u_session.request_enable``, the
 same path); ``split_fanout`` found no driver over the limit after ``repair_design``. Hold
 repair added 78 buffers and ended at +0.051 ns. The round took 29 minutes at 12 threads.
+
+The second and third rounds each began and ended at -0.125 ns (-0.126 ns after the second),
+on one endpoint alone: ``u_back.u_stats.g_kind[1].g_port[7].count[29]``, read on the second
+round's input with sign-off's parasitics, every other endpoint at +0.039 ns or more. Its path
+runs from ``u_back.u_stats.g_kind[1].selected[1]`` (clock 3.183 ns) through the counter's adder,
+45 stages, to the sum gate ``_097416_`` (``sg13g2_xnor2_1``) and the buffer ``place25978``
+(``sg13g2_buf_4``, eight loads, 0.035 pF, 0.254 ns) whose last load is the bit's D; its capture
+clock arrives at 2.703 ns. The rounds keep every buffer (``flow/eco.tcl``, setup), and the later
+clocks of the useful-skew step did not reach this register. Hold stayed at +0.051 ns.
+
+A fifth round (``flow/eco_sinks.tcl``, commit 81c1395) moves each endpoint still short of setup
+whose D hangs on a buffer with other loads to the buffer's input net, and routes the two nets
+again. The fourth round was under way when the clone was given that commit; ``make`` was
+stopped and started again, so the fourth round ran again from its start, and the earlier
+stages were kept by their digests. A trial of the fifth round on the third round's input, in a
+folder of its own, printed ``eco_sinks: u_back.u_stats.g_kind[1].g_port[7].count[29]$_DFF_PN0_/D
+at -0.125 ns moved from the output of place25978 to its input net _015065_``.
