@@ -137,3 +137,36 @@ stopped and started again, so the fourth round ran again from its start, and the
 stages were kept by their digests. A trial of the fifth round on the third round's input, in a
 folder of its own, printed ``eco_sinks: u_back.u_stats.g_kind[1].g_port[7].count[29]$_DFF_PN0_/D
 at -0.125 ns moved from the output of place25978 to its input net _015065_``.
+
+Sign-off
+--------
+
+The fifth round in r36 printed ``eco_sinks: u_back.u_stats.g_kind[1].g_port[7].count[29]$_DFF_PN0_/D
+at -0.126 ns moved from the output of place25978 to its input net _015065_`` and ``markers left
+0``. ``signoff run`` on the result then ended::
+
+   FAIL  slack        58 of 60 items passed
+         fail setup/func/slow_1p08V_125C: -0.016037 ns (at least 0), u_back.u_stats.g_kind[1].selected[1]$_DFF_PN0_/Q to u_back.u_stats.g_kind[1].g_port[3].count[29]$_DFF_PN0_/D; 3 of 16563 endpoints miss, by 0.03213 ns in all
+   FAIL  record       17 of 23 items passed
+   SIGNOFF FAIL current_fw (not signed off): 29 passed; failed: slack, record; not applicable: lock, rebuilt, levels
+
+``electrical`` passed (28 of 28), with the fanout split. Hold is +0.0445 ns (shift, fast
+corner), power at the peak workload 116.93 mW, the static drop 0.324 % (3.504 mV), 65,377
+placed cells, 0 DRC and 0 router violations; LVS, DRC, gatesim, equiv, rtl, frozen, crossings,
+faults (10 of 10) and mutants (87 %, 90 % in the control draw) passed. The record failed on the
+figures that the new RTL moved (cell area 1.0772e+06 um², excepted endpoints 15,008, power
+116.93 mW, synthesized cells 97,054, timed endpoints 79,606, wire length 5.7247e+06 um).
+
+The sign-off's extraction read another bit of the same counters, in port 3, 0.016 ns short,
+where the fifth round's reading on the fourth round's extraction found only port 7's bit.
+
+Own checks as far as they ran when this was recorded::
+
+   current_density: FAIL Metal1    1.016  0.185 mA over 0.26 um at (1527.03, 721.24) on VSS, test=msgrate
+   utilization: FAIL 61.72 % of the core, over the 60.0 % planned for the routed core
+   power_modes: PASS both runs within the drop limit at 116.9 mW
+
+The Metal1 element of 1.016 lies 0.5 um below the rail, with neither node on a grid shape: it
+runs inside one 0.26 um pin finger of a cell, between two of the solver's nodes there, so the
+rule for a cell's join does not take it. Whether such elements inside a cell's pin belong to the
+grid's current density was not settled here.

@@ -541,14 +541,14 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 65,249
      - 3,557,307
    * - r36
-     - b07a093
-     - release 1.4 with r35's misses mended (fanout split, FIRM spare islands, the current density check's joins), fresh clone at 12 threads; in the repair rounds after routing when recorded
-     - -0.113 (end of the first repair round)
-     - 
-     - +0.051 (first repair round)
+     - 81c1395
+     - release 1.4 with r35's misses mended (fanout split, FIRM spare islands, a fifth repair round), fresh clone at 12 threads: SIGNOFF FAIL, 29 passed, slack (three counter bits) and record failed; own checks current density (1.016, inside a cell's pin finger) and utilization failed
+     - -0.016
+     - -0.032
+     - +0.0445
      - 0
-     - 0 after detailed routing
-     - 
+     - 0
+     - 65,377
      - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.3, written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures, and taken into this checkout from there; the record run ended SIGNOFF PASS with 31 checks, its own comparison left out. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
