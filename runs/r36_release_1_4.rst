@@ -170,3 +170,27 @@ The Metal1 element of 1.016 lies 0.5 um below the rail, with neither node on a g
 runs inside one 0.26 um pin finger of a cell, between two of the solver's nodes there, so the
 rule for a cell's join does not take it. Whether such elements inside a cell's pin belong to the
 grid's current density was not settled here.
+
+The eight ports' ``count[29]`` registers of the kind share one sum: their D pins were the
+eight loads of ``place25978``. The fifth round took port 7's D onto the sum gate's own net, which
+now drives the buffer, that D and its wire, so the other seven bits wait longer for the buffer's
+input; on the fourth round's extraction they had +0.039 ns or more, and sign-off read port 3's
+at -0.016 ns afterwards. Worst setup went from -0.126 ns on one endpoint to -0.016 ns on
+three, 0.032 ns in all. A move onto the input net of a buffer that other near-critical loads
+share is therefore not a fix for them; later clocks for the eight registers, or a second buffer
+for the critical bits, were not tried.
+
+The other own checks: scan flush passed (8 chains, 7,229 scan flops, 99 spare flops outside
+them), strap gaps passed (12 pin edges), supply pins passed (10 straps equal release 1.1's),
+spare distance passed (worst 143.2 um, ``u_bus.bus_out[36]``).
+
+After this run the current density check judges an element that runs inside one finger of a
+cell's pin, with neither node on a grid shape, at the summed width of that pin's fingers along
+its direction, as the cell's current runs in all of them. The element of 1.016 is such a one:
+the solver's chain inside ``sram_output_26438236`` (``sg13g2_buf_4``) runs from a node at
+(1527.03, 721.24) to one at (1527.19, 721.66), both in one 0.26 um finger, and from there to the
+rail. On r36's files the check then printed 7,100 Metal1 and 9,344 Metal4 elements inside a
+cell's pin, and ``current_density: Metal1 0.959 0.296 mA over 0.44 um at (1787.74, 721.98) on
+VSS, test=msgrate`` on a rail piece, every other layer under 0.33 (``PASS``). Both failing cases
+still fail the check on r36's files. That reading was made on r36's files by hand; ``make
+signoff`` in r36 ran the check before the change and failed it.

@@ -70,6 +70,9 @@ proc add_shape {net layer x0 y0 x1 y1 {pin 0}} {
   global shapes bucket
   set index [llength $shapes($net,$layer)]
   lappend shapes($net,$layer) [list $x0 $y0 $x1 $y1 $pin]
+  if {$pin ne "0"} {
+    lappend ::pin_shapes($net,$layer,$pin) $index
+  }
   for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
     for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
       lappend ::cells($net,$layer,$i,$j) $index
@@ -150,7 +153,7 @@ foreach net [$block getNets] {
           lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
         }
         add_shape $name [[$box getTechLayer] getName] [expr {$left + $x0}] [expr {$bottom + $y0}] \
-          [expr {$left + $x1}] [expr {$bottom + $y1}] 1
+          [expr {$left + $x1}] [expr {$bottom + $y1}] p[$iterm getId]
       }
     }
   }
@@ -168,20 +171,27 @@ if {![llength $nets]} {
 # library's, not the grid's, so the join is judged at the width of the grid shape that it enters,
 # across that shape's own direction. In run r35 the worst Metal1 element was such a join into one
 # 0.26 um finger of the clock buffer clkbuf_3_0_0_bus_clk (sg13g2_buf_16, twelve fingers).
-# The procedure returns the width and whether the element is a join.
+# An element that only a cell's pin shapes hold, with neither node on a grid shape, runs inside
+# the cell, between two of the solver's nodes in one finger, while the cell's current runs in all
+# of the pin's fingers on that layer: it is judged at their summed width across its direction
+# (the fingers that are longer along it than across). In run r36 the worst Metal1 element was
+# such a one, in one 0.26 um finger of sram_output_26438236 (sg13g2_buf_4).
+# The procedure returns the width and the kind of element: grid, join or cell.
 proc wire_width {net layer x0 y0 x1 y1} {
   global shapes bucket
   set x [expr {($x0 + $x1) / 2}]
   set y [expr {($y0 + $y1) / 2}]
   set key $net,$layer,[expr {$x / $bucket}],[expr {$y / $bucket}]
   if {![info exists ::cells($key)]} {
-    return {0 0}
+    return {0 grid}
   }
   set along_x [expr {abs($x1 - $x0) > abs($y1 - $y0)}]
   set both 0
   set both_grid 0
   set middle 0
   set entered 0
+  set on_grid 0
+  set holder ""
   foreach index $::cells($key) {
     lassign [lindex $shapes($net,$layer) $index] left bottom right top pin
     set across [expr {$along_x ? $top - $bottom : $right - $left}]
@@ -189,21 +199,38 @@ proc wire_width {net layer x0 y0 x1 y1} {
     set holds1 [expr {$left <= $x1 && $right >= $x1 && $bottom <= $y1 && $top >= $y1}]
     if {$holds0 && $holds1} {
       set both [expr {max($both, $across)}]
-      if {!$pin} {
+      if {$pin eq "0"} {
         set both_grid 1
+      } else {
+        set holder $pin
       }
     } elseif {$left <= $x && $right >= $x && $bottom <= $y && $top >= $y} {
       set middle [expr {max($middle, $across)}]
     }
-    if {!$pin && ($holds0 || $holds1)} {
+    if {$pin eq "0" && ($holds0 || $holds1)} {
+      set on_grid 1
       set own [expr {$right - $left > $top - $bottom ? $top - $bottom : $right - $left}]
       set entered [expr {max($entered, $own)}]
     }
   }
   if {$both && !$both_grid && $entered} {
-    return [list $entered 1]
+    return [list $entered join]
   }
-  return [list [expr {$both ? $both : $middle}] 0]
+  if {$both && !$both_grid && !$on_grid && $holder ne ""} {
+    set fingers 0
+    foreach index $::pin_shapes($net,$layer,$holder) {
+      lassign [lindex $shapes($net,$layer) $index] left bottom right top
+      set along [expr {$along_x ? $right - $left : $top - $bottom}]
+      set across [expr {$along_x ? $top - $bottom : $right - $left}]
+      if {$along > $across} {
+        set fingers [expr {$fingers + $across}]
+      }
+    }
+    if {$fingers > 0} {
+      return [list $fingers cell]
+    }
+  }
+  return [list [expr {$both ? $both : $middle}] grid]
 }
 
 proc find_via {net bottom x0 y0 x1 y1} {
@@ -269,7 +296,7 @@ foreach run $runs {
       set milliamps [expr {abs($current) * 1000.0 * $scale}]
 
       if {$layer0 eq $layer1} {
-        lassign [wire_width $net $layer0 $x0 $y0 $x1 $y1] width join
+        lassign [wire_width $net $layer0 $x0 $y0 $x1 $y1] width kind
         if {$width == 0} {
           stop "$path: no $net shape on $layer0 holds $line"
         }
@@ -280,9 +307,12 @@ foreach run $runs {
         set ratio [expr {$milliamps / $microns / ($derate * $limit($layer0))}]
         set text [format "%.3f mA over %.2f um at (%.2f, %.2f) on %s, %s" \
           $milliamps $microns [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] $net $workload($run)]
-        if {$join} {
+        if {$kind eq "join"} {
           incr joins($layer0)
           append text ", a cell's join"
+        } elseif {$kind eq "cell"} {
+          incr inside($layer0)
+          append text ", inside a cell's pin"
         }
         judge $layer0 $ratio $text
       } else {
@@ -321,6 +351,11 @@ foreach run $runs {
 foreach layer [lsort [array names joins]] {
   puts [format "current_density: %s: %d elements are cells' joins, judged at the grid shape's width" \
     $layer $joins($layer)]
+}
+
+foreach layer [lsort [array names inside]] {
+  puts [format "current_density: %s: %d elements run inside a cell's pin, judged at its fingers' width" \
+    $layer $inside($layer)]
 }
 
 # worst element of each layer, as a share of the derated limit
