@@ -310,7 +310,7 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
      - Check
      - Broken copy
    * - ``current-density``
-     - The current of every supply wire and via in the solver's output of both runs, scaled to 1.25 times the larger of the two powers, is at most 70 % of the average DC limit of its layer in the technology LEF (per um of width for wires, per cut for vias). The solver joins each cell to its rail by one element into one of the cell's supply pin shapes; such a join is judged at the width of the grid shape it enters, since the cell's current enters the rail along the cell's own pin and spreads over all of its fingers, and the metal inside the cell is the library's. The worst element of each layer is printed, and the number of joins.
+     - The current of every supply wire and via in the solver's output of both runs, scaled to 1.25 times the larger of the two powers, is at most 70 % of the average DC limit of its layer in the technology LEF (per um of width for wires, per cut for vias). The solver joins each cell to its rail by one element into one of the cell's supply pin shapes; such a join is judged at the width of the grid shape it enters, since the cell's current enters the rail along the cell's own pin and spreads over all of its fingers, and the metal inside the cell is the library's. An element that runs inside one finger of a cell's pin, with neither node on a grid shape, is judged at the summed width of that pin's fingers along its direction. The worst element of each layer is printed, and the number of joins and of elements inside a cell's pin.
      - One TopMetal1 element of VDD at 1 A, and one Metal1 element of VSS that joins a cell to its rail at 10 mA
    * - ``utilization``
      - Cell area without fill and SRAM area over the core area of the routed layout, at most 60 %. The core is sized for 50 % at the floorplan (held by ``check-floorplan``), and the check allows ten points more for scan, the clock tree, repair, the port buffers and the spare islands; no document above the check sets a routed bar.
@@ -336,7 +336,7 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
 
 The locked limits fix the power workload at ``+test=peak`` and its window. The msgrate run reads a copy of them made at run time, which names ``test=msgrate`` and the window between ``msgrate_from_ns`` and ``msgrate_to_ns``. Its power is therefore the mean over the packed minimum messages, without the fill and the set-up. The target fails if the copy does not name the msgrate run and its window. It runs only power and ir and is no sign-off.
 
-The solver's current file gives nodes and currents but no widths. A wire element takes the width across its direction of the widest shape of the net (wire, via metal or cell pin) that holds both of its nodes, or else its middle. The solver moves the nodes of a via onto nearby nodes, so a via row counts toward the nearest via of its layers within 10 um, and the current of a via is shared equally by its cuts. The solver also joins the shapes of one cell pin without resistance, so part of a rail's current can pass through the narrow stub of a pin. Such elements are judged like any other.
+The solver's current file gives nodes and currents but no widths. A wire element takes the width across its direction of the widest shape of the net (wire, via metal or cell pin) that holds both of its nodes, or else its middle. The solver moves the nodes of a via onto nearby nodes, so a via row counts toward the nearest via of its layers within 10 um, and the current of a via is shared equally by its cuts. The solver also joins the shapes of one cell pin without resistance, so part of a rail's current can pass through the narrow stub of a pin. An element that only a cell's pin shapes hold whole is judged as a join at the grid shape it enters, or, with neither node on a grid shape, at the summed width of the pin's fingers (run record r36).
 
 A check fails when a report, file, net or figure that it reads is missing, or when it meets a line that it does not understand.
 
