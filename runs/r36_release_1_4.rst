@@ -194,3 +194,10 @@ cell's pin, and ``current_density: Metal1 0.959 0.296 mA over 0.44 um at (1787.7
 VSS, test=msgrate`` on a rail piece, every other layer under 0.33 (``PASS``). Both failing cases
 still fail the check on r36's files. That reading was made on r36's files by hand; ``make
 signoff`` in r36 ran the check before the change and failed it.
+
+The global-route probe passed without overflow, after 12 extra iterations with the stage's
+adjustments and 45 with each raised by 0.05 (release 1.2, r24b: 9 and 10), so the routing margin
+at the east column is smaller than release 1.2's. ``make -k signoff`` ended ``signoff: FAIL
+signoff-run current-density utilization``: it took 5 h 52 min from the first start, of which
+the stages from the spare islands to GDS took 4 h 22 min (detailed routing 1 h 44 min, each
+repair round about 30 minutes) at 12 threads.
