@@ -594,7 +594,9 @@ at the slow corner whose D pin is one of several loads of a buffer is moved to
 the buffer's input net, and the two nets are routed again; no cell is added,
 removed, resized or moved. The repair rounds keep every buffer, and in run
 r36 they left one counter bit, ``u_back.u_stats.g_kind[1].g_port[7].count[29]``,
-0.125 ns short behind the last of eight loads of a buffer (run record r36).
+0.125 ns short behind the last of eight loads of a buffer. The move met that
+bit but slowed the buffer's other loads, the same bit of the other ports'
+counters, and sign-off read three of them 0.016 ns short (run record r36).
 
 A round prints the number of nets whose wires it takes out itself. That count
 misses nets whose wires the repair has already taken out: in the second and
