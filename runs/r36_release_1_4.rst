@@ -201,3 +201,7 @@ at the east column is smaller than release 1.2's. ``make -k signoff`` ended ``si
 signoff-run current-density utilization``: it took 5 h 52 min from the first start, of which
 the stages from the spare islands to GDS took 4 h 22 min (detailed routing 1 h 44 min, each
 repair round about 30 minutes) at 12 threads.
+
+``bash .ci/run`` with an empty ``HOME`` passed again on a fresh clone of commit 90141e6, whose
+flow holds the fifth round (31 minutes on the whole machine), the spare distance on its placed
+layout 143.2 um.

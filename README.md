@@ -112,7 +112,7 @@ For release 1.4: the four mends with their specification, plan and integration t
 
 Open for release 1.4, each listed with its reason:
 
-- The layout of release 1.4 is not signed off. Run r35 (`make signoff THREADS=7`, fresh clone of design and flow commit d5ec6cc, empty build folder) built it to GDS with no DRC marker after routing and passed 29 sign-off checks; it failed `electrical` (one fanout of 9 on a `scan_en` buffer in shift), `record` (figures moved with the new RTL) and the own checks of utilization, current density and spare distance (run record r35). The causes and their mends are in run record r36: the flow now splits a driver that repair leaves over the fanout limit, the spare islands are FIRM where they land and cover every register within 130 um (worst register 143.2 um from an island after placement, and CI passes on a fresh clone of commit b07a093), and the current density check judges the solver's join of a cell to its rail at the rail's width, not at one finger of the cell's pin (r35's Metal1 figure then reads 0.934 of the bar). Run r36, `make -k signoff THREADS=12` in a fresh clone (commit b07a093, then 81c1395 with a fifth repair round that moves a critical D off a shared buffer), built the layout to GDS with 0 DRC and 0 router violations and passed 29 sign-off checks, `electrical` among them; it failed `slack`, setup -0.016 ns at the slow corner in func and mbist on three bits of the statistics counters (`u_back.u_stats.g_kind[1].g_port[3].count[29]`, 0.032 ns in all), and `record`. Hold is +0.0445 ns. Own checks: current density failed at 1.016 of the bar on a Metal1 element inside one 0.26 um pin finger of a cell (not a join to the rail, so the first rule did not take it); the check now judges such an element at the summed width of the pin's fingers, and on r36's files, run by hand, it passes at 0.959 of the bar on a rail piece. Utilization failed at 61.72 %; scan flush, strap gaps, supply pins, spare distance (143.2 um), power and drop of both workloads, and the global-route probe passed, the probe with raised adjustments only after 45 extra iterations against release 1.2's 10, so the routing margin at the east column is smaller (run record r36). The record (`make signoff-record`), the release bars, the hand-off views, the integration figures and the picture wait for a layout that passes. The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
+- The layout of release 1.4 is not signed off. Run r35 (`make signoff THREADS=7`, fresh clone of design and flow commit d5ec6cc, empty build folder) built it to GDS with no DRC marker after routing and passed 29 sign-off checks; it failed `electrical` (one fanout of 9 on a `scan_en` buffer in shift), `record` (figures moved with the new RTL) and the own checks of utilization, current density and spare distance (run record r35). The causes and their mends are in run record r36: the flow now splits a driver that repair leaves over the fanout limit, the spare islands are FIRM where they land and cover every register within 130 um (worst register 143.2 um from an island after placement, and CI passes on fresh clones of commits b07a093 and 90141e6), and the current density check judges the solver's join of a cell to its rail at the rail's width, not at one finger of the cell's pin (r35's Metal1 figure then reads 0.934 of the bar). Run r36, `make -k signoff THREADS=12` in a fresh clone (commit b07a093, then 81c1395 with a fifth repair round that moves a critical D off a shared buffer), built the layout to GDS with 0 DRC and 0 router violations and passed 29 sign-off checks, `electrical` among them; it failed `slack`, setup -0.016 ns at the slow corner in func and mbist on three bits of the statistics counters (`u_back.u_stats.g_kind[1].g_port[3].count[29]`, 0.032 ns in all), and `record`. Hold is +0.0445 ns. Own checks: current density failed at 1.016 of the bar on a Metal1 element inside one 0.26 um pin finger of a cell (not a join to the rail, so the first rule did not take it); the check now judges such an element at the summed width of the pin's fingers, and on r36's files, run by hand, it passes at 0.959 of the bar on a rail piece. Utilization failed at 61.72 %; scan flush, strap gaps, supply pins, spare distance (143.2 um), power and drop of both workloads, and the global-route probe passed, the probe with raised adjustments only after 45 extra iterations against release 1.2's 10, so the routing margin at the east column is smaller (run record r36). The record (`make signoff-record`), the release bars, the hand-off views, the integration figures and the picture wait for a layout that passes. The figures of Targets and results, the picture and the integration figures are still release 1.2's and release 1.3's.
 - Utilization: r35's routed core was 61.69 % against the own check's bar of 60 %, with no document above the check setting a routed bar; the mend's 512 visit flags and stamps raised the floorplan stage's effective utilization from 0.501 to 0.513 on the frozen die. The bar stays; r36 failed it at 61.72 %. A probe on r36's placement found that the clock tree's buffers are almost all `sg13g2_buf_16` (1,637 of 1,672, 75,056 um²); given `sg13g2_buf_2`, `sg13g2_buf_4` and `sg13g2_buf_8`, the tree builder took `sg13g2_buf_8` for 1,347 of 1,674 and the tree's buffers came to 46,494 um², 0.8 points of the core less, with the registers' mean insertion delay at the slow corner 3.014 ns against 2.860 ns. That alone does not bring the core under 60 %, and it was not tried through routing.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
