@@ -84,7 +84,7 @@ $(FLOW_DIR)/13_detail_route.digest: $(FLOW_DIR)/12_global_route.digest FORCE
 # The layout ends with the repair after routing. LAYOUT=eco, at release 1.3's commit, started its
 # metal-only fix from release 1.2's layout instead (mk/release.mk).
 ifneq ($(LAYOUT),eco)
-$(FLOW_DIR)/final.digest: $(FLOW_DIR)/18_eco.digest FORCE
+$(FLOW_DIR)/final.digest: $(FLOW_DIR)/19_eco.digest FORCE
 	$(call refresh,$< flow/final.tcl)
 endif
 
@@ -139,7 +139,7 @@ $(FLOW_DIR)/13_detail_route.odb: $(FLOW_DIR)/13_detail_route.digest $(FLOW_DIR)/
 	$(call openroad,detail_route)
 
 ifneq ($(LAYOUT),eco)
-$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest $(FLOW_DIR)/18_eco.odb
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/final.digest $(FLOW_DIR)/19_eco.odb
 	$(call openroad,final)
 endif
 

@@ -1,5 +1,5 @@
 source flow/setup.tcl
-read_db $flow_dir/18_eco.odb
+read_db $flow_dir/19_eco.odb
 
 # supplies of the fill and every added cell
 global_connect

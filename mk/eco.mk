@@ -58,10 +58,23 @@ $(FLOW_DIR)/eco_input_5/signoff/parasitics/slow_1p08V_125C.spef: $(FLOW_DIR)/17_
 $(FLOW_DIR)/18_eco.odb: $(FLOW_DIR)/eco_input_5/signoff/parasitics/slow_1p08V_125C.spef
 	$(call openroad,eco_sinks)
 
-eco: $(FLOW_DIR)/18_eco.odb
+# a repair round after the fifth
+# The fifth round's move loads the sum gate with one more pin and wire, so the other loads of the
+# buffer that it bypassed arrive later. In run r36 that took three of them below zero (-0.016 ns
+# at worst). A sixth round, the same as the first four, is timed on sign-off's parasitics of the
+# fifth's route and gives those registers later clocks where their outputs have time to spare.
+# Run on r36's fifth-round database and its parasitics, that step alone left the worst setup
+# slack at +0.027 ns (port 7's bit, whose output is the scan output of its chain and whose clock
+# is kept).
+$(FLOW_DIR)/19_eco.digest: $(FLOW_DIR)/18_eco.digest FORCE
+	$(call refresh,$<)
+
+$(eval $(call eco_round,6,$(FLOW_DIR)/18_eco.odb))
+
+eco: $(FLOW_DIR)/19_eco.odb
 
 # timing, routing and antennas of the repaired database
-eco-check: $(FLOW_DIR)/18_eco.odb
+eco-check: $(FLOW_DIR)/19_eco.odb
 	mkdir -p $(eco_check)
 	ln -sfn $(abspath $<) $(eco_check)/final.odb
 	ln -sfn $(abspath $(FLOW_DIR)/1_synth.v) $(eco_check)/1_synth.v
