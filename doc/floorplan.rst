@@ -598,6 +598,13 @@ r36 they left one counter bit, ``u_back.u_stats.g_kind[1].g_port[7].count[29]``,
 bit but slowed the buffer's other loads, the same bit of the other ports'
 counters, and sign-off read three of them 0.016 ns short (run record r36).
 
+A sixth round, the same as the first four (``flow/eco.tcl``), follows on the
+fifth's routed database and sign-off's extraction of it
+(``19_eco.odb``). It gives the loads that the move slowed later clocks where
+their outputs have time to spare. The bit that the fifth round moved keeps
+its clock: its output is the scan output of its chain, and a register at a
+port keeps the tree's clock.
+
 A round prints the number of nets whose wires it takes out itself. That count
 misses nets whose wires the repair has already taken out: in the second and
 third rounds of run r22 it was 0, although the nets of the resized inverter and
@@ -724,8 +731,10 @@ in ``flow/`` that reads the database of the stage before it.
      - ``flow/detail_route.tcl``
      - ``13_detail_route.odb``
    * - ``eco``
-     - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``flow/eco_markers.tcl``, ``mk/eco.mk``
-     - ``14_eco.odb``, ``15_eco.odb``, ``16_eco.odb``, ``17_eco.odb``
+     - ``flow/eco_prepare.tcl``, ``flow/eco.tcl``, ``flow/eco_markers.tcl``,
+       ``flow/eco_sinks.tcl``, ``mk/eco.mk``
+     - ``14_eco.odb`` to ``17_eco.odb`` (rounds 1 to 4), ``18_eco.odb`` (critical
+       sinks), ``19_eco.odb`` (round 6)
    * - ``final`` (release 1.2's layout)
      - ``flow/final.tcl``
      - ``base/final.odb``, ``base/final.def``
