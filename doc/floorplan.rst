@@ -603,7 +603,9 @@ fifth's routed database and sign-off's extraction of it
 (``19_eco.odb``). It gives the loads that the move slowed later clocks where
 their outputs have time to spare. The bit that the fifth round moved keeps
 its clock: its output is the scan output of its chain, and a register at a
-port keeps the tree's clock.
+port keeps the tree's clock. In run r37 the round gave the same bit of six
+other ports one buffer each, and sign-off read setup at +0.026 ns, on the
+moved bit (run record r37).
 
 A round prints the number of nets whose wires it takes out itself. That count
 misses nets whose wires the repair has already taken out: in the second and
