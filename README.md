@@ -123,10 +123,10 @@ Open for release 1.4, each listed with its reason:
 
 Open, none of them a sign-off check:
 
-- The spare gates come to 1.29 % of the logic cells against about 1 %, since covering the registers of the strips, channels and bands within 150 um takes about 70 small islands. A register lies at most 765.7 um from a full island, the kind with a multiplexer, an XOR and a strong buffer.
+- The spare gates come to 1.24 % of the logic cells against about 1 % (r37: 570 gates in 99 islands), since covering the registers of the strips, channels and bands within 130 um takes many small islands. A register lies at most 753.7 um from a full island, the kind with a multiplexer, an XOR and a strong buffer (r37, `make spare-distance`).
 - The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,293 layer GCells with the raised adjustments, against 714 at the west column's east edge), so the margin there is the smallest (run record r25).
-- The worst current density element of release 1.2 (r24b) was 0.931 of its bar on Metal1, a 0.26 um element that the check then took at the width of one finger of a cell's pin; the check now judges a join of a cell to its rail at the rail's width and an element inside a cell's pin at its fingers' width (run record r36). r36's worst Metal1 element read that way is 0.959 of the bar, a 0.44 um rail piece in the channel between the east column's two policy SRAMs, so the margin on the rails in that channel is small.
-- Weakness: the fifth repair round moves a critical D onto its buffer's input net, which slows the buffer's other loads; in r36 it took one counter bit from -0.126 ns to a pass and left three bits of the other ports 0.016 ns short, which the sixth round's later clocks then met (run records r36 and r37). The moved bit keeps its early clock, since its output is a scan chain's output, so the round is needed for a bit at a port alone.
+- The worst current density element of release 1.2 (r24b) was 0.931 of its bar on Metal1, a 0.26 um element that the check then took at the width of one finger of a cell's pin; the check now judges a join of a cell to its rail at the rail's width and an element inside a cell's pin at its fingers' width (run record r36). r36's and r37's worst Metal1 element read that way is 0.959 of the bar, a 0.44 um rail piece in the channel between the east column's two policy SRAMs, so the margin on the rails in that channel is small.
+- Weakness: the fifth repair round moves a critical D onto its buffer's input net, which slows the buffer's other loads; in r36 it took one counter bit from -0.126 ns to a pass and left three bits of the other ports 0.016 ns short, which the sixth round's later clocks then met (run records r36 and r37). The moved bit keeps its early clock, since its output is a scan chain's output, and its margin, +0.026 ns, is the block's worst.
 - The setup margin is +0.026 ns at the slow corner (r37), on the statistics counters' shared adder (`u_back.u_stats`), whose sum bits each drive the same bit of eight ports' counters; the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
 - The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist, and 19 of 20 in r27, r29 and r32 on release 1.3's RTL: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. In r32 it set that mutant aside, proved one that holds `live` in `fw_header` at 1 equivalent, and listed `early_valid` without a reset as the survivor, as in the verification notes. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
