@@ -117,3 +117,7 @@ of 30,711 um²), the clock tree 80,512 um² (2,108 cells, 1,613 of them ``sg13g2
 run r36 found 0.8 points in the tree's buffers; the rest would have to come from placement's
 repair buffers. Either change builds the layout again from placement or the tree, which takes
 about five hours at 12 threads, and was not tried in this run.
+
+``bash .ci/run`` with an empty ``HOME`` on a fresh clone of commit b4f6b24, whose flow holds the
+sixth round, ran to its last step, the early sign-off run on the placed layout, with no error
+(39 minutes, cores 0 to 13); the spare distance on its placed layout was 143.2 um.
