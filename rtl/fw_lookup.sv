@@ -141,7 +141,7 @@ module fw_lookup
 
   // pending sets visited in the current and the previous epoch of 64 ticks
   // A decision that inserts, clears or sweeps leaves no expired entry in its set, so every entry
-  // of a set visited since the previous epoch began is younger than 192 ticks, and its 8-bit
+  // of a set visited since the previous epoch began is at most 193 ticks old, and its 8-bit
   // stamp gives its age. A set not visited since then holds no entry younger than 65 ticks, so
   // all of it has expired. An operation takes its flag at entry. The visit of the decision just
   // ahead of it comes later and is added when it moves to its own decision. The epoch ends a

@@ -118,7 +118,6 @@ Open for release 1.4, each listed with its reason:
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
 - The unit bench of the front end (`tests/unit/front`) fails its `block` case on the RTL of release 1.3 and of release 1.4 alike; it has no make target and is not in CI, and the cause was not looked into.
-- `fw_lookup`'s comment gives the age bound of a visited set's entries as 192 ticks; the lookup model's derivation, with the registered epoch end, gives 193 (design plan, Lookup), still inside the 8-bit stamp. The comment was left as it is so that no design file changes after runs r35, r36 and r37.
 - Release 1.3's own open items (its setup 1.3 ps below release 1.2's, `tck` 2 ps later, `spare_62_flop` outside the scan chains, the scratch route's false markers) belonged to its metal-only fix and do not carry over to a layout made anew (run record r32).
 
 Open, none of them a sign-off check:
