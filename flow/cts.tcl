@@ -21,9 +21,14 @@ foreach inst [$block getInsts] {
 }
 
 # clock tree
-# Liberty's fanout limit of 8 binds the clock nets too.
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 250 -repair_clock_nets
+# Liberty's fanout limit of 8 binds the clock nets too. Left to choose, the builder took
+# sg13g2_buf_16 for almost every buffer (run r37: 73,166 um2 of them). A leaf drives at most eight
+# registers within 60 um, which sg13g2_buf_4 serves, and the branches take sg13g2_buf_2 to
+# sg13g2_buf_8; on r37's placement that built the tree 38,000 um2 smaller (trial t41), with the
+# registers' mean insertion delay at the slow corner 3.055 ns against 2.860 ns.
+clock_tree_synthesis -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
+  -sink_clustering_buffer sg13g2_buf_4 -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 250 -repair_clock_nets
 
 # clock fanout
 # On a small tree the builder can hang 16 leaf buffers on the root. Such loads are split by

@@ -7,7 +7,11 @@ read_sdc constraints/current_fw_func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
-set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+# The timing-driven passes keep the buffers of their electrical repair: 12,041 in run r37
+# (124,408 um2), of them 1,302 sg13g2_buf_8 and 180 sg13g2_buf_16, placed while cells still
+# overlap. Without those two the passes take sg13g2_buf_4 and smaller, and the trial t39 on r37's
+# floorplan came to 97,462 um2; repair after placement sizes up where a path needs it.
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_buf_8 sg13g2_buf_16}
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_global_routing_layer_adjustment Metal2-TopMetal1 0.3
 
