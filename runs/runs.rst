@@ -560,6 +560,46 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 65,384
      - 3,557,307
+   * - t38
+     - 3d52274, trial
+     - global placement keeping no repair, placement repair stopped
+     - -7.052
+     - not read
+     - not run
+     - not run
+     - not run
+     - 58,237 placed
+     - 3,557,307
+   * - t39
+     - 3d52274, trial
+     - global placement's repair without the two largest buffers, 9_place_repair, func, ideal clocks
+     - -0.304
+     - -0.554
+     - -0.348
+     - not run
+     - not run
+     - 61,340 placed
+     - 3,557,307
+   * - t41
+     - 3d52274, trial
+     - r37's placement, tree of smaller buffers, 11_cts_repair (repair's figure)
+     - -0.396
+     - not read
+     - not read
+     - not run
+     - not run
+     - 64,708 placed
+     - 3,557,307
+   * - t42
+     - 3d52274, trial
+     - t39's placement with t41's tree, 11_cts_repair (repair's figure)
+     - -0.444
+     - not read
+     - not read
+     - not run
+     - not run
+     - 64,006 placed
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.4, written by ``make signoff-record`` in run r37's clone after that run's ``make signoff``, which failed only the record check among sign-off's checks, on release 1.3's figures; the record run ended SIGNOFF PASS with 30 checks, its own comparison left out, and the next ``make signoff`` there passed 31, the record among them. Release 1.3's figures were written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
@@ -607,3 +647,4 @@ Records
 * :doc:`r35_release_1_4`
 * :doc:`r36_release_1_4`
 * :doc:`r37_release_1_4`
+* :doc:`t38_area_trials`
