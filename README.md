@@ -117,7 +117,7 @@ Open for release 1.4, each listed with its reason:
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
-- The unit bench of the front end (`tests/unit/front`) fails its `block` case on the RTL of release 1.3 and of release 1.4 alike; it has no make target and is not in CI, and the cause was not looked into.
+- The unit bench of the front end (`tests/unit/front`) fails its `block` case on the RTL of release 1.3 and of release 1.4 alike; it has no make target and is not in CI. Its expectation is the rule before commit fcbb86a, under which a SYN reopened a blocked entry: the case expects the SYN of frame 7 to be kept with `SCREENED` and frame 8 to be tracked, and its vector model (`front_vectors.py`, `Model.open`) still lets a SYN replace a live entry. The RTL drops both frames with `TCP_BLOCKED`, as the interface specification (TCP, Sequence rules) and the reference model require. A run of `tests/unit/front/run_front.py --build` on this commit's RTL passed the other six cases and failed `block` on frames 7 and 8 alone; with the case's expectation for those two frames changed to `TCP_BLOCKED` all seven passed. The bench was left as it is, so the case stays a listed miss until its expectations and vector model follow the present rules.
 - Release 1.3's own open items (its setup 1.3 ps below release 1.2's, `tck` 2 ps later, `spare_62_flop` outside the scan chains, the scratch route's false markers) belonged to its metal-only fix and do not carry over to a layout made anew (run record r32).
 
 Open, none of them a sign-off check:
