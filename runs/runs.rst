@@ -600,6 +600,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - not run
      - 64,006 placed
      - 3,557,307
+   * - r38
+     - 2657a6e
+     - release 1.4 from synthesis in a fresh clone, empty folder: sign-off failed clocks (``tck`` port skew in shift 1.2078 ns) and record; every own check passed, utilization 59.95 %
+     - +0.051
+     - 0
+     - +0.0506
+     - 0
+     - 0
+     - 64,904
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.4, written by ``make signoff-record`` in run r37's clone after that run's ``make signoff``, which failed only the record check among sign-off's checks, on release 1.3's figures; the record run ended SIGNOFF PASS with 30 checks, its own comparison left out, and the next ``make signoff`` there passed 31, the record among them. Release 1.3's figures were written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
@@ -648,3 +658,4 @@ Records
 * :doc:`r36_release_1_4`
 * :doc:`r37_release_1_4`
 * :doc:`t38_area_trials`
+* :doc:`r38_release_1_4_area`
