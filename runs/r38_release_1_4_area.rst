@@ -74,6 +74,10 @@ useful-skew step (``delay_late_registers``) delayed by 3 buffers at the tree's r
 more in the first repair round (``cts_repair.log``, ``eco_1.log``). In shift that register is a
 ``tck`` port register like every scan flop, and its clock arrives at 4.353 ns against the mean
 of 3.146 ns. The step bounds a register's added delay by its own setup and hold in func and
-mbist, not by the shift mode's port skew. The layout was not repaired, so release 1.4's
-signed-off layout is still r37's. Bounding the step by the port skew in shift changes the tree's
-repair and every later stage, and was not run.
+mbist, not by the shift mode's port skew. In sign-off's timing of func at the slow corner the
+register's D has +0.188 ns of setup (from ``u_back.u_lookup.now[1]``) and +0.247 ns of hold,
+against the block's worst of +0.051 ns (``u_front.u_flow_ctx.early_crc[1]``), so one of its nine
+buffers, about 0.1 to 0.15 ns, could be taken out by a scripted round on the routed database
+and bring the register under the skew bar. Neither that round nor a bound on the step by the
+port skew in shift, which would change the tree's repair and every later stage, was run, so
+release 1.4's signed-off layout is still r37's.
