@@ -73,7 +73,7 @@ $(FLOW_DIR)/10_cts.digest: $(FLOW_DIR)/9_place_repair.digest FORCE
 	$(call refresh,$< flow/repair.tcl flow/cts.tcl $(mode_sdc))
 
 $(FLOW_DIR)/11_cts_repair.digest: $(FLOW_DIR)/10_cts.digest FORCE
-	$(call refresh,$< flow/repair.tcl flow/cts_repair.tcl flow/test_hold.tcl $(mode_sdc))
+	$(call refresh,$< flow/repair.tcl flow/shift_room.tcl flow/cts_repair.tcl flow/test_hold.tcl $(mode_sdc))
 
 $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
 	$(call refresh,$< flow/global_route.tcl)
@@ -126,8 +126,10 @@ $(FLOW_DIR)/9_place_repair.odb: $(FLOW_DIR)/9_place_repair.digest $(FLOW_DIR)/8_
 $(FLOW_DIR)/10_cts.odb: $(FLOW_DIR)/10_cts.digest $(FLOW_DIR)/9_place_repair.odb
 	$(call openroad,cts)
 
-# Hold in the test modes is repaired after the functional repair, a mode to a session.
+# The tree's room under the tck port skew bar of shift is measured first, and hold in the test
+# modes is repaired after the functional repair, a mode to a session.
 $(FLOW_DIR)/11_cts_repair.odb: $(FLOW_DIR)/11_cts_repair.digest $(FLOW_DIR)/10_cts.odb
+	$(call openroad,shift_room)
 	$(call openroad,cts_repair)
 	MODE=shift $(call openroad,test_hold,test_hold_shift)
 	MODE=mbist $(call openroad,test_hold,test_hold_mbist)

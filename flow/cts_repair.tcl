@@ -9,6 +9,30 @@ set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# tck port skew in shift
+# The shift session before this one (flow/shift_room.tcl) measured each register's room under
+# the tck port register skew bar on the tree as built, at the corners of this session. Every later
+# delay in front of a register's clock pin lies behind the clock muxes, so it delays the register
+# alike in func and in shift: the room left is the room measured less the rise of the register's
+# func latency since the tree was built. A register whose latency is not found has no room.
+source $flow_dir/10_cts_shift_room.tcl
+set latencies_built [register_latencies {clk_fw clk_bus tck}]
+proc cts_shift_room {} {
+  set now [register_latencies {clk_fw clk_bus tck}]
+  set room {}
+  dict for {pin corners} $::shift_room_built {
+    dict for {corner value} $corners {
+      if {[dict exists $now $pin $corner] && [dict exists $::latencies_built $pin $corner]} {
+        set rise [expr {[dict get $now $pin $corner] - [dict get $::latencies_built $pin $corner]}]
+        dict set room $pin $corner [expr {$value - $rise}]
+      } else {
+        dict set room $pin $corner 0.0
+      }
+    }
+  }
+  return $room
+}
+
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -146,7 +170,7 @@ repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_passes 50 -skip_buff
 # In run p6 the flow context's start offsets, a 32-bit subtraction that synthesis maps as a
 # ripple chain, stayed 0.3 to 0.45 ns short after every repair, while the paths from them had
 # 0.34 to 0.59 ns to spare. On p6's tree this took the worst slack from -0.449 to -0.311 ns.
-delay_late_registers 3 0
+delay_late_registers 3 0 cts_shift_room
 estimate_parasitics -placement
 
 # hold repair

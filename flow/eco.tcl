@@ -297,8 +297,9 @@ repair_timing -setup -setup_margin 0.05 -repair_tns 100 -max_passes 50 -skip_buf
 # As in the tree stage, here on the extracted parasitics, where a buffer delays a clock pin by
 # about 0.1 ns, up to 0.05 ns of slack. On run p6's second round the registers still short of
 # setup had 0.55 to 3.0 ns to spare at their outputs, and 21 buffers at 7 registers took the
-# worst slack from -0.419 to +0.005 ns.
-delay_late_registers 6 0.05 0
+# worst slack from -0.419 to +0.005 ns. The room under the tck port register skew bar is measured
+# in this session's shift scenes before each round.
+delay_late_registers 6 0.05 {shift_clock_room shift_*} 0
 set setup_before [report_figures setup]
 
 # hold in every mode

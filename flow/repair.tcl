@@ -131,17 +131,85 @@ proc port_register {input output} {
   return 0
 }
 
+# clock latencies
+# The latency of each register's clock pin, midway between early and late as sign-off counts it,
+# from the clock-arrival procedures of the sign-off's SDC file, which the constraints source:
+# {clock pin {corner ns}} for the clocks named, at the corners (scenes) that match the pattern.
+proc register_latencies {clocks {corners *}} {
+  set found {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    if {$clock ni $clocks} continue
+    dict for {pin times} $pins {
+      dict for {corner time} $times {
+        if {[string match $corners $corner]} {
+          dict set found [sta::get_full_name $pin] $corner [sta::time_sta_ui $time]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# tck port register skew in shift
+# In shift, tck clocks every register through the clock muxes, and every scan flop is at a port
+# (scan_en reaches them all), so sign-off holds each within 1.2 ns of their mean arrival at every
+# corner: 3 % of the tck period, the bar of a block with macros. In a session that times the shift
+# mode, this gives each register's room at each of the corners that match the pattern: the mean
+# over the registers plus the bar, less the register's latency, {clock pin {corner ns}}.
+set tck_port_skew 1.2
+proc shift_clock_room {corners} {
+  set latencies [register_latencies tck $corners]
+  set sums {}
+  dict for {pin times} $latencies {
+    dict for {corner time} $times {
+      dict lappend sums $corner $time
+    }
+  }
+  set means [dict map {corner times} $sums {expr {[tcl::mathop::+ {*}$times] / [llength $times]}}]
+  set room {}
+  dict for {pin times} $latencies {
+    dict for {corner time} $times {
+      dict set room $pin $corner [expr {[dict get $means $corner] + $::tck_port_skew - $time}]
+    }
+  }
+  dict for {corner mean} $means {
+    puts [format "shift_clock_room: %s mean %.3f ns over %d registers" $corner $mean \
+      [llength [dict get $sums $corner]]]
+  }
+  return $room
+}
+
+# The least room of a register over its corners; none for a register that tck does not reach in
+# shift.
+proc least_room {room pin} {
+  if {![dict exists $room $pin]} {
+    return ""
+  }
+  tcl::mathfunc::min {*}[dict values [dict get $room $pin]]
+}
+
 # useful skew
 # A register that stays short of setup after repair, while the paths from its own output have
 # time to spare, gets a later clock from buffers of its own in front of its clock pin, one a
 # round, until its input has the slack given. A buffer takes 0.1 to 0.15 ns here, so the output
 # side keeps about 0.15 ns. On a routed database the extracted parasitics stay, and the new nets
 # are estimated as they change.
-proc delay_late_registers {rounds target {estimate 1}} {
+# The registers at ports of the func mode keep the tree's clock, since their arrivals are part of
+# the port budgets. Every other register is at a tck port in shift, so room_command, called before
+# each round, returns each register's room under the tck port register skew bar
+# (shift_clock_room), and a register gets a buffer only while it has skew_buffer_room left at
+# every corner: one buffer's delay at the slow corner, and 0.1 ns for the typical corner, which
+# the flow does not time, for the mean over port registers that sign-off takes against the mean
+# over every register here, and for the routing of the new nets. In run r38 the step without
+# this bound delayed u_back.u_pending.request_enable[1] by nine buffers, 1.2078 ns from the mean
+# in shift at the slow corner.
+set skew_buffer_room 0.25
+proc delay_late_registers {rounds target room_command {estimate 1}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set added 0
   set registers {}
+  set held {}
   for {set round 0} {$round < $rounds} {incr round} {
     set late {}
     foreach cell [all_registers -edge_triggered] {
@@ -153,15 +221,24 @@ proc delay_late_registers {rounds target {estimate 1}} {
       lappend late $cell
     }
     if {![llength $late]} break
+    set room [{*}$room_command]
+    set delayed 0
     foreach cell $late {
       set clock_pin [get_pins -of_objects $cell -filter "name==CLK"]
+      set least [least_room $room [get_full_name $clock_pin]]
+      if {$least ne "" && $least < $::skew_buffer_room} {
+        dict set held [get_full_name $cell] $least
+        continue
+      }
       lassign [[sta::sta_to_db_pin $clock_pin] getAvgXY] found x y
       insert_buffer -buffer_cell sg13g2_buf_1 -load_pins $clock_pin \
         -buffer_name skew_buffer_$added -net_name skew_net_$added \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       dict incr registers [get_full_name $cell]
       incr added
+      incr delayed
     }
+    if {!$delayed} break
     if {$estimate} {
       estimate_parasitics -placement
     }
@@ -169,6 +246,21 @@ proc delay_late_registers {rounds target {estimate 1}} {
   puts "delay_late_registers: $added buffers at [dict size $registers] registers"
   dict for {name count} $registers {
     puts "delay_late_registers: $name $count"
+  }
+  dict for {name least} $held {
+    puts [format "delay_late_registers: %s held, %.3f ns of room under the tck port skew bar" \
+      $name $least]
+  }
+  set room [{*}$room_command]
+  set worst ""
+  dict for {pin corners} $room {
+    set least [least_room $room $pin]
+    if {$worst eq "" || $least < [lindex $worst 0]} {
+      set worst [list $least $pin]
+    }
+  }
+  if {$worst ne ""} {
+    puts [format "delay_late_registers: least room under the tck port skew bar %.3f ns, %s" {*}$worst]
   }
 }
 
