@@ -463,7 +463,16 @@ A register whose input still misses setup after this repair, while the paths
 from its output have 0.3 ns or more to spare, gets a later clock from up to
 three ``sg13g2_buf_1`` cells in series in front of its clock pin, about 0.1 ns
 each (useful skew). Registers with a port in their fan-in or fan-out keep the
-tree's clock, since their arrivals set the port budgets.
+tree's clock, since their arrivals set the port budgets. In shift mode ``tck``
+clocks every register and every scan flop is at a port, so each must stay
+within 1.2 ns of the mean arrival of ``tck`` at every corner (3 % of its period,
+the bar of a block with macros). A session of the shift mode on the built tree
+measures each register's room under that bar, and the tree's repair takes from
+it the rise of the register's clock latency since then; a register gets another
+buffer only while 0.25 ns of room is left at both corners timed, one buffer's
+delay and 0.1 ns for the typical corner, which the flow does not time. The
+repair rounds after routing give up to six more buffers a register under the
+same bound, measured in their own shift scenes.
 
 A builder can hang more than eight leaf buffers on the root of a small tree,
 which it did on ``tck``. Any clock net with more than eight loads is therefore

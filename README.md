@@ -112,8 +112,7 @@ For release 1.4: the four mends with their specification, plan and integration t
 
 Open for release 1.4, each listed with its reason:
 
-- Release 1.4's layout passes the sign-off but not the own utilization check, so `make signoff` ends `signoff: FAIL utilization`. Run r37, r36's clone given commit 9150216, kept r36's stages through the fifth repair round by their digests and ran a sixth (run records r36 and r37). `signoff run` then failed only `record`, on the figures that the new RTL moved; `make signoff-record` renewed `runs/signoff.csv`, after which `make signoff` gave SIGNOFF PASS with 31 checks, the record among them, and `make signoff-release` SIGNOFF PASS with the release bars (31 checks). Setup is +0.026 ns, hold +0.0445 ns. Every other own check passed: current density (0.959 of the bar), both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance (143.2 um) and the global-route probe, which passed only after 45 extra iterations with raised adjustments against release 1.2's 10, so the routing margin at the east column is smaller. `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit b4f6b24. The layout was not built again from a clean checkout of commit 9150216; r36 built its stages through the fifth round from an empty folder on commit 81c1395, whose flow differs only by the sixth round.
-- Utilization: r35's routed core was 61.69 % against the own check's bar of 60 %, with no document above the check setting a routed bar; the mend's 512 visit flags and stamps raised the floorplan stage's effective utilization from 0.501 to 0.513 on the frozen die. The bar stays; r36 and r37 failed it at 61.72 %, about 61,000 um² over it, and a count of r37's cells puts 125,742 um² in placement's repair buffers and 80,512 um² in the clock tree (run record r37). A probe on r36's placement found that the clock tree's buffers are almost all `sg13g2_buf_16` (1,637 of 1,672, 75,056 um²); given `sg13g2_buf_2`, `sg13g2_buf_4` and `sg13g2_buf_8`, the tree builder took `sg13g2_buf_8` for 1,347 of 1,674 and the tree's buffers came to 46,494 um², 0.8 points of the core less, with the registers' mean insertion delay at the slow corner 3.014 ns against 2.860 ns. That alone does not bring the core under 60 %, and it was not tried through routing. Trials t38 to t45 on r37's floorplan (run record t38) then found most of the area in global placement's timing-driven repair, which keeps its resized and inserted buffers, among them 1,259 `sg13g2_buf_8` and 170 `sg13g2_buf_16`. Commit 2657a6e takes those two buffers from that repair and gives the tree `sg13g2_buf_2` to `sg13g2_buf_8` with `sg13g2_buf_16` at the root and `sg13g2_buf_4` for sink clusters. In the trials the cells after the tree's repair came to 1,001,082 um² against r37's 1,066,811 um², at -0.444 ns of setup at that stage against -0.316 ns. Run r38, `make signoff THREADS=12` in a fresh clone of that commit from an empty build folder, passed every own check, utilization at 59.95 % (64,904 cells of 1,014,413 um²), with setup +0.051 ns, hold +0.0506 ns and 99.52 mW at the peak workload, and failed two sign-off checks (run record r38). `clocks` failed on the `tck` port register skew in shift at the slow corner, 1.2078 ns against 1.2 ns, at one register, `u_back.u_pending.request_enable[1]`, whose clock the useful-skew step had delayed by nine buffers for its setup in func, since that step does not bound a register's delay by the skew of the shift mode's port registers. `record` failed on the cell area and power that the change moved. No stage was repaired after r38 and the record was not renewed, so release 1.4's signed-off figures below remain r37's, and r38's layout is not signed off.
+- Release 1.4's layout is not signed off. The last layout that passes the sign-off is run r37 (commit 9150216), whose stages through the fifth repair round were kept from run r36's folder by their digests: SIGNOFF PASS with 31 checks, the record among them, and with the release bars, setup +0.026 ns, hold +0.0445 ns, but the own utilization check fails at 61.72 % of the routed core against 60 %, so `make signoff` ends `signoff: FAIL utilization` (run record r37). Commit 2657a6e takes `sg13g2_buf_8` and `sg13g2_buf_16` from global placement's timing-driven repair and builds the tree of `sg13g2_buf_2` to `sg13g2_buf_8` (run record t38). Its clean rebuild, run r38, passed every own check at 59.95 % and failed the sign-off's `clocks` check on the `tck` port register skew in shift at the slow corner, 1.2078 ns against 1.2 ns, at a register whose clock the useful-skew step had delayed by nine buffers, and `record` on the area and power that the change moved (run record r38). Commit e0e58c2 bounds the useful-skew step by that bar at every register and in every round (floorplan notes, Clock tree). Its clean rebuild, run r39, `make signoff THREADS=14` in a fresh clone with an empty build folder, has not finished, so the record is not renewed and release 1.4's figures below remain r37's.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
