@@ -610,8 +610,18 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 64,904
      - 3,557,307
+   * - r39
+     - e0e58c2
+     - release 1.4 from synthesis in a fresh clone, empty folder, useful skew bounded by the ``tck`` port skew: SIGNOFF PASS with 31 checks after the record was renewed, release bars passed, every own check passed (utilization 59.95 %)
+     - +0.058
+     - 0
+     - +0.0504
+     - 0
+     - 0
+     - 64,902
+     - 3,557,307
 
-``runs/signoff.csv`` holds the main sign-off figures of release 1.4, written by ``make signoff-record`` in run r37's clone after that run's ``make signoff``, which failed only the record check among sign-off's checks, on release 1.3's figures; the record run ended SIGNOFF PASS with 30 checks, its own comparison left out, and the next ``make signoff`` there passed 31, the record among them. Release 1.3's figures were written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
+``runs/signoff.csv`` holds the main sign-off figures of release 1.4, written by ``make signoff-record`` in run r39's clone after that run's ``make signoff``, which failed only the record check among sign-off's checks, on run r37's figures; the record run ended SIGNOFF PASS with 30 checks, its own comparison left out, and the next ``make signoff`` there passed 31, the record among them. r37's figures before them were written by ``make signoff-record`` in run r37's clone in the same way. Release 1.3's figures were written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
 Records
 -------
@@ -659,3 +669,4 @@ Records
 * :doc:`r37_release_1_4`
 * :doc:`t38_area_trials`
 * :doc:`r38_release_1_4_area`
+* :doc:`r39_release_1_4`

@@ -2,9 +2,9 @@
 
 Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ethernet switch. It screens every frame of the switch's eight 1 Gb/s automotive ports before the shared packet buffer commits it, and gives a keep or drop verdict for each frame within 16 clocks of its last beat. Frames pass through on a 64-bit AXI4-Stream. The block tracks TCP connections, parses SOME/IP headers across segments, and checks each message against a policy table, per-client session order and a table of pending requests. It is one flat block, `current_fw`, on IHP SG13G2 at 133 MHz, with twelve 256x64 SRAMs, full scan and a memory BIST reached through its own TAP. The packet buffer's 160-bit write bus crosses it on its own clock.
 
-![Routed block, run r37](runs/layout.png)
+![Routed block, run r39](runs/layout.png)
 
-The picture shows run r37, release 1.4's layout (SIGNOFF PASS from the sign-off; the own utilization check fails: State, below), coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. No spare cell is in use. It was made by `make picture` in r37's clone.
+The picture shows run r39, release 1.4's layout (SIGNOFF PASS, every own check passing), coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. No spare cell is in use. It was made by `make picture` in r39's clone.
 
 ## Release 1.4
 
@@ -19,7 +19,7 @@ The specification also gains the rules that a reader had to guess, in Frame clas
 
 `make signoff` now builds the layout from synthesis of the RTL, as it did for release 1.2 (`LAYOUT` is `full`). The die, core, ports, pins with their order and the TopMetal1 supply pin straps are release 1.1's, which `[frozen]` and `make supply-pins` check. The spare islands are placed again and none is in use. Release 1.3's metal-only ECO (`flow/spare_*.tcl`, `flow/spare_*.py`, `mk/spare_eco.mk`, `eco/release_1_2_final_def.sha256`, `make base`, `eco-refuses`, `eco-paths` and `mask-changes`) and the targets `bench-release-1.0` and `bench-release-1.2` stay in the tree for release 1.3's commit 0af2e41, where they run; they are outside the build and CI of this commit, and release 1.3's patch no longer comes out of the present RTL.
 
-The mend adds about 500 flops, and the floorplan stage's effective utilization rose from 0.501 to 0.513. Run r37's layout passes the sign-off, SIGNOFF PASS with 31 checks and the release bars, at setup +0.026 ns and hold +0.0445 ns, and fails the own utilization check at 61.72 % of the routed core against 60 % (State, Targets and results).
+The mend adds about 500 flops, and the floorplan stage's effective utilization rose from 0.501 to 0.513. To keep the routed core within 60 %, global placement's timing-driven repair leaves out `sg13g2_buf_8` and `sg13g2_buf_16`, and the clock tree is built of `sg13g2_buf_2` to `sg13g2_buf_8` with `sg13g2_buf_4` for sink clusters (run record t38). The useful-skew step that gives late registers later clocks keeps every register within the `tck` port register skew bar of shift (floorplan notes, Clock tree). Release 1.4's layout is run r39, `make signoff` from a fresh clone of commit e0e58c2 with an empty build folder: SIGNOFF PASS with 31 checks and with the release bars, every own check passing, utilization 59.95 %, setup +0.058 ns, hold +0.0504 ns (State, Targets and results; run record r39).
 
 ## Release 1.3
 
@@ -72,33 +72,33 @@ Release 1.0 is the design and flow of commit 0778611, whose records are those of
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`). The figures are those of release 1.4 from run r37, whose layout is run r36's from synthesis to its fifth repair round with a sixth round after it (run record r37), with release 1.2's from run r24b beside them where they differ. Release 1.3's figures are in its own table (Release 1.3, above).
+Each figure names its run (records in `runs/`). The figures are those of release 1.4 from run r39, `make signoff` from a fresh clone of commit e0e58c2 with an empty build folder (run record r39), with release 1.2's from run r24b beside them where they differ. Release 1.3's figures are in its own table (Release 1.3, above).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | +0.026 ns (func and mbist), TNS 0; release 1.2 +0.072 ns | r37 |
-| Hold, every mode and corner | 0 | +0.0445 ns (the output `bus_out[103]`, shift, fast); between registers +0.0518 ns (func and mbist, fast); release 1.2 +0.051 ns | r37 |
-| Release 1.1's outline and pins kept | no change | ports, pins, pin order and outline unchanged (`[frozen]`), the ten TopMetal1 supply pin straps equal (`make supply-pins`) | r37 |
-| Clock pin slew, typical | 150 ps | 52.6 ps; release 1.2 59.1 ps | r37 |
-| Port register skew, `tck` in shift, slow corner | 1.2 ns | 0.736 ns; release 1.2 0.556 ns | r37 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, every SRAM pin included | r37 |
-| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r37 |
-| Standard cells | about 31,000, at most 62,000 | 45,852 logic cells, 65,384 placed with tree, repair, port buffers, 570 spare gates and 312 of their tie cells (release 1.2: 43,090 and 61,873) | r37 |
-| Spare cells | about 1 % of the logic cells, within about 150 um of every register | 99 islands, 570 gates (1.24 %), worst register 143.2 um from an island | r37 |
-| Supply straps at the SRAM pin edges | a Metal5 track with its spacing in every gap | narrowest gap 7.00 um (upright SRAMs), 7.25 um (mirrored) | r37 |
-| Global-route margin | no overflow with each adjustment raised by 0.05 | no overflow, after 45 extra iterations (12 with the stage's adjustments); release 1.2 10 and 9 | r37 |
-| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 51.3% at the floorplan (effective utilization of the floorplan stage), 61.72% routed, over the own check's bar of 60% (State) | r37 |
-| Power at the peak workload | | 116.93 mW (slow corner); msgrate 109.2 mW; release 1.2 105.96 mW | r37 |
-| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.324% (3.504 mV, VSS), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.348%; release 1.2 0.267% | r37 |
-| Current density | 70% of DC limits at 1.25 times peak | 0.959 of that bar, Metal1, a 0.44 um rail piece at (1787.74, 721.98) in the msgrate run; every other layer under 0.33; release 1.2 0.931 as then judged | r37 |
-| Verdict latency | 16 clocks | 15 in every bench run | r37 |
-| Message rate | 2 clocks a message | 2.000 | r37, bench msgrate |
-| Beat rate | 1 clock a beat | 1.000 | r37, bench msgrate |
-| Connections admitted of 256 | at least 224 | 242 | r37, bench tcp |
-| Coverage | 90% of lines and branches | 99.8% and 99.0% | r37 |
-| Mutants | 85% general, 70% control | 86.7% (26 of 30), 90% (18 of 20) | r37 |
+| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | +0.058 ns (func and mbist), TNS 0; release 1.2 +0.072 ns | r39 |
+| Hold, every mode and corner | 0 | +0.0504 ns (shift, fast corner, into a scan input); func and mbist +0.0504 ns at the fast corner; release 1.2 +0.051 ns | r39 |
+| Release 1.1's outline and pins kept | no change | ports, pins, pin order and outline unchanged (`[frozen]`), the ten TopMetal1 supply pin straps equal (`make supply-pins`) | r39 |
+| Clock pin slew, typical | 150 ps | 71.7 ps; release 1.2 59.1 ps | r39 |
+| Port register skew, `tck` in shift | 1.2 ns at every corner | 1.0986 ns slow, 0.666 ns typical, 0.430 ns fast; release 1.2 0.556 ns slow | r39 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, every SRAM pin included | r39 |
+| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r39 |
+| Standard cells | about 31,000, at most 62,000 | 45,852 logic cells, 64,902 placed with tree, repair, port buffers, 595 spare gates and 325 of their tie cells (release 1.2: 43,090 and 61,873) | r39 |
+| Spare cells | about 1 % of the logic cells, within about 150 um of every register | 103 islands, 595 gates (1.30 %), worst register 128.9 um from an island | r39 |
+| Supply straps at the SRAM pin edges | a Metal5 track with its spacing in every gap | narrowest gap 7.00 um (upright SRAMs), 7.25 um (mirrored) | r39 |
+| Global-route margin | no overflow with each adjustment raised by 0.05 | no overflow, after 18 extra iterations (16 with the stage's adjustments); release 1.2 10 and 9 | r39 |
+| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 51.3% at the floorplan (effective utilization of the floorplan stage), 59.95% routed against the own check's bar of 60% | r39 |
+| Power at the peak workload | | 99.53 mW (slow corner); msgrate 91.84 mW; release 1.2 105.96 mW | r39 |
+| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.292% (3.16 mV, VDD), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.319%; release 1.2 0.267% | r39 |
+| Current density | 70% of DC limits at 1.25 times peak | 0.851 of that bar, Metal1, a 0.44 um rail piece at (1785.87, 721.98) in the msgrate run; every other layer at most 0.300; release 1.2 0.931 as then judged | r39 |
+| Verdict latency | 16 clocks | 15 in every bench run | r39 |
+| Message rate | 2 clocks a message | 2.000 | r39, bench msgrate |
+| Beat rate | 1 clock a beat | 1.000 | r39, bench msgrate |
+| Connections admitted of 256 | at least 224 | 242 | r39, bench tcp |
+| Coverage | 90% of lines and branches | 99.8% and 99.0% | r39 |
+| Mutants | 85% general, 70% control | 86.7% (26 of 30), 90% (18 of 20) | r39 |
 
-The worst setup path runs from `u_back.u_stats.g_kind[1].selected[1]` through the statistics counters' shared adder to `g_port[7].count[29]`, the bit that the fifth repair round moved onto the sum gate's net; the sixth round gave six other ports' bits later clocks (run record r37). The worst hold figure is the output hold of `bus_out[103]` against its port budget, in shift at the fast corner, which sign-off counts from a register chosen for each corner alone, so it lands below the 0.05 ns margin to which the flow repairs hold in every round; between registers the worst is +0.0518 ns, from `u_front.u_header.tcp_save[13]` to `tcp_total[15]` at the fast corner in func and mbist.
+The worst setup path runs from `u_front.u_parser.remaining[1]` to `u_front.u_flow_ctx.arrival_total[29]`, the flow context's 32-bit arrival sum, mapped as a ripple chain (s1). The worst hold figure is in shift at the fast corner, from `u_back.u_lookup.visited_current[191]` to the scan input of `u_back.u_session.request_entry[14]`, at the 0.05 ns margin to which the flow repairs hold in every round. The register furthest from the `tck` mean in shift is `u_back.u_pending.request_enable[0]`, whose clock the useful-skew step delayed (run record r39).
 
 ## State
 
@@ -108,24 +108,24 @@ Closed: the specification, plan and integration notes; the review table with a t
 
 For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29, then r32 and r33 with the fix's wires kept off the nets that lost margin), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r32's layout and the failure cases on it (run record r32); the hand-off views, the integration figures and the picture from r32's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29, e11 and r32) and by r33; `make signoff` from a clean checkout with an empty build folder, base and ECO in one run, passing every sign-off check and every own check (r31, on r29's ECO), whose clone then ran r33 on the present ECO.
 
-For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess. The layout of release 1.4 from synthesis (runs r36 and r37), with the driver split of fanouts over the limit, the FIRM spare islands, the fifth and sixth repair rounds, and the current density check's reading of cells' joins and pin fingers; sign-off's 31 checks with the record renewed (`make signoff-record`) and the release bars (`make signoff-release`) on r37; every own check but utilization on r37; the hand-off views of r37's folder with their read-back checks (`make handoff`) and each check failing on its damaged copy (`make handoff-fails`), the integration figures and the picture from that folder.
+For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess. The layout of release 1.4 from synthesis, run r39, `make signoff THREADS=14` from a fresh clone of commit e0e58c2 with an empty build folder in one working session: the driver split of fanouts over the limit, the FIRM spare islands, the fifth and sixth repair rounds, the smaller repair and tree buffers that keep the routed core within 60 %, and the useful-skew step bounded by the `tck` port register skew of shift at the tree's repair and in every repair round; sign-off's 31 checks in func, mbist and shift at every corner with the record renewed from that layout alone (`make signoff-record`) and the release bars (`make signoff-release`), SIGNOFF PASS; every own check, utilization at 59.95 % among them (`signoff: PASS build/signoff_flow`); the hand-off views of r39's folder with their read-back checks (`make handoff`) and each check failing on its damaged copy (`make handoff-fails`), the integration figures and the picture from that folder (run record r39). Run r38 on commit 2657a6e, the same flow without the bound, failed `clocks` at 1.2078 ns of `tck` port register skew in shift, and r39 passes it at 1.0986 ns. Release 1.4's earlier layout, r37 on commit 9150216 (SIGNOFF PASS, own utilization check failed at 61.72 %), is superseded.
 
 Open for release 1.4, each listed with its reason:
 
-- Release 1.4's layout is not signed off. The last layout that passes the sign-off is run r37 (commit 9150216), whose stages through the fifth repair round were kept from run r36's folder by their digests: SIGNOFF PASS with 31 checks, the record among them, and with the release bars, setup +0.026 ns, hold +0.0445 ns, but the own utilization check fails at 61.72 % of the routed core against 60 %, so `make signoff` ends `signoff: FAIL utilization` (run record r37). Commit 2657a6e takes `sg13g2_buf_8` and `sg13g2_buf_16` from global placement's timing-driven repair and builds the tree of `sg13g2_buf_2` to `sg13g2_buf_8` (run record t38). Its clean rebuild, run r38, passed every own check at 59.95 % and failed the sign-off's `clocks` check on the `tck` port register skew in shift at the slow corner, 1.2078 ns against 1.2 ns, at a register whose clock the useful-skew step had delayed by nine buffers, and `record` on the area and power that the change moved (run record r38). Commit e0e58c2 bounds the useful-skew step by that bar at every register and in every round (floorplan notes, Clock tree). Its clean rebuild, run r39, `make signoff THREADS=14` in a fresh clone with an empty build folder, has not finished, so the record is not renewed and release 1.4's figures below remain r37's.
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
 - The unit bench of the front end (`tests/unit/front`) fails its `block` case on the RTL of release 1.3 and of release 1.4 alike; it has no make target and is not in CI. Its expectation is the rule before commit fcbb86a, under which a SYN reopened a blocked entry: the case expects the SYN of frame 7 to be kept with `SCREENED` and frame 8 to be tracked, and its vector model (`front_vectors.py`, `Model.open`) still lets a SYN replace a live entry. The RTL drops both frames with `TCP_BLOCKED`, as the interface specification (TCP, Sequence rules) and the reference model require. A run of `tests/unit/front/run_front.py --build` on this commit's RTL passed the other six cases and failed `block` on frames 7 and 8 alone; with the case's expectation for those two frames changed to `TCP_BLOCKED` all seven passed. The bench was left as it is, so the case stays a listed miss until its expectations and vector model follow the present rules.
+- Weakness: the useful-skew step judges a register's room under the `tck` port register skew bar on its estimate of the new skew buffers' nets in the repair rounds after routing. In r39 the first round left `u_back.u_pending.request_enable[0]` 0.201 ns of room on that estimate, and the next round, on the sign-off's parasitics, measured 0.099 ns; sign-off's figure is 1.0986 ns against 1.2 ns. The 0.1 ns that the bound keeps for routing and for the typical corner, which the flow does not time, was spent on that estimate at this register (run record r39).
 - Release 1.3's own open items (its setup 1.3 ps below release 1.2's, `tck` 2 ps later, `spare_62_flop` outside the scan chains, the scratch route's false markers) belonged to its metal-only fix and do not carry over to a layout made anew (run record r32).
 
 Open, none of them a sign-off check:
 
-- The spare gates come to 1.24 % of the logic cells against about 1 % (r37: 570 gates in 99 islands), since covering the registers of the strips, channels and bands within 130 um takes many small islands. A register lies at most 753.7 um from a full island, the kind with a multiplexer, an XOR and a strong buffer (r37, `make spare-distance`).
-- The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,293 layer GCells with the raised adjustments, against 714 at the west column's east edge), so the margin there is the smallest (run record r25).
-- The worst current density element of release 1.2 (r24b) was 0.931 of its bar on Metal1, a 0.26 um element that the check then took at the width of one finger of a cell's pin; the check now judges a join of a cell to its rail at the rail's width and an element inside a cell's pin at its fingers' width (run record r36). r36's and r37's worst Metal1 element read that way is 0.959 of the bar, a 0.44 um rail piece in the channel between the east column's two policy SRAMs, so the margin on the rails in that channel is small.
-- Weakness: the fifth repair round moves a critical D onto its buffer's input net, which slows the buffer's other loads; in r36 it took one counter bit from -0.126 ns to a pass and left three bits of the other ports 0.016 ns short, which the sixth round's later clocks then met (run records r36 and r37). The moved bit keeps its early clock, since its output is a scan chain's output, and its margin, +0.026 ns, is the block's worst.
-- The setup margin is +0.026 ns at the slow corner (r37), on the statistics counters' shared adder (`u_back.u_stats`), whose sum bits each drive the same bit of eight ports' counters; the flow context's arrival and start offset sums (`arrival_total`, `start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree.
+- The spare gates come to 1.30 % of the logic cells against about 1 % (r39: 595 gates in 103 islands), since covering the registers of the strips, channels and bands within 130 um takes many small islands. A register lies at most 764.5 um from a full island, the kind with a multiplexer, an XOR and a strong buffer (r39, `make spare-distance`).
+- The global-route probe passes, but the band beside the east column's west edge holds the most full GCells (1,275 layer GCells with the raised adjustments in r39, against 887 at the west column's east edge), so the margin there is the smallest (run records r25 and r39).
+- The worst current density element of release 1.2 (r24b) was 0.931 of its bar on Metal1, a 0.26 um element that the check then took at the width of one finger of a cell's pin; the check now judges a join of a cell to its rail at the rail's width and an element inside a cell's pin at its fingers' width (run record r36). r39's worst Metal1 element read that way is 0.851 of the bar, a 0.44 um rail piece at (1785.87, 721.98) in the channel between the east column's two policy SRAMs (r36 and r37: 0.959), so the margin on the rails in that channel is the smallest.
+- Weakness: the fifth repair round moves a critical D onto its buffer's input net, which slows the buffer's other loads; in r36 it took one counter bit from -0.126 ns to a pass and left three bits of the other ports 0.016 ns short, which the sixth round's later clocks then met (run records r36 and r37). In r39 it moved no endpoint.
+- The setup margin is +0.058 ns at the slow corner (r39), on the flow context's arrival sum (`arrival_total`); that sum and the start offset sum (`start_remaining`), 32-bit arithmetic mapped as ripple chains (s1), need later clocks after the tree, and the statistics counters' shared adder (`u_back.u_stats`), whose sum bits each drive the same bit of eight ports' counters, held the worst path in r37.
 - The mutant check's control draw gave 18 of 20 in r22 and r24b and 19 of 20 in r25 on the same netlist, and 19 of 20 in r27, r29 and r32 on release 1.3's RTL: the check proved the mutant that takes the reset off `ports_low` in `fw_header` equivalent in r25 and listed it as a survivor in the other two. In r32 it set that mutant aside, proved one that holds `live` in `fw_header` at 1 equivalent, and listed `early_valid` without a reset as the survivor, as in the verification notes. That register loads a bit of a reset register at every clock edge, so the mutant changes no output once one edge has passed during reset (verification notes, Mutants). Why the check's outcome differs between runs was not found.
 - Weakness: a repair round's count of nets routed again misses the wires that the repair took out itself (in rounds 2 to 4 of r22 it was 0 though a gate was resized or swapped), so it is a lower bound; the router's markers and sign-off's routing and LVS checks judge the result.
 - Weakness: the new failure cases repeat the shape of the older ones' lines that run a check on a broken copy, the scratch route and the splice each carry their own reader of a DEF's net entries, the targets `bench-release-1.0` and `bench-release-1.2` share their shape, and so do the searches for the nearest spare and the nearest net in `flow/spare_eco.tcl` (`duplicates`).
@@ -167,13 +167,13 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.4's layout, from a clean checkout of this commit:
 
 ```
-make signoff THREADS=12
-make signoff-release THREADS=12
+make signoff THREADS=14
+make signoff-release THREADS=6
 make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=12
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-Runs r36 and r37 used 12 threads, held to 12 of the machine's 15 cores; the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, the fifth round of critical sinks and a sixth repair round, streams the GDS and signs off the result. It needs no history and no earlier build folder. r37's layout was built in r36's folder, whose stages up to the fifth round had the same inputs and were kept by their digests (run record r37); no clean run of this commit has been made.
+Run r39 built the layout with 14 threads, held to 14 of the machine's 15 cores, and took 2 h 35 min to GDS; the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, the fifth round of critical sinks and a sixth repair round, streams the GDS and signs off the result. It needs no history and no earlier build folder. r39 ran it on commit e0e58c2 in a fresh clone with an empty build folder; later commits change only documents and records.
 
 Release 1.3, signed off in runs r32 and r33, from a clean checkout of commit 0af2e41 (whose design and flow are those of commit df12b45), with the same four lines at `THREADS=7`. There `make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing).
 
