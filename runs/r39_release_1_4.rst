@@ -112,3 +112,11 @@ The clone's ``build/signoff_flow`` holds every stage's database, ``final.odb``, 
 ``final.gds``. ``make handoff handoff-fails FLOW_DIR=build/signoff_flow``, ``make picture`` (the
 picture in the README) and ``make integration-figures RUN=r39`` ran in the same clone on that
 folder.
+
+CI
+--
+
+``bash .ci/run`` with an empty ``HOME`` (``PDK_ROOT`` and ``FLOW_HOME`` passed on) ran on a fresh
+clone of commit 95fd63e, on cores 8 to 14, to its last step, the early sign-off run on the placed
+layout, with no error, in 29 minutes. An earlier try with ``env -i`` alone, which also dropped
+``PDK_ROOT``, stopped at the memory BIST's unit bench, which could not find the kit's SRAM model.

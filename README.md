@@ -108,7 +108,7 @@ Closed: the specification, plan and integration notes; the review table with a t
 
 For release 1.3: the rule for session ID 0x0000 in the specification, plan and review row R5, with the model, the session run's new cases, `make bench-release-1.2` and three faults; the registered zero test (`session_given`); the metal-only ECO stage with its start check (`make eco-refuses`), whose layout passes `[frozen]` with no cell changed and only the fix's 53 nets rerouted, and every sign-off check (r29, then r32 and r33 with the fix's wires kept off the nets that lost margin), with the record renewed (`make signoff-record`) and the release bars passing (`make signoff-release`); every own check on r32's layout and the failure cases on it (run record r32); the hand-off views, the integration figures and the picture from r32's folder; the per-layer mask comparison (`make mask-changes`, `make mask-changes-fails`); the release rebuild steps from commits, with no target that needs a tag; the ECO's layout repeated byte for byte by a trial run by hand (r28 and r29, e11 and r32) and by r33; `make signoff` from a clean checkout with an empty build folder, base and ECO in one run, passing every sign-off check and every own check (r31, on r29's ECO), whose clone then ran r33 on the present ECO.
 
-For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess. The layout of release 1.4 from synthesis, run r39, `make signoff THREADS=14` from a fresh clone of commit e0e58c2 with an empty build folder in one working session: the driver split of fanouts over the limit, the FIRM spare islands, the fifth and sixth repair rounds, the smaller repair and tree buffers that keep the routed core within 60 %, and the useful-skew step bounded by the `tck` port register skew of shift at the tree's repair and in every repair round; sign-off's 31 checks in func, mbist and shift at every corner with the record renewed from that layout alone (`make signoff-record`) and the release bars (`make signoff-release`), SIGNOFF PASS; every own check, utilization at 59.95 % among them (`signoff: PASS build/signoff_flow`); the hand-off views of r39's folder with their read-back checks (`make handoff`) and each check failing on its damaged copy (`make handoff-fails`), the integration figures and the picture from that folder (run record r39). Run r38 on commit 2657a6e, the same flow without the bound, failed `clocks` at 1.2078 ns of `tck` port register skew in shift, and r39 passes it at 1.0986 ns. Release 1.4's earlier layout, r37 on commit 9150216 (SIGNOFF PASS, own utilization check failed at 61.72 %), is superseded.
+For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess. The layout of release 1.4 from synthesis, run r39, `make signoff THREADS=14` from a fresh clone of commit e0e58c2 with an empty build folder in one working session: the driver split of fanouts over the limit, the FIRM spare islands, the fifth and sixth repair rounds, the smaller repair and tree buffers that keep the routed core within 60 %, and the useful-skew step bounded by the `tck` port register skew of shift at the tree's repair and in every repair round; sign-off's 31 checks in func, mbist and shift at every corner with the record renewed from that layout alone (`make signoff-record`) and the release bars (`make signoff-release`), SIGNOFF PASS; every own check, utilization at 59.95 % among them (`signoff: PASS build/signoff_flow`); the hand-off views of r39's folder with their read-back checks (`make handoff`) and each check failing on its damaged copy (`make handoff-fails`), the integration figures and the picture from that folder (run record r39). Run r38 on commit 2657a6e, the same flow without the bound, failed `clocks` at 1.2078 ns of `tck` port register skew in shift, and r39 passes it at 1.0986 ns. Release 1.4's earlier layout, r37 on commit 9150216 (SIGNOFF PASS, own utilization check failed at 61.72 %), is superseded. `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit 95fd63e.
 
 Open for release 1.4, each listed with its reason:
 
