@@ -76,7 +76,7 @@ $(FLOW_DIR)/11_cts_repair.digest: $(FLOW_DIR)/10_cts.digest FORCE
 	$(call refresh,$< flow/repair.tcl flow/shift_room.tcl flow/cts_repair.tcl flow/test_hold.tcl $(mode_sdc))
 
 $(FLOW_DIR)/12_global_route.digest: $(FLOW_DIR)/11_cts_repair.digest FORCE
-	$(call refresh,$< flow/global_route.tcl)
+	$(call refresh,$< flow/sram_diodes.tcl flow/global_route.tcl)
 
 $(FLOW_DIR)/13_detail_route.digest: $(FLOW_DIR)/12_global_route.digest FORCE
 	$(call refresh,$< flow/detail_route.tcl)

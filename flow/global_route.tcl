@@ -6,6 +6,8 @@ read_sdc constraints/current_fw_func.sdc
 
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+source flow/sram_diodes.tcl
+
 # routing layers
 # Metal2 and Metal3 keep room for pin access, which speeds detailed routing. The grown RTL has
 # a quarter more wire than run f1's, and with 0.45, 0.35 and 0.1 its overflow at the SRAM

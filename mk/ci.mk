@@ -1,6 +1,6 @@
 .PHONY: ci function-checks
 
-ci: function-checks unit-mbist
+ci: function-checks unit-mbist antenna-strict-fails
 	.ci/flow_ci.sh
 
 # bench on the RTL with coverage and mutants, the lock and the design description

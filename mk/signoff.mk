@@ -10,11 +10,11 @@ signoff_stages := gds
 
 # checks, each run to the end whatever the others gave
 signoff_checks := signoff-run signoff-msgrate current-density utilization power-modes signoff-scan-flush \
-  strap-gaps supply-pins spare-distance grt-probe
+  strap-gaps supply-pins spare-distance grt-probe antenna-strict
 
 .PHONY: signoff signoff-build signoff-record signoff-release $(signoff_checks) \
 	current-density-fails utilization-fails power-modes-fails signoff-scan-flush-fails \
-	strap-gaps-fails supply-pins-fails
+	strap-gaps-fails supply-pins-fails antenna-strict-fails
 
 signoff: signoff-build
 	@failed=; \
@@ -77,6 +77,10 @@ strap-gaps:
 supply-pins:
 	CHECKED_DB=$(signoff_db) REFERENCE_DEF=$(pins_def) openroad -no_init -exit -threads 1 scripts/supply_pins.tcl
 
+# antennas with macros' metal and gates, a driver or diode counting from the layer that joins it
+antenna-strict:
+	python3 scripts/antenna_strict.py $(signoff_flow)/final.gds current_fw $(checks_out)/antenna $(THREADS)
+
 signoff-scan-flush:
 	$(MAKE) --no-print-directory scan-flush FLOW_DIR=$(signoff_flow) ODB=$(abspath $(signoff_db)) \
 		scan_dir=$(abspath $(checks_out)/scan)
@@ -99,6 +103,27 @@ strap-gaps-fails:
 supply-pins-fails:
 	CHECKED_DB=$(signoff_db) REFERENCE_DEF=$(pins_def) CASE_DIR=$(checks_out)/cases \
 		openroad -no_init -exit -threads 1 tests/cases/supply_pins_fails.tcl
+
+# a probe inverter under a Metal5 plate, bare (must fail on Ant.b_Metal5), within the standing
+# ratio, and joined to a diode
+antenna_probe_dir = $(checks_out)/cases/antenna
+antenna_kit_gds = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+
+antenna-strict-fails:
+	mkdir -p $(antenna_probe_dir)
+	for probe in bare standing protected; do \
+		$(PYTHON_EXE) tests/cases/antenna_probe.py $(antenna_kit_gds) $(antenna_probe_dir)/$$probe.gds $$probe || exit 1; \
+		python3 scripts/antenna_strict.py $(antenna_probe_dir)/$$probe.gds antenna_probe $(antenna_probe_dir)/$$probe 1 \
+			> $(antenna_probe_dir)/$$probe.txt; echo $$? > $(antenna_probe_dir)/$$probe.status; \
+	done
+	cat $(antenna_probe_dir)/bare.txt
+	grep -q '^1$$' $(antenna_probe_dir)/bare.status
+	grep -q "^antenna-strict: breaks Ant.b_Metal5 gate at .* ratio 268" $(antenna_probe_dir)/bare.txt
+	grep -q '^0$$' $(antenna_probe_dir)/standing.status
+	grep -q "^antenna-strict: stands Ant.b_Metal5 gate at .* ratio 206" $(antenna_probe_dir)/standing.txt
+	grep -q '^0$$' $(antenna_probe_dir)/protected.status
+	grep -q "^antenna-strict: PASS no item over a ratio of 220, 0 standing" $(antenna_probe_dir)/protected.txt
+	@echo "antenna-strict-fails: PASS the check fails on the bare probe and passes the standing and protected ones"
 
 signoff-scan-flush-fails:
 	$(MAKE) --no-print-directory scan-flush-fails FLOW_DIR=$(signoff_flow) ODB=$(abspath $(signoff_db)) \
