@@ -503,6 +503,16 @@ registers in shift mode reads 0.556 ns at the slow corner, against 1.2 ns.
 Routing
 -------
 
+Before global routing, a diode (``sg13g2_antennanp``) is placed beside every
+SRAM input pin and beside every gate that an SRAM output drives, and a tie
+cell that drives an SRAM input alone is moved beside that pin. The rows are
+then legalized again. The flow's antenna check sees neither the SRAMs' own
+pin wires, which take up to two fifths of the ratio on an input, nor that a
+driver or diode protects a gate only from the metal layer that joins it. A
+long net into an SRAM can therefore break the rule in the stream while that
+check passes. The stream is held to the rule by ``make antenna-strict``
+(verification notes, Sign-off scripts).
+
 Global routing uses Metal2 to TopMetal1. Part of the capacity of Metal2 and
 Metal3 is held back for pin access, which shortens detailed routing. The flow
 stops at global routing while any overflow remains. Some nets pass around an

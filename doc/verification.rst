@@ -108,7 +108,7 @@ Each run starts with the fill after reset, one frame that is discarded, and a re
      - The three resets together inside a frame, then ``trst_n`` at ten points and ``rst_fw_n`` at fourteen points from 195 ns before to 75 ns after the Update-DR of a memory BIST request. A ``trst_n`` before Update-DR or a ``rst_fw_n`` after it must leave no run, and a request 100 ns before ``trst_n`` or three ``tck`` cycles after the release of ``rst_fw_n`` must start one. ``MBIST_STATUS`` must be idle after every trial. Then a request in the middle of the fill must start a run when the fill ends, and one after both resets must start a run. The run of a request that outlives a firewall reset can start before or after the frame that is discarded after the fill, so the status scans do not wait for that frame.
      - Clocks and resets, Memory BIST, review case R6
    * - ``+test=tcp``
-     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. A SYN with a new ISN on the blocked connection, which must be dropped with ``TCP_BLOCKED`` like the segment behind it, and a reconnect from another source port, on which the cases up to the FIN run. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, then its retransmission, its successor, a new SYN and a segment behind that, each dropped with ``TCP_BLOCKED``, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a 60-byte SYN of a new direction followed back to back by a 9-beat segment of it at candidate 0. Two more SYNs of that direction with other ISNs, of 54 and 60 bytes, are each followed back to back by segments of 8 and 9 beats at the SYN's numbers. The entry must stay as it was, so these SYNs are dropped with ``TCP_SYN_LIVE`` and the segments behind them with ``TCP_AHEAD``, one with a denied message among them. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later). The SYN is inside the block when the blocked bit is set, and it and the segments behind it must be dropped with ``TCP_BLOCKED``. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index, its own SYN included. A SYN whose first candidate is that new index must then leave A in place, still blocked. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75. The other cases of the flow-context model take 5-tuples whose candidates avoid indices 107 and 75, so that both are free for this one. ``tcp_syn_live_out_of_window`` is review case S3: a SYN at 999 opens a direction with ``expected`` at 1,000, a SYN with ISN 5,000,000 must be dropped with ``TCP_SYN_LIVE``, and a 16-byte request at 1,000 under a deny rule must be parsed and dropped with ``RULE_DENY``, its retransmission with ``TCP_BLOCKED``. The frames are 24 cycles apart in one trial and back to back in the other. ``tcp_syn_repeated`` sends the SYN of a new direction again before any data, which must be kept with ``NO_NEW_BYTES``, and again after the first segment, which must be dropped with ``TCP_SYN_LIVE``. The next segment must pass, with 24 cycles between the frames and with none. A third trial sends a 54-byte SYN of a new direction at candidate 0 with an 8-beat segment right behind it, then the repeated SYN and the rest of the split header, which must pass. The counters are read after idling, before the 256 SYNs. ``tcp_blocked_inside`` then sends, on a fresh connection for every point, a denied segment and after 0 to 20 idle cycles a later segment of its direction that its lookup would drop with ``TCP_AHEAD`` or ``TCP_SYN_LIVE``, keep as a retransmission, parse, or take as an RST at ``expected``. Each is sent as a short segment of 7 or 8 beats and a long one of 21 to 23, so that its lookup and last beat fall before and after the denied segment's verdict, and all but the RST once more with a failed TCP checksum. An AHEAD segment and a retransmission with a failed checksum are also sent with a VLAN tag and with five TCP option words. Every one must be dropped with ``TCP_BLOCKED``, or with ``CHECKSUM`` when its checksum failed and it was looked up before the block. A segment after the RST must be dropped with ``TCP_BLOCKED``, and a response to the request in a long parsed segment must pass only when that segment was looked up before the block. ``tcp_lookup_holds`` holds 2 idle cycles before the beat with the destination port and 5 before the beat with the TCP flags, at the three distances around the lookup's bound. ``tcp_lookup_window`` sends the later segment that its lookup would drop with ``TCP_AHEAD``, short and long, with a good and a failed TCP checksum, behind 0, 1 and 2 VLAN tags, each without IPv4 options and with 4 bytes of them. Each is sent without idle cycles and with 1 to 8 idle cycles before the beat with the destination port, the beat with the flags or the beat that ends the window. Where the flags share the window's beat, that beat is held once. A group is sent only where some distance still puts the segment inside the block, at up to two distances inside the block and two outside it. A point whose beats' cycles put it on the other side of the bound from the one planned fails the run as a test error. The 208 groups hold 760 points, 344 of them inside the block. Tags and options of more than 16 bytes put the destination port in beat 7 or later, where no distance is inside the block. ``tcp_short_segments`` sends segments 8 bytes shorter than their IPv4 total length whose lookup gives ``TCP_AHEAD``, ``NO_NEW_BYTES``, a SYN of the live entry, a parsed request, an RST at ``expected``, a blocked entry and no entry, each of which must be dropped with ``BAD_HEADER``. The request's pending entry must answer a response, and the RST must leave the entry in place. ``tcp_long_body`` opens a direction with a NOTIFICATION of length 0xFFFFFFFB, sends 4 of its body bytes, and then a segment that starts 18 bytes before ``expected`` with 12 new body bytes. It must be kept with ``SCREENED``, and the model must then have 0xFFFFFFE3 body bytes to skip. Body bytes at ``expected`` and a segment that starts 8 bytes before it follow, and both must be kept. The body bytes would read as a bad header if they were parsed. For lengths 0xFFFFFFF3, 0xFFFFFFF7, 0xFFFFFFFB and 0xFFFFFFFF, a segment with 8 new body bytes starts one byte short of, at and one byte past 2^32 less the body bytes to skip before ``expected``, on a direction of its own, and it and the next 8 body bytes must be kept.
+     - Back-to-back minimum segments of one connection both ways. Headers and bodies split across back-to-back segments, including a header split 15 to 1 and a one-byte segment. Thirty-two segments that each start 1 to 15 bytes before the end of a message body, at both payload alignments, and headers cut into up to sixteen one-byte segments. Headers split between two segments after 6 to 15 bytes, ahead of bodies of 300 bytes at both payload alignments and of 70,000 bytes with one TCP option word, each on a direction of its own and followed by a denied message: the last segment must be dropped with ``RULE_DENY`` and every earlier one kept with ``SCREENED``. Where the next segment's first beat completes the header, the Length comes from the bytes held in the connection context, and with bit 0 of its third byte dropped there (``tests/faults/length_from_held_bytes.patch``) the run fails after 14 and 15 held bytes without TCP options and after 10 to 15 with one option word. A SYN with a new ISN on the blocked connection, which must be dropped with ``TCP_BLOCKED`` like the segment behind it, and a reconnect from another source port, on which the cases up to the FIN run. Keepalives with one byte and none, a pure ACK, a retransmission, a partial overlap and a segment ahead. A segment with a bad TCP checksum and its corrected retransmission, and a request with a bad checksum whose pending entry answers a response. A denied segment, then its retransmission, its successor, a new SYN and a segment behind that, each dropped with ``TCP_BLOCKED``, and a denied segment followed directly by the next one. FIN in both directions with the final ACKs, RST, and a SYN with payload. Then, after a reset and a reload of the rules, 256 SYNs with random 5-tuples into an empty table. Every admitted direction then sends one segment, in random order, which must be kept with ``SCREENED``, so that every entry that a relocation has moved is looked up at its new index. 400 segments of admitted directions mixed with SYNs into the full table follow. Last, after a RST frees one entry, a SYN chosen with the model to move the entry of a known direction is sent right before a segment of that direction, or right after a denied segment of it, whose next segment must then be dropped with ``TCP_BLOCKED``. The cases of the flow-context model come before the 256 SYNs, each on 5-tuples found with the connection hash among those of the bench's generator. ``tcp_backtoback_candidate0`` sends a 60-byte SYN of a new direction followed back to back by a 9-beat segment of it at candidate 0. Two more SYNs of that direction with other ISNs, of 54 and 60 bytes, are each followed back to back by segments of 8 and 9 beats at the SYN's numbers. The entry must stay as it was, so these SYNs are dropped with ``TCP_SYN_LIVE`` and the segments behind them with ``TCP_AHEAD``, one with a denied message among them. ``tcp_denied_then_syn_backtoback`` sends a denied segment followed by a SYN of the same direction (60 bytes back to back, 54 bytes back to back, and 60 bytes one cycle later). The SYN is inside the block when the blocked bit is set, and it and the segments behind it must be dropped with ``TCP_BLOCKED``. ``tcp_syn_relocates_denied_connection`` fills the candidates of a direction B with a direction A at candidate 0 and three others, sends a denied segment of A followed back to back by the SYN of B (60 or 54 bytes, once with a segment of A right behind it), and requires B to be admitted and A to stay blocked at its new index, its own SYN included. A SYN whose first candidate is that new index must then leave A in place, still blocked. ``tcp_relocation_targets`` moves an entry in the same way to index 107 and another to index 75, whose next segments must be kept. A SYN then moves an occupant D whose second candidate is index 75 and whose third is empty, and D must take the third, since the moved entry occupies index 75. The other cases of the flow-context model take 5-tuples whose candidates avoid indices 107 and 75, so that both are free for this one. ``tcp_syn_live_out_of_window`` is review case S3: a SYN at 999 opens a direction with ``expected`` at 1,000, a SYN with ISN 5,000,000 must be dropped with ``TCP_SYN_LIVE``, and a 16-byte request at 1,000 under a deny rule must be parsed and dropped with ``RULE_DENY``, its retransmission with ``TCP_BLOCKED``. The frames are 24 cycles apart in one trial and back to back in the other. ``tcp_syn_repeated`` sends the SYN of a new direction again before any data, which must be kept with ``NO_NEW_BYTES``, and again after the first segment, which must be dropped with ``TCP_SYN_LIVE``. The next segment must pass, with 24 cycles between the frames and with none. A third trial sends a 54-byte SYN of a new direction at candidate 0 with an 8-beat segment right behind it, then the repeated SYN and the rest of the split header, which must pass. The counters are read after idling, before the 256 SYNs. ``tcp_blocked_inside`` then sends, on a fresh connection for every point, a denied segment and after 0 to 20 idle cycles a later segment of its direction that its lookup would drop with ``TCP_AHEAD`` or ``TCP_SYN_LIVE``, keep as a retransmission, parse, or take as an RST at ``expected``. Each is sent as a short segment of 7 or 8 beats and a long one of 21 to 23, so that its lookup and last beat fall before and after the denied segment's verdict, and all but the RST once more with a failed TCP checksum. An AHEAD segment and a retransmission with a failed checksum are also sent with a VLAN tag and with five TCP option words. Every one must be dropped with ``TCP_BLOCKED``, or with ``CHECKSUM`` when its checksum failed and it was looked up before the block. A segment after the RST must be dropped with ``TCP_BLOCKED``, and a response to the request in a long parsed segment must pass only when that segment was looked up before the block. ``tcp_lookup_holds`` holds 2 idle cycles before the beat with the destination port and 5 before the beat with the TCP flags, at the three distances around the lookup's bound. ``tcp_lookup_window`` sends the later segment that its lookup would drop with ``TCP_AHEAD``, short and long, with a good and a failed TCP checksum, behind 0, 1 and 2 VLAN tags, each without IPv4 options and with 4 bytes of them. Each is sent without idle cycles and with 1 to 8 idle cycles before the beat with the destination port, the beat with the flags or the beat that ends the window. Where the flags share the window's beat, that beat is held once. A group is sent only where some distance still puts the segment inside the block, at up to two distances inside the block and two outside it. A point whose beats' cycles put it on the other side of the bound from the one planned fails the run as a test error. The 208 groups hold 760 points, 344 of them inside the block. Tags and options of more than 16 bytes put the destination port in beat 7 or later, where no distance is inside the block. ``tcp_short_segments`` sends segments 8 bytes shorter than their IPv4 total length whose lookup gives ``TCP_AHEAD``, ``NO_NEW_BYTES``, a SYN of the live entry, a parsed request, an RST at ``expected``, a blocked entry and no entry, each of which must be dropped with ``BAD_HEADER``. The request's pending entry must answer a response, and the RST must leave the entry in place. ``tcp_long_body`` opens a direction with a NOTIFICATION of length 0xFFFFFFFB, sends 4 of its body bytes, and then a segment that starts 18 bytes before ``expected`` with 12 new body bytes. It must be kept with ``SCREENED``, and the model must then have 0xFFFFFFE3 body bytes to skip. Body bytes at ``expected`` and a segment that starts 8 bytes before it follow, and both must be kept. The body bytes would read as a bad header if they were parsed. For lengths 0xFFFFFFF3, 0xFFFFFFF7, 0xFFFFFFFB and 0xFFFFFFFF, a segment with 8 new body bytes starts one byte short of, at and one byte past 2^32 less the body bytes to skip before ``expected``, on a direction of its own, and it and the next 8 body bytes must be kept.
      - TCP, review cases R2, R3, R4, S1, S2, S3
    * - ``+test=session``
      - ``TICK`` of 1,024 cycles and timeouts of 2, 3 and 4 ticks. Deny rules of action 0 and 3, the lowest matching way, untracked rules, the default action at each of its four values, client range edges, clients with bit 15 set. A rule whose client range runs from 0x7F80 to 0x807F, across bit 15, must pass both edges and a client on each side of 0x8000, and refuse 0x7F7F and 0x8080 and the two clients 0x0050 and 0xFF90, which differ from a client inside it in bit 15 alone. Session order by one and by 32,767, not by 32,768, the wrap from 0xFFFF to 0x0001, a response with the request's session ID, a live slot refused to a client of another tag. Pending match, a second response, an error, ``REQUEST_NO_RETURN``, both ways full, and a refresh after the session entry has expired that takes no second way. Five ticks later the pending way, the session entry of a restarted client and the connection have expired. ``session_zero`` sends a REQUEST and a REQUEST_NO_RETURN with session ID 0x0000 under the allow rule on an empty slot, on an expired entry, on a live entry of the same client at 40000, which 0x0000 would advance by 25,536, and on a live entry of another client. Each must be denied with ``SESSION_ORDER``, while the same messages under the untracked rule and the default allow pass. After each refused REQUEST a response with 0x0000 must be denied with ``UNMATCHED_RESPONSE``, which shows that no pending key was entered, and after each refusal the next request on the slot is judged against the slot as it was before. An error with 0x0000 is also unmatched, and a notification with it passes. A request at 0x9000 then passes on the empty slot and on the expired one, and on the live entry a replay of 20000 is still refused and 60000 passes. The live-entry case is repeated with 0x0000 two cycles behind the write of 40000, in one datagram. A bad message, a missing rule, a deny rule and the client range rank ahead of the zero test, and the zero test ranks ahead of a full pending set. Every label of these cases contains ``session 0x0000``. ``make bench-release-1.2`` runs ``+test=session`` on release 1.2's RTL, the present RTL with release 1.3's patch taken out, with the error limit raised, and keeps the log in ``build/sim_release_1_2``. It passes only when the run fails and every failed check names ``session 0x0000``, and it counts 22 failed verdicts there. Three faults each undo part of the rule in ``fw_lookup`` and fail the run: a zero test of the session ID's low byte alone, a rule for REQUEST but not REQUEST_NO_RETURN, and a rule that also applies under allow-untracked rules. On the RTL of release 1.2 with the zero test in the deciding cycle they failed 12, 11 and 8 verdicts, all in cases of session ID 0x0000 but for six older cases under the first, which send a session ID with a zero low byte (0x0100, 0x5000) or follow one. Rewritten for the registered test (``session_given``), each still fails the run: with the bench's default error limit, ``+test=session`` stopped after 10 errors under the first two, the first of them on the older case ``restart while live``, and ended with 8 under the third; the sign-off's faults check of run r29 failed the bench under each. ``session_alias_replay``: client 0x03B5 is refused while the entry of client 0x01B5 in slot 0x1B5 is live, a replay of 0x01B5 is refused and its next request passes, and after four ticks 0x03B5 takes the slot and 0x01B5 is refused. ``pending_session_wrap_refresh``: a request, then in one datagram the same client's session ID advanced to 0x5000, 0xA000 and back to the request's, which must refresh its pending way, so that one more key fits the set and a third is refused. ``tcp_syn_blocked_until_expiry``: after a denied segment, a SYN at ``expected - 1``, a SYN with a new ISN and a segment must be dropped with ``TCP_BLOCKED``, and once the entry has expired, four ticks later, a SYN must open a new entry whose segment passes. Timeouts of 0 and 127 then act as one and 64 ticks. A SYN of a direction whose entry is still live is dropped there with ``TCP_SYN_LIVE``, and five ticks later a segment at that SYN's number with ``TCP_AHEAD``, which shows the entry still live. With the connection timeout at 64 ticks, three directions, one of them with its entry at index 107, are idle three times for 50 ticks, and the segments after each idle span must be kept with ``SCREENED``. Together the three spans contain at least one point where the tick count passes a multiple of 64. After 70 more idle ticks a segment is dropped with ``TCP_UNKNOWN``. During these spans a SYN writes an entry at index 245 in the cycle in which the coarse entry ages step, and a segment of its direction half a tick before 128 ticks later must be dropped with ``TCP_UNKNOWN``. Last, a pending entry, a session entry and two connections, one at index 13, must still be expired 128 ticks and 300 cycles after their last write, where a 7-bit stamp has wrapped.
@@ -333,6 +333,9 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
    * - ``grt-probe``
      - ``11_cts_repair.odb`` routed globally with the global-route stage's adjustments and with each raised by 0.05, each without overflow, with the usage of each layer beside the SRAM columns
      - ``grt-probe-fails``: every adjustment raised by 0.35 and no congestion iterations, which must overflow
+   * - ``antenna-strict``
+     - The antenna rules on ``final.gds`` with the metal and gates inside the SRAMs, by a copy of the kit's antenna deck made at run time in which a driver or diode protects a gate only on the layers from the one whose metal joins it. The kit's deck counts a diffusion that only a higher metal joins on every layer, and the flow's ``check_antennas`` sees neither the SRAMs' own pin wires nor that rule. A cumulative metal ratio up to 220 against the rule's 200 may stand and is listed. A higher ratio, or an item of any other antenna rule, fails. The deck's time-out is 3 hours.
+     - ``antenna-strict-fails`` (in ``make ci``): an inverter whose input climbs to a Metal5 plate of 64 um2 (ratio 268), which must fail on ``Ant.b_Metal5``, the same with a plate of 49 um2 (206), which must pass with its items listed, and the first with a diode joined on Metal1, which must pass with no item
 
 The locked limits fix the power workload at ``+test=peak`` and its window. The msgrate run reads a copy of them made at run time, which names ``test=msgrate`` and the window between ``msgrate_from_ns`` and ``msgrate_to_ns``. Its power is therefore the mean over the packed minimum messages, without the fill and the set-up. The target fails if the copy does not name the msgrate run and its window. It runs only power and ir and is no sign-off.
 

@@ -125,3 +125,8 @@ fails = "bench"
 patch = "tests/faults/fail_flags_cleared_by_reset.patch"
 command = "make unit-mbist THREADS=2"
 says = "while the tap's copy of done was high"
+
+# The Length of a header held in the connection context loses a bit of its third byte.
+[[fault]]
+patch = "tests/faults/length_from_held_bytes.patch"
+fails = "bench"

@@ -1326,6 +1326,10 @@ package fw_bench_pkg;
       direction_t c;
       direction_t d;
       direction_t e;
+      direction_t f;
+      bit [15:0] source_port;
+      int bodies[$];
+      int size;
       flow_t flow;
       bytes_t stream;
       bytes_t payload;
@@ -1427,6 +1431,48 @@ package fw_bench_pkg;
       foreach (tags[i])
         expect_reason(tags[i], REASON_SCREENED, $sformatf("piece %0d of a split header", i));
       tags.delete();
+
+      // long bodies behind headers split after 6 to 15 bytes
+      // A body of 70,000 bytes takes about 9,000 cycles, so it is sent only with one TCP option word.
+      // The six payload bytes of the first beat then complete a held header of 10 bytes or more.
+      bodies = '{300, 70000};
+      source_port = 16'd49600;
+      foreach (bodies[n])
+        for (int option_words = 0; option_words < 2; option_words++)
+          for (int split = 6; split < 16; split++) begin
+            if (bodies[n] > 65535 && option_words == 0)
+              continue;
+            do
+              source_port++;
+            while (!free_candidates(client_flow(6, source_port)));
+            f = direction(client_flow(6, source_port), 6, 32'h6600_0000);
+            open(f);
+            tags.push_back(last_tag);
+            stream = notification();
+            append(stream, message(SERVICE_ALLOW, METHOD_ALLOW, 16'h0150, 16'h0001, TYPE_NOTIFICATION, bodies[n]));
+            append(stream, message(SERVICE_DENY, METHOD_DENY, 16'h0150, 16'h0002, TYPE_NOTIFICATION, 0));
+            options = plain();
+            options.tcp_option_words = option_words;
+            position = 0;
+            while (position < stream.size()) begin
+              size = (position == 0) ? 16 + split : stream.size() - position;
+              if (size > 1460)
+                size = 1460;
+              payload = slice(stream, position, size);
+              send(tcp_frame(f.flow, f.sequence_number, PSH | ACK, payload, options), f.port,
+                   $sformatf("body of %0d bytes, header split after %0d bytes, %0d option words", bodies[n], split,
+                             option_words));
+              f.sequence_number += size;
+              position += size;
+              tags.push_back(last_tag);
+            end
+            drain();
+            foreach (tags[i])
+              expect_reason(tags[i], (i == tags.size() - 1) ? REASON_RULE_DENY : REASON_SCREENED,
+                            $sformatf("body of %0d bytes, header split after %0d bytes, %0d option words, frame %0d",
+                                      bodies[n], split, option_words, i));
+            tags.delete();
+          end
 
       // A syn with a new isn does not reopen the blocked connection, so the client reconnects from
       // another source port and the cases below run on that connection.
