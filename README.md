@@ -112,6 +112,8 @@ For release 1.4: the four mends with their specification, plan and integration t
 
 Open for release 1.4, each listed with its reason:
 
+- The routed stream of run r39 breaks the kit's antenna rule on one net, `u_front.u_flow_ctx.u_sram_3.u_macro/A_BIST_ADDR[5]`, at a cumulative ratio of 238 on Metal5 against 200, with the metal and gates inside the SRAM counted and a driver or diode counted only from the layer that joins it. The flow's `check_antennas` and sign-off's antenna and DRC checks passed it. The flow now places a diode beside every SRAM input and beside every gate on an SRAM output before global routing, and moves a tie cell that drives an SRAM input alone beside that pin (commit a763b65, floorplan notes, Routing). The own check `make antenna-strict` runs that rule on `final.gds` as part of `make signoff`, and `make antenna-strict-fails` (in CI) shows it failing on a probe layout. The layout with the diodes, run r40, is being built, so release 1.4's signed-off layout r39 still has the fault.
+- The tcp run had no header split over segments ahead of a Length of 256 or more, so a fault that drops a bit of the Length held in the connection context (`tests/faults/length_from_held_bytes.patch`) passed every run. The case is now in `+test=tcp` and the fault in the sign-off's faults check, which saw the bench fail under it (11 of 11 faults, commit ce8ef51; verification notes, Runs).
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
@@ -137,7 +139,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | The test command: installs what the checks use, then runs `make ci` |
-| `make signoff` | The whole flow from synthesis in `build/signoff_flow`, then `signoff run`, power and drop on `+test=msgrate`, and the own checks (current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance, global-route probe); `FLOW_DIR=build/NAME` signs off another flow folder |
+| `make signoff` | The whole flow from synthesis in `build/signoff_flow`, then `signoff run`, power and drop on `+test=msgrate`, and the own checks (current density, utilization, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance, global-route probe, strict antennas); `FLOW_DIR=build/NAME` signs off another flow folder |
 | `make signoff-record`, `make signoff-release` | `signoff run --record` on the signed-off flow folder, which writes `runs/signoff.csv`, and `signoff run --release` in a folder of its own |
 | `make picture` | The routed layout's picture, copied to `runs/layout.png` |
 | `make handoff FLOW_DIR=build/NAME` | Hand-off views of a signed-off flow folder: GDS, LEF, netlists, SPEF and Liberty for each corner, SDC for each mode, the power figures behind the grid, each read back by a check |
@@ -161,6 +163,7 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 | `make mask-changes RUN=NAME`, `make mask-changes-fails` | At commit 0af2e41: compares release 1.2's and release 1.3's streams layer by layer into `doc/integration_masks.rst`, and the comparison on a damaged copy, passing only when it names exactly the damaged layers |
 | `make pins-def RELEASE_1_1_DB=FILE` | Writes `signoff/frozen/release_1_1_pins.def`, release 1.1's die, rows, pins and SRAMs, from its routed database |
 | `make strap-gaps`, `make supply-pins`, `make spare-distance`, `make grt-probe` | The own checks of release 1.2 on the sign-off's flow folder, each with a `-fails` target that passes only when the check fails on a broken copy |
+| `make antenna-strict`, `make antenna-strict-fails` | The kit's antenna rules on `final.gds` with the SRAMs' own metal and gates, a driver or diode counting only from the layer that joins it (about half an hour); the failure case runs it on a probe layout (in CI) |
 
 ### Rebuilding the releases
 
