@@ -620,6 +620,16 @@ Each row is one run of the flow that decided something. Timing is at the slow co
      - 0
      - 64,902
      - 3,557,307
+   * - r40
+     - a763b65
+     - release 1.4 from synthesis, empty folder, a diode at every SRAM input and every gate on an SRAM output: SIGNOFF PASS with 32 checks, the record on r39's figures among them; strict antennas passed (worst 200.3, none over 220); own utilization check failed at 60.46 %
+     - +0.053
+     - 0
+     - +0.0510
+     - 0
+     - 0
+     - 68,004
+     - 3,557,307
 
 ``runs/signoff.csv`` holds the main sign-off figures of release 1.4, written by ``make signoff-record`` in run r39's clone after that run's ``make signoff``, which failed only the record check among sign-off's checks, on run r37's figures; the record run ended SIGNOFF PASS with 30 checks, its own comparison left out, and the next ``make signoff`` there passed 31, the record among them. r37's figures before them were written by ``make signoff-record`` in run r37's clone in the same way. Release 1.3's figures were written by ``make signoff-record`` in run r33's clone after that run's ``make signoff``, which passed 32 checks, the record among them on r29's figures. r29's figures before them were written by ``make signoff-record`` in the main checkout after r29, which had failed only the record check on release 1.2's figures. Release 1.2's figures were written by ``make signoff-record`` in run r24b's clone after that run's ``make signoff``, which passed 31 checks and every own check and failed only the record check on r18's figures, and the record run itself ended SIGNOFF PASS with 31 checks passed, its own comparison left out. r18's figures were written by ``signoff run --record`` in that run's clone in the same way, release 1.1's in run r14's and release 1.0's in run r12's.
 
@@ -670,3 +680,4 @@ Records
 * :doc:`t38_area_trials`
 * :doc:`r38_release_1_4_area`
 * :doc:`r39_release_1_4`
+* :doc:`r40_sram_diodes`

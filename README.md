@@ -2,9 +2,9 @@
 
 Current-FW is a SOME/IP message firewall for the merged ingress of a zonal Ethernet switch. It screens every frame of the switch's eight 1 Gb/s automotive ports before the shared packet buffer commits it, and gives a keep or drop verdict for each frame within 16 clocks of its last beat. Frames pass through on a 64-bit AXI4-Stream. The block tracks TCP connections, parses SOME/IP headers across segments, and checks each message against a policy table, per-client session order and a table of pending requests. It is one flat block, `current_fw`, on IHP SG13G2 at 133 MHz, with twelve 256x64 SRAMs, full scan and a memory BIST reached through its own TAP. The packet buffer's 160-bit write bus crosses it on its own clock.
 
-![Routed block, run r39](runs/layout.png)
+![Routed block, run r40](runs/layout.png)
 
-The picture shows run r39, release 1.4's layout (SIGNOFF PASS, every own check passing), coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. No spare cell is in use. It was made by `make picture` in r39's clone.
+The picture shows run r40, release 1.4's layout (SIGNOFF PASS; the own utilization check fails at 60.46 %), coloured by cell density, with the clock wiring and the spare cells highlighted: the twelve SRAMs in two columns of facing pairs, the channels between each pair with their cells along the pin edges, the spine of standard cells between the columns, and the north and south bands. No spare cell is in use. It was made by `make picture` on r40's folder.
 
 ## Release 1.4
 
@@ -19,7 +19,7 @@ The specification also gains the rules that a reader had to guess, in Frame clas
 
 `make signoff` now builds the layout from synthesis of the RTL, as it did for release 1.2 (`LAYOUT` is `full`). The die, core, ports, pins with their order and the TopMetal1 supply pin straps are release 1.1's, which `[frozen]` and `make supply-pins` check. The spare islands are placed again and none is in use. Release 1.3's metal-only ECO (`flow/spare_*.tcl`, `flow/spare_*.py`, `mk/spare_eco.mk`, `eco/release_1_2_final_def.sha256`, `make base`, `eco-refuses`, `eco-paths` and `mask-changes`) and the targets `bench-release-1.0` and `bench-release-1.2` stay in the tree for release 1.3's commit 0af2e41, where they run; they are outside the build and CI of this commit, and release 1.3's patch no longer comes out of the present RTL.
 
-The mend adds about 500 flops, and the floorplan stage's effective utilization rose from 0.501 to 0.513. To keep the routed core within 60 %, global placement's timing-driven repair leaves out `sg13g2_buf_8` and `sg13g2_buf_16`, and the clock tree is built of `sg13g2_buf_2` to `sg13g2_buf_8` with `sg13g2_buf_4` for sink clusters (run record t38). The useful-skew step that gives late registers later clocks keeps every register within the `tck` port register skew bar of shift (floorplan notes, Clock tree). Release 1.4's layout is run r39, `make signoff` from a fresh clone of commit e0e58c2 with an empty build folder: SIGNOFF PASS with 31 checks and with the release bars, every own check passing, utilization 59.95 %, setup +0.058 ns, hold +0.0504 ns (State, Targets and results; run record r39).
+The mend adds about 500 flops, and the floorplan stage's effective utilization rose from 0.501 to 0.513. To keep the routed core within 60 %, global placement's timing-driven repair leaves out `sg13g2_buf_8` and `sg13g2_buf_16`, and the clock tree is built of `sg13g2_buf_2` to `sg13g2_buf_8` with `sg13g2_buf_4` for sink clusters (run record t38). The useful-skew step that gives late registers later clocks keeps every register within the `tck` port register skew bar of shift (floorplan notes, Clock tree). Every SRAM input and every gate on an SRAM output has a diode beside it, placed before global routing, so that no net into or out of an SRAM breaks the antenna rule once the SRAM's own metal and gates are counted (floorplan notes, Routing). Release 1.4's layout is run r40, `make signoff` on commit a763b65 with an empty build folder: SIGNOFF PASS with 32 checks, the strict antenna check passing with no ratio over 220, setup +0.053 ns, hold +0.0510 ns, and utilization 60.46 %, over the own check's bar of 60 % (State, Targets and results; run record r40). Its predecessor r39 (commit e0e58c2) passed every own check at 59.95 % but breaks the antenna rule on one SRAM input.
 
 ## Release 1.3
 
@@ -72,33 +72,34 @@ Release 1.0 is the design and flow of commit 0778611, whose records are those of
 
 ## Targets and results
 
-Each figure names its run (records in `runs/`). The figures are those of release 1.4 from run r39, `make signoff` from a fresh clone of commit e0e58c2 with an empty build folder (run record r39), with release 1.2's from run r24b beside them where they differ. Release 1.3's figures are in its own table (Release 1.3, above).
+Each figure names its run (records in `runs/`). The figures are those of release 1.4 from run r40, `make signoff` on commit a763b65 with an empty build folder (run record r40), with r39's and release 1.2's beside them where they differ. Release 1.3's figures are in its own table (Release 1.3, above).
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | +0.058 ns (func and mbist), TNS 0; release 1.2 +0.072 ns | r39 |
-| Hold, every mode and corner | 0 | +0.0504 ns (shift, fast corner, into a scan input); func and mbist +0.0504 ns at the fast corner; release 1.2 +0.051 ns | r39 |
-| Release 1.1's outline and pins kept | no change | ports, pins, pin order and outline unchanged (`[frozen]`), the ten TopMetal1 supply pin straps equal (`make supply-pins`) | r39 |
-| Clock pin slew, typical | 150 ps | 71.7 ps; release 1.2 59.1 ps | r39 |
-| Port register skew, `tck` in shift | 1.2 ns at every corner | 1.0986 ns slow, 0.666 ns typical, 0.430 ns fast; release 1.2 0.556 ns slow | r39 |
-| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, every SRAM pin included | r39 |
-| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r39 |
-| Standard cells | about 31,000, at most 62,000 | 45,852 logic cells, 64,902 placed with tree, repair, port buffers, 595 spare gates and 325 of their tie cells (release 1.2: 43,090 and 61,873) | r39 |
-| Spare cells | about 1 % of the logic cells, within about 150 um of every register | 103 islands, 595 gates (1.30 %), worst register 128.9 um from an island | r39 |
-| Supply straps at the SRAM pin edges | a Metal5 track with its spacing in every gap | narrowest gap 7.00 um (upright SRAMs), 7.25 um (mirrored) | r39 |
+| clk_fw setup, slow corner, routed | 7.5 ns, slack 0 | +0.053 ns (func and mbist), TNS 0; r39 +0.058 ns; release 1.2 +0.072 ns | r40 |
+| Hold, every mode and corner | 0 | +0.0510 ns (shift, fast corner); func and mbist +0.0510 ns at the fast corner; r39 +0.0504 ns; release 1.2 +0.051 ns | r40 |
+| Release 1.1's outline and pins kept | no change | ports, pins, pin order and outline unchanged (`[frozen]`), the ten TopMetal1 supply pin straps equal (`make supply-pins`) | r40 |
+| Clock pin slew, typical | 150 ps | 66.8 ps; r39 71.7 ps; release 1.2 59.1 ps | r40 |
+| Port register skew, `tck` in shift | 1.2 ns at every corner | 0.9737 ns slow, 0.579 ns typical, 0.362 ns fast; r39 1.0986 ns slow; release 1.2 0.556 ns slow | r40 |
+| Slew, capacitance, fanout | Liberty's and the SDC's limits | met, every SRAM pin included | r40 |
+| DRC (main rules), LVS, routing, antennas | no violation | 0, clean, 0 markers, 0 | r40 |
+| Antennas with the SRAMs' metal and gates, a driver or diode counting from the layer that joins it (`make antenna-strict`) | ratio 200, up to 220 may stand | none over 220, two nets at 200.1 and 200.3; r39 238 on an SRAM input | r40 |
+| Standard cells | about 31,000, at most 62,000 | 45,852 logic cells, 68,004 placed with tree, repair, port buffers, 3,077 diodes, 595 spare gates and 325 of their tie cells (r39: 64,902; release 1.2: 43,090 and 61,873) | r40 |
+| Spare cells | about 1 % of the logic cells, within about 150 um of every register | 103 islands, 595 gates (1.30 %), worst register 128.9 um from an island | r40 |
+| Supply straps at the SRAM pin edges | a Metal5 track with its spacing in every gap | narrowest gap 7.00 um (upright SRAMs), 7.25 um (mirrored) | r40 |
 | Global-route margin | no overflow with each adjustment raised by 0.05 | no overflow, after 18 extra iterations (16 with the stage's adjustments); release 1.2 10 and 9 | r39 |
-| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 51.3% at the floorplan (effective utilization of the floorplan stage), 59.95% routed against the own check's bar of 60% | r39 |
-| Power at the peak workload | | 99.53 mW (slow corner); msgrate 91.84 mW; release 1.2 105.96 mW | r39 |
-| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.292% (3.16 mV, VDD), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.319%; release 1.2 0.267% | r39 |
-| Current density | 70% of DC limits at 1.25 times peak | 0.851 of that bar, Metal1, a 0.44 um rail piece at (1785.87, 721.98) in the msgrate run; every other layer at most 0.300; release 1.2 0.931 as then judged | r39 |
-| Verdict latency | 16 clocks | 15 in every bench run | r39 |
-| Message rate | 2 clocks a message | 2.000 | r39, bench msgrate |
-| Beat rate | 1 clock a beat | 1.000 | r39, bench msgrate |
-| Connections admitted of 256 | at least 224 | 242 | r39, bench tcp |
-| Coverage | 90% of lines and branches | 99.8% and 99.0% | r39 |
-| Mutants | 85% general, 70% control | 86.7% (26 of 30), 90% (18 of 20) | r39 |
+| Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 51.3% at the floorplan (effective utilization of the floorplan stage), 60.46% routed, over the own check's bar of 60% (r39 59.95%) | r40 |
+| Power at the peak workload | | 99.67 mW (slow corner); msgrate 91.9 mW; r39 99.53 mW; release 1.2 105.96 mW | r40 |
+| Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.314% (3.39 mV, VDD), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.342%; r39 0.292%; release 1.2 0.267% | r40 |
+| Current density | 70% of DC limits at 1.25 times peak | 0.870 of that bar, Metal1, a 0.44 um rail piece at (1706.81, 721.98) in the msgrate run; every other layer at most 0.303; r39 0.851; release 1.2 0.931 as then judged | r40 |
+| Verdict latency | 16 clocks | 15 in every bench run | r40 |
+| Message rate | 2 clocks a message | 2.000 | r40, bench msgrate |
+| Beat rate | 1 clock a beat | 1.000 | r40, bench msgrate |
+| Connections admitted of 256 | at least 224 | 242 | r40, bench tcp |
+| Coverage | 90% of lines and branches | 99.8% and 99.0% | r40 |
+| Mutants | 85% general, 70% control | 86.7% (26 of 30), 90% (18 of 20) | r40 |
 
-The worst setup path runs from `u_front.u_parser.remaining[1]` to `u_front.u_flow_ctx.arrival_total[29]`, the flow context's 32-bit arrival sum, mapped as a ripple chain (s1). The worst hold figure is in shift at the fast corner, from `u_back.u_lookup.visited_current[191]` to the scan input of `u_back.u_session.request_entry[14]`, at the 0.05 ns margin to which the flow repairs hold in every round. The register furthest from the `tck` mean in shift is `u_back.u_pending.request_enable[0]`, whose clock the useful-skew step delayed (run record r39).
+The worst setup path of r40 runs from `u_front.u_flow_ctx.u_sram_2.read_done` to `read_data[16]` of the same SRAM wrapper; in r39 it ran from `u_front.u_parser.remaining[1]` to `u_front.u_flow_ctx.arrival_total[29]`, the flow context's 32-bit arrival sum, mapped as a ripple chain (s1). The worst hold figure is in shift at the fast corner, at the 0.05 ns margin to which the flow repairs hold in every round. The register furthest from the `tck` mean in shift is `u_back.u_pending.request_enable[0]`, whose clock the useful-skew step delayed (run records r39 and r40).
 
 ## State
 
@@ -110,10 +111,12 @@ For release 1.3: the rule for session ID 0x0000 in the specification, plan and r
 
 For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess. The layout of release 1.4 from synthesis, run r39, `make signoff THREADS=14` from a fresh clone of commit e0e58c2 with an empty build folder in one working session: the driver split of fanouts over the limit, the FIRM spare islands, the fifth and sixth repair rounds, the smaller repair and tree buffers that keep the routed core within 60 %, and the useful-skew step bounded by the `tck` port register skew of shift at the tree's repair and in every repair round; sign-off's 31 checks in func, mbist and shift at every corner with the record renewed from that layout alone (`make signoff-record`) and the release bars (`make signoff-release`), SIGNOFF PASS; every own check, utilization at 59.95 % among them (`signoff: PASS build/signoff_flow`); the hand-off views of r39's folder with their read-back checks (`make handoff`) and each check failing on its damaged copy (`make handoff-fails`), the integration figures and the picture from that folder (run record r39). Run r38 on commit 2657a6e, the same flow without the bound, failed `clocks` at 1.2078 ns of `tck` port register skew in shift, and r39 passes it at 1.0986 ns. Release 1.4's earlier layout, r37 on commit 9150216 (SIGNOFF PASS, own utilization check failed at 61.72 %), is superseded. `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit 95fd63e.
 
+Also for release 1.4: the antenna rule with the SRAMs' own metal and gates counted and a driver or diode counting only from the layer that joins it. r39's stream broke it on `u_front.u_flow_ctx.u_sram_3.u_macro/A_BIST_ADDR[5]` (238 on Metal5) while `check_antennas`, sign-off's antenna check and DRC passed. The flow now places a diode beside every SRAM input and every gate on an SRAM output before global routing and moves a tie cell that drives an SRAM input alone beside that pin (commit a763b65). The own check `make antenna-strict` runs in `make signoff`, and `make antenna-strict-fails` (in CI) fails it on a probe layout. Run r40 on that commit passed sign-off with 32 checks (SIGNOFF PASS, the record among them on r39's figures) and the strict antenna check with no ratio over 220; every other own check of `make signoff` is listed in run record r40. The tcp run now splits headers after 6 to 15 bytes ahead of bodies of 300 and 70,000 bytes, so that the Length held in the connection context carries bytes above the lowest; the fault that drops a bit of it (`tests/faults/length_from_held_bytes.patch`) fails the bench, and the sign-off's faults check passed 11 of 11 with it (commit ce8ef51). `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit 704cdb3 (71 min on three cores).
+
 Open for release 1.4, each listed with its reason:
 
-- The routed stream of run r39 breaks the kit's antenna rule on one net, `u_front.u_flow_ctx.u_sram_3.u_macro/A_BIST_ADDR[5]`, at a cumulative ratio of 238 on Metal5 against 200, with the metal and gates inside the SRAM counted and a driver or diode counted only from the layer that joins it. The flow's `check_antennas` and sign-off's antenna and DRC checks passed it. The flow now places a diode beside every SRAM input and beside every gate on an SRAM output before global routing, and moves a tie cell that drives an SRAM input alone beside that pin (commit a763b65, floorplan notes, Routing). The own check `make antenna-strict` runs that rule on `final.gds` as part of `make signoff`, and `make antenna-strict-fails` (in CI) shows it failing on a probe layout. The layout with the diodes, run r40, is being built, so release 1.4's signed-off layout r39 still has the fault.
-- The tcp run had no header split over segments ahead of a Length of 256 or more, so a fault that drops a bit of the Length held in the connection context (`tests/faults/length_from_held_bytes.patch`) passed every run. The case is now in `+test=tcp` and the fault in the sign-off's faults check, which saw the bench fail under it (11 of 11 faults, commit ce8ef51; verification notes, Runs).
+- The own utilization check fails on r40 at 60.46 % of the core against its bar of 60 %. The 2,812 diodes at the SRAMs take 15,306 um2, 0.43 points, and r39 without them stood at 59.95 %. The bar is kept, and the check stays a listed miss (run record r40).
+- Weakness: the strict antenna check lists two nets of r40 that stand above the rule's 200 within the 220 that may stand, the input of the wire buffer `wire43139` at 200.3 from Metal5 up and pin A2 of `_159574_` at 200.1 from Metal4 up. Neither is at an SRAM, and the flow's own antenna check passes both (run record r40).
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
 - The BIST fail-flag rule is tested only in the unit bench, since the top bench has no faulty SRAM, and the mutant that loads the fail flags in every cycle survives the top bench's control draw.
