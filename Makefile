@@ -206,8 +206,8 @@ picture: $(FLOW_DIR)/$(PICTURE).png
 
 ifneq ($(LAYOUT),eco)
 # global-route probe
-# The placed database with its tree is routed globally with the stage's layer adjustments and
-# with each raised by 0.05. Each must end without overflow.
+# The placed database with its tree and the SRAM diodes is routed globally with the stage's layer
+# adjustments and with each raised by 0.05. Each must end without overflow.
 grt-probe: $(FLOW_DIR)/11_cts_repair.odb
 	PROBE_NAME=flow PROBE_RAISE=0 $(call openroad,grt_probe,grt_probe_flow)
 	PROBE_NAME=raised PROBE_RAISE=0.05 $(call openroad,grt_probe,grt_probe_raised)

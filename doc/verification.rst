@@ -331,7 +331,7 @@ Each check is also a target of its own for the same ``FLOW_DIR``, once the sign-
      - Every register lies within 150 um of the centre of a spare island, every island holds its full or small mix, every spare input is driven by a tie cell (the flop's clock by a clock net) and no spare output drives a net. The worst distance to a full island is printed.
      - The island whose loss leaves a register farthest away taken out
    * - ``grt-probe``
-     - ``11_cts_repair.odb`` routed globally with the global-route stage's adjustments and with each raised by 0.05, each without overflow, with the usage of each layer beside the SRAM columns
+     - ``11_cts_repair.odb`` with the global-route stage's diodes at the SRAMs, routed globally with the global-route stage's adjustments and with each raised by 0.05, each without overflow, with the usage of each layer beside the SRAM columns
      - ``grt-probe-fails``: every adjustment raised by 0.35 and no congestion iterations, which must overflow
    * - ``antenna-strict``
      - The antenna rules on ``final.gds`` with the metal and gates inside the SRAMs, by a copy of the kit's antenna deck made at run time in which a driver or diode protects a gate only on the layers from the one whose metal joins it. The kit's deck counts a diffusion that only a higher metal joins on every layer, and the flow's ``check_antennas`` sees neither the SRAMs' own pin wires nor that rule. A cumulative metal ratio up to 220 against the rule's 200 may stand and is listed. A higher ratio, or an item of any other antenna rule, fails. The deck's time-out is 3 hours.

@@ -1,6 +1,9 @@
 source flow/setup.tcl
 read_db $flow_dir/11_cts_repair.odb
 
+# the stage's diodes at the SRAMs
+source flow/sram_diodes.tcl
+
 set raise $::env(PROBE_RAISE)
 set name $::env(PROBE_NAME)
 set iterations [expr {[info exists ::env(PROBE_ITERATIONS)] ? $::env(PROBE_ITERATIONS) : 50}]
@@ -24,7 +27,7 @@ set middle [expr {double([$core xMin] + [$core xMax]) / 2 / $dbu}]
 set columns [dict create]
 set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $sram} continue
+  if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
   set x0 [expr {double([$box xMin]) / $dbu}]
   set y0 [expr {double([$box yMin]) / $dbu}]

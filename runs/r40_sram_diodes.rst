@@ -78,6 +78,26 @@ The own utilization check fails, as the diodes were expected to make it::
 
 The 2,812 diodes of the step take 15,306 um2, 0.43 points of the core.
 
+Current density (0.870 of the bar, Metal1), both workloads' power and drop, the scan flush, the
+strap gaps (narrowest 7.00 um), the supply pins and the spare distance (128.9 um) passed, and
+``make signoff`` ended ``signoff: FAIL utilization grt-probe``. The strict antenna check passed
+there too, as in the run by hand. ``make signoff-release THREADS=4`` on the same folder ended
+``SIGNOFF PASS current_fw: 32 passed; not applicable: rebuilt, levels``.
+
+The probe's raised run stopped on ``can't read "worst"``, because ``flow/grt_probe.tcl`` was
+edited while it ran. The edit makes the probe place the global-route stage's diodes before it
+routes, so that it routes what the stage routes. Since the diode step's loop variable takes the
+name ``sram``, the probe now finds the SRAM columns by ``isBlock``. ``make grt-probe`` and ``make
+grt-probe-fails`` then passed on the same folder::
+
+   grt_probe flow: PASS no overflow
+   grt_probe raised: PASS no overflow
+   grt_probe fails: FAIL overflow 20396
+
+The probe needed 18 and 21 extra iterations, against r39's 16 and 18 without the diodes.
+``make handoff`` and ``make handoff-fails`` passed on the folder, and the integration figures and
+the picture were made from it.
+
 Figures
 -------
 
@@ -120,6 +140,9 @@ Figures
    * - Setup at global route (flow's estimate)
      - -0.669 ns
      - -0.558 ns
+   * - Global-route probe, extra iterations, stage's and raised
+     - 16, 18
+     - 18, 21
    * - Cells added by the repair rounds after routing
      - 211, 30, 1, 0, 0
      - 316, 30, 4, 0, 0
@@ -131,5 +154,5 @@ of it up to the tree's repair, beside a CI run on three other cores for part of 
 Not checked
 -----------
 
-The hand-off views, the integration figures and the picture were not made from this folder, and
-the run was not repeated in a second clone.
+The run was not repeated in a second clone, and ``make signoff`` was not run again on the folder
+after the probe's change. The utilization miss stands.

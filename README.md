@@ -87,7 +87,7 @@ Each figure names its run (records in `runs/`). The figures are those of release
 | Standard cells | about 31,000, at most 62,000 | 45,852 logic cells, 68,004 placed with tree, repair, port buffers, 3,077 diodes, 595 spare gates and 325 of their tie cells (r39: 64,902; release 1.2: 43,090 and 61,873) | r40 |
 | Spare cells | about 1 % of the logic cells, within about 150 um of every register | 103 islands, 595 gates (1.30 %), worst register 128.9 um from an island | r40 |
 | Supply straps at the SRAM pin edges | a Metal5 track with its spacing in every gap | narrowest gap 7.00 um (upright SRAMs), 7.25 um (mirrored) | r40 |
-| Global-route margin | no overflow with each adjustment raised by 0.05 | no overflow, after 18 extra iterations (16 with the stage's adjustments); release 1.2 10 and 9 | r39 |
+| Global-route margin | no overflow with each adjustment raised by 0.05 | no overflow, after 21 extra iterations (18 with the stage's adjustments), the SRAM diodes placed as in the stage; r39 18 and 16; release 1.2 10 and 9 | r40 |
 | Die | 1.4:1 at 50% utilization, at most 3,700,000 um² | 2,270.88 x 1,629.18 um (3,699,672 um²), fixed at the freeze, 51.3% at the floorplan (effective utilization of the floorplan stage), 60.46% routed, over the own check's bar of 60% (r39 59.95%) | r40 |
 | Power at the peak workload | | 99.67 mW (slow corner); msgrate 91.9 mW; r39 99.53 mW; release 1.2 105.96 mW | r40 |
 | Static IR drop | 2% at 1.25 times peak (1.6% at peak) | 0.314% (3.39 mV, VDD), fed from the five trunk straps per rail only; msgrate scaled to the peak's power 0.342%; r39 0.292%; release 1.2 0.267% | r40 |
@@ -111,7 +111,7 @@ For release 1.3: the rule for session ID 0x0000 in the specification, plan and r
 
 For release 1.4: the four mends with their specification, plan and integration text, review rows F1 to F4, a bench case for each that fails on release 1.3's RTL, the unit bench of the memory BIST in CI, and four faults of the sign-off configuration, which its faults check saw fail (10 of 10 faults, on the RTL); the bench's twelve runs and coverage on the RTL, and mutants at 26 of 30 (87 %) and 18 of 20 (90 %) in the control draw, after cases for two new survivors of the session stamp's young test; the rules that the specification had left to guess. The layout of release 1.4 from synthesis, run r39, `make signoff THREADS=14` from a fresh clone of commit e0e58c2 with an empty build folder in one working session: the driver split of fanouts over the limit, the FIRM spare islands, the fifth and sixth repair rounds, the smaller repair and tree buffers that keep the routed core within 60 %, and the useful-skew step bounded by the `tck` port register skew of shift at the tree's repair and in every repair round; sign-off's 31 checks in func, mbist and shift at every corner with the record renewed from that layout alone (`make signoff-record`) and the release bars (`make signoff-release`), SIGNOFF PASS; every own check, utilization at 59.95 % among them (`signoff: PASS build/signoff_flow`); the hand-off views of r39's folder with their read-back checks (`make handoff`) and each check failing on its damaged copy (`make handoff-fails`), the integration figures and the picture from that folder (run record r39). Run r38 on commit 2657a6e, the same flow without the bound, failed `clocks` at 1.2078 ns of `tck` port register skew in shift, and r39 passes it at 1.0986 ns. Release 1.4's earlier layout, r37 on commit 9150216 (SIGNOFF PASS, own utilization check failed at 61.72 %), is superseded. `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit 95fd63e.
 
-Also for release 1.4: the antenna rule with the SRAMs' own metal and gates counted and a driver or diode counting only from the layer that joins it. r39's stream broke it on `u_front.u_flow_ctx.u_sram_3.u_macro/A_BIST_ADDR[5]` (238 on Metal5) while `check_antennas`, sign-off's antenna check and DRC passed. The flow now places a diode beside every SRAM input and every gate on an SRAM output before global routing and moves a tie cell that drives an SRAM input alone beside that pin (commit a763b65). The own check `make antenna-strict` runs in `make signoff`, and `make antenna-strict-fails` (in CI) fails it on a probe layout. Run r40 on that commit passed sign-off with 32 checks (SIGNOFF PASS, the record among them on r39's figures) and the strict antenna check with no ratio over 220; every other own check of `make signoff` is listed in run record r40. The tcp run now splits headers after 6 to 15 bytes ahead of bodies of 300 and 70,000 bytes, so that the Length held in the connection context carries bytes above the lowest; the fault that drops a bit of it (`tests/faults/length_from_held_bytes.patch`) fails the bench, and the sign-off's faults check passed 11 of 11 with it (commit ce8ef51). `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit 704cdb3 (71 min on three cores).
+Also for release 1.4: the antenna rule with the SRAMs' own metal and gates counted and a driver or diode counting only from the layer that joins it. r39's stream broke it on `u_front.u_flow_ctx.u_sram_3.u_macro/A_BIST_ADDR[5]` (238 on Metal5) while `check_antennas`, sign-off's antenna check and DRC passed. The flow now places a diode beside every SRAM input and every gate on an SRAM output before global routing and moves a tie cell that drives an SRAM input alone beside that pin (commit a763b65). The own check `make antenna-strict` runs in `make signoff`, and `make antenna-strict-fails` (in CI) fails it on a probe layout. Run r40 on that commit passed sign-off with 32 checks (SIGNOFF PASS, the record among them on r39's figures) and the strict antenna check with no ratio over 220; `make signoff` there ended `signoff: FAIL utilization grt-probe`: current density, both workloads' power and drop, scan flush, strap gaps, supply pins, spare distance and the strict antennas passed, utilization failed at 60.46 %, and the probe's raised run stopped on an error because its script was edited while it ran. The probe now places the stage's SRAM diodes before it routes, and `make grt-probe` and `make grt-probe-fails` then passed on the same folder (run record r40). `make signoff-release` passed (SIGNOFF PASS, 32 checks). `make handoff` and `make handoff-fails` passed on r40's folder, and the integration figures and the picture come from it. The tcp run now splits headers after 6 to 15 bytes ahead of bodies of 300 and 70,000 bytes, so that the Length held in the connection context carries bytes above the lowest; the fault that drops a bit of it (`tests/faults/length_from_held_bytes.patch`) fails the bench, and the sign-off's faults check passed 11 of 11 with it (commit ce8ef51). `bash .ci/run` with an empty `HOME` passed on a fresh clone of commit 704cdb3 (71 min on three cores).
 
 Open for release 1.4, each listed with its reason:
 
@@ -173,13 +173,13 @@ The project needs the installed `signoff` command (the sign-off), OpenROAD, Open
 A clone of this repository holds no tags, so each release is rebuilt from a checkout of its commit. Release 1.4's layout, from a clean checkout of this commit:
 
 ```
-make signoff THREADS=14
-make signoff-release THREADS=6
+make signoff THREADS=12
+make signoff-release THREADS=4
 make handoff handoff-fails FLOW_DIR=build/signoff_flow THREADS=12
 make integration-figures FLOW_DIR=build/signoff_flow RUN=NAME
 ```
 
-Run r39 built the layout with 14 threads, held to 14 of the machine's 15 cores, and took 2 h 35 min to GDS; the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, the fifth round of critical sinks and a sixth repair round, streams the GDS and signs off the result. It needs no history and no earlier build folder. r39 ran it on commit e0e58c2 in a fresh clone with an empty build folder; later commits change only documents and records.
+Run r40 built the layout with 12 threads and took about 5 h to GDS on a machine shared with other runs (r39, the layout before the SRAM diodes, took 2 h 35 min at 14 threads); the placer's and router's results can depend on the count. `make signoff` synthesizes the RTL, builds the layout through the four repair rounds after routing, the fifth round of critical sinks and a sixth repair round, streams the GDS and signs off the result. It needs no history and no earlier build folder. r40 ran it on commit a763b65 with an empty build folder; later commits change the bench and the sign-off's faults (ce8ef51), the global-route probe, documents and records, and no stage of the layout.
 
 Release 1.3, signed off in runs r32 and r33, from a clean checkout of commit 0af2e41 (whose design and flow are those of commit df12b45), with the same four lines at `THREADS=7`. There `make signoff` first builds release 1.2's layout in `build/signoff_flow/base`, from a copy of `rtl/` with `eco/release_1_3.patch` taken out again, then synthesizes release 1.3's RTL and runs the metal-only ECO on release 1.2's routed layout, streams the GDS and signs off the result; run r31 did so in a fresh clone. The ECO refuses a start whose `final.def` is not release 1.2's (`make eco-refuses` shows it refusing).
 
