@@ -116,6 +116,7 @@ Also for release 1.4: the antenna rule with the SRAMs' own metal and gates count
 Open for release 1.4, each listed with its reason:
 
 - The own utilization check fails on r40 at 60.46 % of the core against its bar of 60 %. The 2,812 diodes at the SRAMs take 15,306 um2, 0.43 points, and r39 without them stood at 59.95 %. The bar is kept, and the check stays a listed miss (run record r40).
+- Weakness: `flow/sram_diodes.tcl` names its loop variable `sram`, which overwrites the SRAM master's name that `flow/setup.tcl` sets, in every session that sources it. The global-route stage does not read that name afterwards, and the probe now finds the SRAMs by `isBlock`; a later script that sources the step and reads `$sram` would go wrong.
 - Weakness: the strict antenna check lists two nets of r40 that stand above the rule's 200 within the 220 that may stand, the input of the wire buffer `wire43139` at 200.3 from Metal5 up and pin A2 of `_159574_` at 200.1 from Metal4 up. Neither is at an SRAM, and the flow's own antenna check passes both (run record r40).
 - `power-modes-fails` fails: tripling the msgrate power gives a drop within the limit on this grid, so that broken copy no longer breaks the check (run record r27). It stays in as a listed miss. A second case beside it raises the msgrate power to twice the figure at which the peak run's worst drop meets its bar, and the check fails on it as it should.
 - The aimed case `bypass_across_stamp_wrap` relies on the lookup's tick delays after a `TICK` write and on the decision's delay after a frame's last beat, which no port shows; if they move by a cycle the case still passes without testing the wrap (verification notes, Mutants).
